@@ -1,0 +1,197 @@
+Skate-PB plan
+=============
+
+Skate-PB is the packet buffer of one 400G port group of the router's network
+processor. It takes one 64-byte chunk per cycle at 1.06 GHz, stores it in one
+of eight slices, links the chunks of each packet into a chain, and hands a
+descriptor to the queue manager. Eight clusters read the chunks back through
+a header port and a gather port each. The ports and registers are specified in
+Skate-PB interface. This page is the specification of how the block is built:
+its levels, clocks, units, pipeline, floorplan and budgets.
+
+Levels and clocks
+-----------------
+
+We harden the slice once and place it eight times. Everything else is flat in
+the top.
+
+========= ========== ===================== ===========
+Level     Module     Sign-off name         Instances
+========= ========== ===================== ===========
+top       skate_pb   skate_pb              1
+slice     pb_slice   pb_slice              u_slice0 to u_slice7
+========= ========== ===================== ===========
+
+===== ====== ================================ ==============
+Clock Port   Functional mode (func)           Shift (shift)
+===== ====== ================================ ==============
+clk   clk    0.943 ns                         10 ns
+hclk  hclk   2.5 ns, asynchronous to clk      10 ns
+===== ====== ================================ ==============
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes. In shift,
+``scan_en`` is 1 and both clocks run at 100 MHz. Each chain stays in one
+clock domain, so no lockup latch is needed. Full scan covers every flop except
+the first stage of each synchronizer.
+
+Both resets pass a two-flop synchronizer (``pb_sync``), because the kit has no
+scan flop with an asynchronous reset. Every other flop is reset synchronously.
+The top carries the synchronized core reset to each slice through one
+pipeline flop per slice, so the slice port ``rst_n`` is synchronous.
+
+Common constants
+----------------
+
+The package ``pb_pkg`` holds every size that more than one unit uses.
+
+==================== ======= ==================================================
+Name                 Value   Meaning
+==================== ======= ==================================================
+SLICES               8       slices and clusters
+CHUNKS               256     chunks per slice
+RETURN_DEPTH         12      beats in a gather port's return queue (8 to 15)
+POINTER_QUEUE_DEPTH  16      pointers queued in the distributor per slice
+DESC_QUEUE_DEPTH     8       descriptors queued at the east edge
+CREDIT_MAX           63      gather credits a port can hold
+SLICE_CHAINS         2       scan chains per slice
+==================== ======= ==================================================
+
+A link entry is 19 bits: next slice [18:16], next index [15:8], byte count
+[7:1] (1 to 64) and end flag [0].
+
+Units
+-----
+
+Top (``skate_pb``):
+
+- ``pb_ingress`` registers the stream at the west edge in a two-entry skid
+  buffer, so ``in_ready`` comes from a flop. It checks framing and tracks the
+  open packet.
+- ``pb_distributor`` holds one pointer queue per slice, the free count of each
+  slice, the admission test and the tail rotation. It chooses chunk k+1 when
+  it accepts chunk k and drives the write bus.
+- The write bus runs east along the spine with one register stage per column
+  pair. A slice takes the chunks whose slice field names it. The latency to
+  each slice is fixed.
+- ``pb_desc`` queues descriptors at the east edge. A descriptor follows its
+  last chunk down the write bus and leaves at least two cycles after that
+  chunk's macro write.
+- ``pb_xbar`` is the gather crossbar, one ``pb_xbar_arbiter`` beside each slice
+  and the return multiplexers of each port. The arbiter of slice s holds one
+  request register per port and tag (16 in all) and grants one per cycle in
+  round-robin order among those whose read-out lane is free.
+- ``pb_ahb`` is the AHB-Lite slave and its registers in the ``hclk`` domain.
+  ``pb_config_sync`` carries the registers to ``clk`` as a held bus with a
+  toggle through ``pb_sync``, and the free counts and counters back as a
+  snapshot in the same way.
+- ``pb_reset_sync`` synchronizes each reset.
+
+Slice (``pb_slice``):
+
+- Storage: four ``pb_sram_256x128`` (bits 128m+127 to 128m in macro m) and one
+  ``pb_sram_256x32`` for the link table, all at the chunk index. One macro
+  arbiter a cycle gives the macros to a write, a header read or a gather read.
+  A write always wins.
+- ``pb_freemap``: the 256-bit free bitmap with a find-first-free over a
+  parallel-prefix OR network. It allocates one chunk per cycle and takes one
+  free per cycle, search and update in one cycle. It sends pointers to the
+  distributor against credits (POINTER_QUEUE_DEPTH at reset).
+- ``pb_header_port``: header reads of this slice, two open at most, answered in
+  order.
+- ``pb_gather_port``: the cluster's gather port. ``pb_walker`` holds the two
+  contexts and issues chunk requests, ``pb_return_fifo`` holds RETURN_DEPTH
+  beats with one write port per tag and the credit count.
+- ``pb_readout``: after a granted gather read it sends the needed beats on the
+  lane toward the requesting port, and the link entry to that port's walker.
+
+Wrappers: ``pb_sram_256x128`` and ``pb_sram_256x32`` around the kit's macros,
+``pb_clock_gate`` around the ICG cell (test enable on ``scan_en``), ``pb_sync``
+around a two-flop synchronizer.
+
+Slice ports
+-----------
+
+Every slice output is driven by a flop, and every slice input is registered
+in the slice before any logic, except ``slice_id`` (tied) and ``scan_en``.
+Lane 0 carries beats toward the ports of columns 0 and 1 (slices 0, 1, 4, 5)
+and lane 1 toward columns 2 and 3 (slices 2, 3, 6, 7).
+
+=================== ===== ====== ==============================================
+Port                Dir   Width  Meaning
+=================== ===== ====== ==============================================
+clk                 in    1
+rst_n               in    1      synchronous, from the top's pipeline flop
+slice_id            in    3      constant, tied at the top
+port_enable         in    1      the core has its registers, cluster ports may
+                                 accept
+scan_en             in    1
+scan_in, scan_out   both  2
+wr_valid            in    1      a chunk for this slice
+wr_index            in    8
+wr_data             in    512
+wr_link             in    19     the chunk's link entry
+ptr_valid           out   1      an allocated pointer for the distributor
+ptr_index           out   8
+ptr_take            in    1      the distributor took one pointer of this slice
+                                 (returns one credit)
+ptr_freed           out   1      one chunk freed by a gather read
+ptr_double_free     out   1      a free found its chunk already free
+xq_valid            out   1      the walker's chunk request
+xq_slice            out   3      slice that holds the chunk
+xq_index            out   8
+xq_tag              out   1
+xq_free             out   1
+xq_slot             out   4      first of the four reserved return beats
+xg_valid            in    1      a grant from this slice's arbiter
+xg_port             in    3
+xg_tag              in    1
+xg_index            in    8
+xg_free             in    1
+xg_slot             in    4
+xg_ready            out   2      per lane: a grant toward it is taken next cycle
+xd_valid            out   2      per lane: a beat
+xd_port             out   6      3 bits per lane
+xd_tag              out   2
+xd_slot             out   8      4 bits per lane, the beat's return slot
+xd_bytes            out   10     5 bits per lane, 1 to 16
+xd_end              out   2      last beat of the packet's end chunk
+xd_data             out   256    128 bits per lane
+xl_valid            out   1      a link entry for a walker
+xl_port             out   3
+xl_tag              out   1
+xl_link             out   19
+xr_valid            in    2      per tag: a beat for this slice's port
+xr_slot             in    8
+xr_bytes            in    10
+xr_end              in    2
+xr_data             in    256
+xr_link_valid       in    2      per tag: a link entry for this slice's walker
+xr_link             in    38
+hdr_*, gth_*        both         the cluster's ports, as ``c<i>_`` at the top
+=================== ===== ====== ==============================================
+
+The top routes ``xq`` to the arbiter of slice ``xq_slice`` (registered
+there), the arbiter's grant to ``xg`` (registered in the slice), ``xd`` of each
+lane through the return multiplexer of port ``xd_port`` and tag ``xd_tag`` to
+``xr`` of that port (registered once in the spine), and ``xl`` to
+``xr_link`` of port ``xl_port``, tag ``xl_tag``, without a register.
+
+The chain walk
+--------------
+
+From one chunk's link read to the next chunk's request takes five cycles:
+
+===== =============== =========================================================
+Cycle Place           Step
+===== =============== =========================================================
+0     slice s         granted read of data and link macros
+1     slice s         link entry registered at ``xl``
+2     spine, slice p  link entry crosses the spine, registered in the walker
+3     slice p         next request formed and registered at ``xq``
+4     spine           request registered in slice s2's arbiter
+5     spine, slice s2 round-robin grant, registered at ``xg`` of slice s2
+===== =============== =========================================================
+
+A context then yields four beats in six cycles, and two contexts fill one beat
+per cycle. Neither this loop nor the allocation loop of ``pb_freemap`` may
+gain a stage.
