@@ -113,11 +113,12 @@ c<i>_gth_credit        in    1      one credit returned per cycle that it is hig
 ====================== ===== ====== ===========================================
 
 A gather request names a whole packet by its head pointer. The port holds two
-contexts, one per tag. ``c<i>_gth_req_ready`` is high when the context named
-by ``c<i>_gth_req_tag`` is idle, so it may depend on the tag presented. A
-context is busy from the accepted request until the link entry of the packet's
-end chunk has been read, so it may take a new packet while beats of the last
-one are still queued.
+contexts, one per tag, and a one-entry request register in front of them.
+``c<i>_gth_req_ready`` is high while that register is empty. An accepted
+request waits there until the context of its tag is idle, so requests start
+in the order they were accepted. A context is busy from the start of its
+packet until the link entry of the packet's end chunk has been read, so it
+can take a new packet while beats of the last one are still queued.
 
 A chunk of byte count b leaves as ceil(b/16) beats. Every beat carries 16
 bytes but the chunk's last, which carries b - 16 (ceil(b/16) - 1). Beats of

@@ -136,12 +136,12 @@ ptr_take            in    1      the distributor took one pointer of this slice
                                  (returns one credit)
 ptr_freed           out   1      one chunk freed by a gather read
 ptr_double_free     out   1      a free found its chunk already free
-xq_valid            out   1      the walker's chunk request
-xq_slice            out   3      slice that holds the chunk
-xq_index            out   8
-xq_tag              out   1
-xq_free             out   1
-xq_slot             out   4      first of the four reserved return beats
+xq_valid            out   2      per tag: the walker's chunk request
+xq_slice            out   6      3 bits per tag, slice that holds the chunk
+xq_index            out   16     8 bits per tag
+xq_free             out   2
+xq_slot             out   8      4 bits per tag, first of the four reserved
+                                 return beats
 xg_valid            in    1      a grant from this slice's arbiter
 xg_port             in    3
 xg_tag              in    1
@@ -170,8 +170,9 @@ xr_link             in    38
 hdr_*, gth_*        both         the cluster's ports, as ``c<i>_`` at the top
 =================== ===== ====== ==============================================
 
-The top routes ``xq`` to the arbiter of slice ``xq_slice`` (registered
-there), the arbiter's grant to ``xg`` (registered in the slice), ``xd`` of each
+The top routes each tag's ``xq`` to the arbiter of slice ``xq_slice``
+(registered there, one register per port and tag, so a request never waits
+for another), the arbiter's grant to ``xg`` (registered in the slice), ``xd`` of each
 lane through the return multiplexer of port ``xd_port`` and tag ``xd_tag`` to
 ``xr`` of that port (registered once in the spine), and ``xl`` to
 ``xr_link`` of port ``xl_port``, tag ``xl_tag``, without a register.
