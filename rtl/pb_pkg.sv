@@ -30,4 +30,39 @@ package pb_pkg;
     logic               last;        // end chunk of the packet
   } link_t;
 
+  // FIND-FIRST NETWORK
+  localparam int PREFIX_KOGGE_STONE = 0;
+  localparam int PREFIX_BRENT_KUNG = 1;
+  localparam int FREEMAP_PREFIX = PREFIX_KOGGE_STONE;
+
+  // COUNTER WIDTHS
+  localparam int CREDIT_W = 6;               // holds CREDIT_MAX
+  localparam int POINTER_CREDIT_W = 5;       // holds POINTER_QUEUE_DEPTH
+
+  // Beats of a chunk, ceil(bytes / 16). Byte counts outside 1 to 64 only come
+  // from a chunk that holds no packet, and are clamped to 1 to 4 beats so that
+  // the read-out lanes and return slots stay consistent.
+  function automatic logic [2:0] beats_of(input logic [6:0] bytes);
+    logic [7:0] rounded;
+    rounded = ({1'b0, bytes} + 8'd15) >> 4;
+    if (rounded == 8'd0) begin
+      return 3'd1;
+    end
+    if (rounded > 8'd4) begin
+      return 3'd4;
+    end
+    return rounded[2:0];
+  endfunction
+
+  // Return slot arithmetic, modulo RETURN_DEPTH
+  function automatic logic [SLOT_W-1:0] slot_add(input logic [SLOT_W-1:0] slot,
+                                                 input logic [SLOT_W-1:0] amount);
+    logic [SLOT_W:0] sum;
+    sum = {1'b0, slot} + {1'b0, amount};
+    if (sum >= (SLOT_W+1)'(RETURN_DEPTH)) begin
+      sum = sum - (SLOT_W+1)'(RETURN_DEPTH);
+    end
+    return sum[SLOT_W-1:0];
+  endfunction
+
 endpackage
