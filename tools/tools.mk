@@ -1,0 +1,20 @@
+# HEAVY RUNS
+# Eight threads pinned to eight cores, the same each time, so that runs repeat.
+THREADS := 8
+CPUS ?= 0-7
+PIN = taskset -c $(CPUS)
+
+# SYNTHESIS
+GATESYN ?= gatesyn
+SYNTH = $(PIN) $(GATESYN) tools/synth.tcl
+
+# LINT
+# The memory and clock gate models are trusted, and only declare cells.
+LINT = $(GATESYN) lint --rules chip $(addprefix --ours ,$(wildcard tb/models/*.v))
+
+# LAYOUT
+LAYPNR ?= laypnr
+PNR = $(PIN) $(LAYPNR) -threads $(THREADS) -no_splash -exit
+
+# Versions go into every stage's content stamp, so a new tool reruns the flow.
+TOOL_VERSIONS := $(shell $(GATESYN) --version | head -1; $(LAYPNR) -version)
