@@ -7,6 +7,7 @@ package pb_pkg;
   localparam int RETURN_DEPTH = 12;          // gather return queue, beats
   localparam int POINTER_QUEUE_DEPTH = 16;   // per slice, in the distributor
   localparam int DESC_QUEUE_DEPTH = 8;
+  localparam int DESC_CREDITS = 2 * DESC_QUEUE_DEPTH;   // the queue and its 12-cycle credit loop
   localparam int CREDIT_MAX = 63;
   localparam int SLICE_CHAINS = 2;
   localparam int TOP_CHAINS = 3;
@@ -64,5 +65,13 @@ package pb_pkg;
     end
     return sum[SLOT_W-1:0];
   endfunction
+
+  // INGRESS BEAT KINDS
+  typedef enum logic [1:0] {
+    BEAT_DISCARD,    // outside a packet, or inside a dropped one
+    BEAT_HEAD,       // SOP with no packet open
+    BEAT_TAIL,       // later beat of the open packet
+    BEAT_INSERT      // SOP inside the open packet, closes it first
+  } beat_kind_t;
 
 endpackage
