@@ -1,0 +1,345 @@
+// Chunk placement, pointer queues, free counts, admission and the write bus head.
+module pb_distributor
+  import pb_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        reset,
+
+  // CONFIGURATION
+  input  logic [SLICES-1:0]           cfg_enable,
+  input  logic [8:0]                  cfg_tail_threshold,
+  input  logic [11:0]                 cfg_admit_threshold,
+
+  // INGRESS BEAT
+  input  logic                        beat_valid,
+  input  beat_kind_t                  beat_kind,
+  input  logic                        beat_close,
+  input  logic                        beat_error,
+  input  logic [6:0]                  beat_bytes,
+  input  logic [7:0]                  beat_chunks,
+  input  logic [2:0]                  beat_cluster,
+  input  logic [CHUNK_W-1:0]          beat_data,
+  output logic                        beat_accept,
+  output logic                        beat_admitted,
+
+  // POINTER SUPPLY, AFTER THE SPINE STAGES
+  input  logic [SLICES-1:0]           ptr_valid,
+  input  logic [INDEX_W-1:0]          ptr_index [SLICES],
+  input  logic [SLICES-1:0]           ptr_freed,
+  output logic [SLICES-1:0]           ptr_take,
+  output logic [8:0]                  free_count [SLICES],
+
+  // DESCRIPTOR CREDITS
+  input  logic                        desc_release,
+
+  // WRITE BUS, FIRST STAGE
+  output logic [SLICES-1:0]           bus_valid,
+  output logic [INDEX_W-1:0]          bus_index,
+  output logic [CHUNK_W-1:0]          bus_data,
+  output link_t                       bus_link,
+  output logic                        bus_desc_valid,
+  output logic [POINTER_W-1:0]        bus_desc_head,
+  output logic [LENGTH_W-1:0]         bus_desc_length,
+  output logic [2:0]                  bus_desc_cluster,
+  output logic                        bus_desc_error
+);
+
+  // POINTER QUEUES
+  logic [INDEX_W-1:0] queue_entry [SLICES][POINTER_QUEUE_DEPTH];
+  logic [3:0]         queue_read [SLICES];
+  logic [3:0]         queue_write [SLICES];
+  logic [4:0]         queue_count [SLICES];
+  logic [INDEX_W-1:0] queue_first [SLICES];
+  logic [INDEX_W-1:0] queue_second [SLICES];
+  logic [SLICES-1:0]  queue_one;        // at least one pointer
+  logic [SLICES-1:0]  queue_two;        // at least two pointers
+  logic [1:0]         taken [SLICES];   // pointers taken this cycle
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_queue
+    always_ff @(posedge clk) begin
+      if (ptr_valid[s]) begin
+        queue_entry[s][queue_write[s]] <= ptr_index[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        queue_read[s] <= '0;
+        queue_write[s] <= '0;
+        queue_count[s] <= '0;
+      end else begin
+        queue_read[s] <= queue_read[s] + {2'b00, taken[s]};
+        queue_write[s] <= queue_write[s] + {3'b000, ptr_valid[s]};
+        queue_count[s] <= queue_count[s] + {4'b0000, ptr_valid[s]} - {3'b000, taken[s]};
+      end
+    end
+
+    assign queue_first[s] = queue_entry[s][queue_read[s]];
+    assign queue_second[s] = queue_entry[s][queue_read[s] + 4'd1];
+    assign queue_one[s] = (queue_count[s] != 5'd0);
+    assign queue_two[s] = (queue_count[s] > 5'd1);
+
+    // The slice holds one credit per queue entry, so a full queue never
+    // receives a pointer.
+    assert property (@(posedge clk) disable iff (reset)
+      !(ptr_valid[s] && (queue_count[s] == 5'(POINTER_QUEUE_DEPTH)) && (taken[s] == 2'd0)));
+  end
+
+  // FREE COUNTS
+  logic [SLICES-1:0] at_least_1;
+  logic [SLICES-1:0] at_least_2;
+  logic [SLICES-1:0] at_threshold;
+  logic [SLICES-1:0] above_threshold;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_count
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        free_count[s] <= 9'(CHUNKS);
+      end else begin
+        free_count[s] <= free_count[s] + {8'd0, ptr_freed[s]} - {7'd0, taken[s]};
+      end
+    end
+
+    assign at_least_1[s] = (free_count[s] != 9'd0);
+    assign at_least_2[s] = (free_count[s] > 9'd1);
+    assign at_threshold[s] = (free_count[s] >= cfg_tail_threshold);
+    assign above_threshold[s] = (free_count[s] > cfg_tail_threshold);
+  end
+
+  // ENABLES AND ADMISSION TOTALS
+  // The free total is summed a cycle ahead for both the kept and the new
+  // enable set. The pointers taken in that cycle are then subtracted by
+  // choosing among three registered comparisons.
+  logic [SLICES-1:0] enable;
+  logic              open;
+  logic              open_next;
+  logic              enable_load;
+  logic              enable_load_q;
+  logic [11:0]       sum_kept;
+  logic [11:0]       sum_new;
+  logic [2:0]        kept_ok;
+  logic [2:0]        new_ok;
+  logic [1:0]        taken_total;
+  logic [1:0]        taken_total_q;
+  logic [2:0]        total_ok_by_taken;
+  logic              total_ok;
+
+  always_comb begin
+    sum_kept = '0;
+    sum_new = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (enable[s]) begin
+        sum_kept = sum_kept + {3'd0, free_count[s]} + {11'd0, ptr_freed[s]};
+      end
+      if (cfg_enable[s]) begin
+        sum_new = sum_new + {3'd0, free_count[s]} + {11'd0, ptr_freed[s]};
+      end
+    end
+  end
+
+  assign enable_load = !open_next;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable <= '0;
+      enable_load_q <= 1'b0;
+      kept_ok <= '0;
+      new_ok <= '0;
+      taken_total_q <= '0;
+    end else begin
+      if (enable_load) begin
+        enable <= cfg_enable;
+      end
+      enable_load_q <= enable_load;
+      for (int k = 0; k < 3; k++) begin
+        kept_ok[k] <= ({1'b0, sum_kept} >= {1'b0, cfg_admit_threshold} + 13'(k));
+        new_ok[k] <= ({1'b0, sum_new} >= {1'b0, cfg_admit_threshold} + 13'(k));
+      end
+      taken_total_q <= taken_total;
+    end
+  end
+
+  assign total_ok_by_taken = enable_load_q ? new_ok : kept_ok;
+  assign total_ok = total_ok_by_taken[taken_total_q];
+
+  // NEXT CHUNK CHOICE
+  // A head beat takes its own pointer from slice in_cluster in the same
+  // cycle, so that slice must have one pointer more to be chosen again.
+  logic [2:0]        head_slice;
+  logic              is_head;
+  logic              is_tail;
+  logic              is_insert;
+  logic [SLICES-1:0] self;
+  logic [SLICES-1:0] first_choice;
+  logic [SLICES-1:0] any_choice;
+  logic [2:0]        origin;
+  logic [2:0]        next_slice;
+  logic              next_found;
+  logic              next_ready;
+  logic [INDEX_W-1:0] next_index;
+  logic [2:0]        current_slice;
+  logic [INDEX_W-1:0] current_index;
+  logic [POINTER_W-1:0] packet_head;
+  logic [2:0]        packet_cluster;
+
+  function automatic logic [3:0] first_after(input logic [2:0] from, input logic [SLICES-1:0] mask);
+    logic [3:0] result;
+    result = '0;
+    for (int k = SLICES; k >= 1; k--) begin
+      if (mask[3'(from + 3'(k))]) begin
+        result = {1'b1, 3'(from + 3'(k))};
+      end
+    end
+    return result;
+  endfunction
+
+  assign head_slice = beat_cluster;
+  assign is_head = beat_kind == BEAT_HEAD;
+  assign is_tail = beat_kind == BEAT_TAIL;
+  assign is_insert = beat_kind == BEAT_INSERT;
+  assign self = is_head ? (SLICES'(1) << head_slice) : '0;
+  assign first_choice = enable & ((self & above_threshold & at_least_2) | (~self & at_threshold & at_least_1));
+  assign any_choice = enable & ((self & at_least_2) | (~self & at_least_1));
+  assign origin = is_head ? head_slice : current_slice;
+
+  always_comb begin
+    logic [3:0] first;
+    logic [3:0] any;
+    first = first_after(origin, first_choice);
+    any = first_after(origin, any_choice);
+    next_found = any[3];
+    next_slice = first[3] ? first[2:0] : any[2:0];
+  end
+
+  assign next_ready = next_found && (self[next_slice] ? queue_two[next_slice] : queue_one[next_slice]);
+  assign next_index = self[next_slice] ? queue_second[next_slice] : queue_first[next_slice];
+
+  // ACCEPTANCE
+  logic [4:0] desc_outstanding;
+  logic       desc_room;
+  logic       admit;
+  logic       write;
+  logic       take_head;
+  logic       take_next;
+
+  assign desc_room = (desc_outstanding != 5'(DESC_CREDITS));
+  assign admit = enable[head_slice] && at_least_1[head_slice] && total_ok;
+
+  always_comb begin
+    case (beat_kind)
+      BEAT_HEAD:
+        beat_accept = desc_room && (!admit || (queue_one[head_slice] && (beat_close || next_ready)));
+      BEAT_TAIL:
+        beat_accept = beat_close || next_ready;
+      default:
+        beat_accept = 1'b1;
+    endcase
+  end
+
+  assign beat_admitted = admit;
+  assign write = beat_valid && beat_accept && ((is_head && admit) || is_tail || is_insert);
+  assign take_head = write && is_head;
+  assign take_next = write && !is_insert && !beat_close;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_taken
+    assign taken[s] = {1'b0, take_head && (head_slice == 3'(s))} + {1'b0, take_next && (next_slice == 3'(s))};
+  end
+
+  assign taken_total = {1'b0, take_head} + {1'b0, take_next};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      desc_outstanding <= '0;
+    end else begin
+      desc_outstanding <= desc_outstanding + {4'd0, take_head} - {4'd0, desc_release};
+    end
+  end
+
+  // PACKET STATE
+  assign open_next = write ? (!is_insert && !beat_close) : open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open <= 1'b0;
+      current_slice <= '0;
+      current_index <= '0;
+      packet_head <= '0;
+      packet_cluster <= '0;
+    end else begin
+      open <= open_next;
+      if (take_next) begin
+        current_slice <= next_slice;
+        current_index <= next_index;
+      end
+      if (take_head) begin
+        packet_head <= {head_slice, queue_first[head_slice]};
+        packet_cluster <= head_slice;
+      end
+    end
+  end
+
+  // POINTER TAKES
+  // Two pointers of one slice can be taken in one cycle, and ptr_take
+  // returns one per cycle, so the surplus waits here.
+  logic [1:0] take_owed [SLICES];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_take
+    logic [2:0] due;
+
+    assign due = {1'b0, take_owed[s]} + {1'b0, taken[s]};
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        take_owed[s] <= '0;
+        ptr_take[s] <= 1'b0;
+      end else begin
+        take_owed[s] <= 2'(due - {2'b00, due != 3'd0});
+        ptr_take[s] <= (due != 3'd0);
+      end
+    end
+  end
+
+  // WRITE BUS HEAD
+  logic [2:0]          write_slice;
+  logic [INDEX_W-1:0]  write_index;
+  link_t               write_link;
+
+  assign write_slice = is_head ? head_slice : current_slice;
+  assign write_index = is_head ? queue_first[head_slice] : current_index;
+
+  always_comb begin
+    if (beat_close) begin
+      write_link.next_slice = '0;
+      write_link.next_index = '0;
+      write_link.bytes = beat_bytes;
+      write_link.last = 1'b1;
+    end else begin
+      write_link.next_slice = next_slice;
+      write_link.next_index = next_index;
+      write_link.bytes = 7'd64;
+      write_link.last = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bus_valid <= '0;
+      bus_desc_valid <= 1'b0;
+    end else begin
+      bus_valid <= write ? (SLICES'(1) << write_slice) : '0;
+      bus_desc_valid <= write && beat_close;
+    end
+  end
+
+  // Data fields load in every cycle and are qualified by the valid bits.
+  always_ff @(posedge clk) begin
+    bus_index <= write_index;
+    bus_link <= write_link;
+    bus_data <= is_insert ? '0 : beat_data;
+    bus_desc_head <= is_head ? {head_slice, queue_first[head_slice]} : packet_head;
+    bus_desc_length <= {beat_chunks, 6'd0} + {7'd0, beat_bytes};
+    bus_desc_cluster <= is_head ? head_slice : packet_cluster;
+    bus_desc_error <= beat_error;
+  end
+
+endmodule
