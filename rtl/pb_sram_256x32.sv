@@ -1,0 +1,20 @@
+// One 256-word, 32-bit link table macro.
+module pb_sram_256x32 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  index,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data     // valid in the cycle after a read only
+);
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (index),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
