@@ -1,0 +1,102 @@
+include tools/tools.mk
+
+BUILD := build
+SLICE := $(BUILD)/pb_slice
+TOP := $(BUILD)/skate_pb
+
+RTL := rtl/pb_pkg.sv $(filter-out rtl/pb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+COMMON := $(sort $(wildcard flow/common/*.tcl))
+
+.DELETE_ON_ERROR:
+.PHONY: all synth-slice floorplan-slice place-slice abstract-slice views-slice synth-top model lint FORCE
+
+all: place-slice
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns when the content of an input changes, not its date.
+stamp = mkdir -p $(@D)/logs; \
+	{ sha256sum $(1); echo '$(TOOL_VERSIONS) $(2)'; } | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SLICE SYNTHESIS
+# Synthesis reads the package and the top module, and takes the other modules
+# from rtl/ as the hierarchy needs them.
+SLICE_SDC := constraints/pb_slice.func.sdc
+
+synth-slice: $(SLICE)/synth.v
+
+$(SLICE)/synth.stamp: FORCE
+	@$(call stamp,$(RTL) $(SLICE_SDC) tools/synth.tcl $(COMMON),$(SYNTH))
+
+$(SLICE)/synth.v: $(SLICE)/synth.stamp
+	SYNTH_TOP=pb_slice SYNTH_OUT=$(SLICE) SYNTH_RTL="rtl/pb_pkg.sv rtl/pb_slice.sv" SYNTH_SDC=$(SLICE_SDC) \
+	SYNTH_BLACKBOXES= SYNTH_BOX_LIBS= \
+	$(SYNTH) > $(SLICE)/logs/synth.log 2>&1
+	@grep -h -E "^(Cells|Area|Registers|Worst|Total)" $(SLICE)/synth_results.txt || true
+
+# SLICE LAYOUT
+SLICE_SETUP := flow/pb_slice/setup.tcl $(COMMON) $(SLICE_SDC)
+
+floorplan-slice: $(SLICE)/pdn.odb
+place-slice: $(SLICE)/place.odb
+abstract-slice: $(SLICE)/pb_slice.lef
+views-slice: $(SLICE)/pb_slice_slow.lib
+
+$(SLICE)/floorplan.stamp: $(SLICE)/synth.v FORCE
+	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/floorplan.tcl,$(PNR))
+
+$(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
+	$(PNR) -log $(SLICE)/logs/floorplan.log flow/pb_slice/floorplan.tcl > /dev/null
+
+$(SLICE)/pdn.stamp: $(SLICE)/floorplan.odb FORCE
+	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/pdn.tcl,$(PNR))
+
+$(SLICE)/pdn.odb: $(SLICE)/pdn.stamp
+	$(PNR) -log $(SLICE)/logs/pdn.log flow/pb_slice/pdn.tcl > /dev/null
+
+$(SLICE)/pb_slice.lef: $(SLICE)/pdn.odb flow/pb_slice/abstract.tcl
+	$(PNR) -log $(SLICE)/logs/abstract.log flow/pb_slice/abstract.tcl > /dev/null
+
+$(SLICE)/scan.stamp: $(SLICE)/pdn.odb FORCE
+	@$(call stamp,$< $(SLICE_SETUP) flow/scan/swap.tcl flow/pb_slice/scan.tcl,$(PNR))
+
+$(SLICE)/scan.odb: $(SLICE)/scan.stamp
+	$(PNR) -log $(SLICE)/logs/scan.log flow/pb_slice/scan.tcl > /dev/null
+
+$(SLICE)/place.stamp: $(SLICE)/scan.odb FORCE
+	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/place.tcl,$(PNR))
+
+$(SLICE)/place.odb: $(SLICE)/place.stamp
+	$(PNR) -log $(SLICE)/logs/place.log flow/pb_slice/place.tcl > /dev/null
+	@grep -h -E "^(wns|tns|hold|utilization)" $(SLICE)/reports/place_summary.txt || true
+
+# The timing view leaves out the input drivers, which the top gives itself.
+$(SLICE)/pb_slice_slow.lib: $(SLICE)/place.odb flow/pb_slice/views.tcl
+	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE)/view.sdc
+	$(PNR) -log $(SLICE)/logs/views.log flow/pb_slice/views.tcl > /dev/null
+
+# TOP SYNTHESIS
+# The slice is hardened, so the top reads it as a box with its timing view.
+TOP_SDC := constraints/skate_pb.func.sdc
+TOP_BOX_LIBS := $(SLICE)/pb_slice_slow.lib
+
+synth-top: $(TOP)/synth.v
+
+$(TOP)/synth.stamp: FORCE
+	@$(call stamp,$(RTL) $(TOP_SDC) tools/synth.tcl $(COMMON) $(wildcard $(TOP_BOX_LIBS)),$(SYNTH))
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	SYNTH_TOP=skate_pb SYNTH_OUT=$(TOP) SYNTH_RTL="rtl/pb_pkg.sv rtl/skate_pb.sv" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_BLACKBOXES=pb_slice SYNTH_BOX_LIBS="$(TOP_BOX_LIBS)" \
+	$(SYNTH) > $(TOP)/logs/synth.log 2>&1
+	@grep -h -E "^(Cells|Area|Registers|Worst|Total)" $(TOP)/synth_results.txt || true
+
+-include flow/skate_pb/skate_pb.mk
+
+# CHECKS
+model:
+	$(MAKE) -C murphi model
+
+lint:
+	$(LINT) --top skate_pb $(RTL)
