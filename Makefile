@@ -8,7 +8,7 @@ RTL := rtl/pb_pkg.sv $(filter-out rtl/pb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-slice floorplan-slice place-slice abstract-slice views-slice synth-top model lint FORCE
+.PHONY: all synth-slice floorplan-slice place-slice abstract-slice views-slice image-slice synth-top model lint FORCE
 
 all: place-slice
 
@@ -65,7 +65,7 @@ $(SLICE)/scan.odb: $(SLICE)/scan.stamp
 	$(PNR) -log $(SLICE)/logs/scan.log flow/pb_slice/scan.tcl > /dev/null
 
 $(SLICE)/place.stamp: $(SLICE)/scan.odb FORCE
-	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/place.tcl,$(PNR))
+	@$(call stamp,$< $(SLICE_SETUP) flow/scan/stitch.tcl flow/pb_slice/place.tcl,$(PNR))
 
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(PNR) -log $(SLICE)/logs/place.log flow/pb_slice/place.tcl > /dev/null
@@ -75,6 +75,12 @@ $(SLICE)/place.odb: $(SLICE)/place.stamp
 $(SLICE)/pb_slice_slow.lib: $(SLICE)/place.odb flow/pb_slice/views.tcl
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE)/view.sdc
 	$(PNR) -log $(SLICE)/logs/views.log flow/pb_slice/views.tcl > /dev/null
+
+image-slice: doc/images/pb_slice_place.png
+
+doc/images/pb_slice_place.png: $(SLICE)/place.odb flow/pb_slice/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -no_splash -exit flow/pb_slice/image.tcl > $(SLICE)/logs/image.log 2>&1
 
 # TOP SYNTHESIS
 # The slice is hardened, so the top reads it as a box with its timing view.

@@ -5,6 +5,14 @@ set_signoff_aim
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.65
 
+# SCAN CHAINS
+# Stitched by location once the flops have their places.
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 2
+source flow/scan/stitch.tcl
+
 # REPAIR
 # scan_en is held by case analysis in the functional mode, and its net still
 # needs a buffer tree.
