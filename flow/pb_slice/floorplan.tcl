@@ -71,6 +71,8 @@ tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
 # Cluster ports go to the outer edge (top as drawn) and the spine ports to the
 # bottom. Wide data buses sit over the macro pair that holds their bits, and
 # the two read-out lanes toward the side of the die that each one serves.
+# The control pins of the spine edge reach halfway into the channels, since
+# the middle alone would hold them only two tracks apart.
 proc bits {name low high} {
   lmap index [lsort -integer [lmap port [get_ports $name\[*\]] {
     regsub {.*\[(\d+)\]$} [get_full_name $port] {\1}
@@ -86,6 +88,7 @@ proc names {patterns} {
 set west_span "$core_left-$first_pair_end"
 set east_span "$second_pair-$core_right"
 set middle_span "$first_pair_end-$second_pair"
+set wide_middle_span "[expr {$first_pair_end - $channel / 2}]-[expr {$second_pair + $channel / 2}]"
 
 set_io_pin_constraint -region top:$west_span -pin_names [bits hdr_rsp_data 0 255]
 set_io_pin_constraint -region top:$east_span -pin_names [bits hdr_rsp_data 256 511]
@@ -93,7 +96,7 @@ set_io_pin_constraint -region top:$middle_span -pin_names [names {hdr_req_* hdr_
 
 set_io_pin_constraint -region bottom:$west_span -pin_names [concat [bits wr_data 0 255] [bits xd_data 0 127]]
 set_io_pin_constraint -region bottom:$east_span -pin_names [concat [bits wr_data 256 511] [bits xd_data 128 255]]
-set_io_pin_constraint -region bottom:$middle_span -pin_names [names {
+set_io_pin_constraint -region bottom:$wide_middle_span -pin_names [names {
   rst_n port_enable slice_id* scan_* wr_valid wr_index* wr_link* ptr_* xq_* xg_*
   xd_valid* xd_port* xd_tag* xd_slot* xd_bytes* xd_end* xl_* xr_*
 }]

@@ -20,4 +20,4 @@ foreach name {VDD VSS} {
     odb::dbBTerm_destroy $term
   }
 }
-save_image -resolution 0.3 $::env(IMAGE)
+save_image -resolution 0.25 $::env(IMAGE)
