@@ -16,22 +16,24 @@ and about 30% less standard cell area. Synthesis took 4 s of CPU.
    clock of 943 ps is met with 3 ps to spare, by an estimate of the layout
 
 The first placement used a trial outline of 244.1 x 121.0 um, sized before
-the body existed. It came out at 31% utilization, against the 50% that the
-specification asks for at the start. We recomputed the core from the
-synthesis (see Slice floorplan, Outline) and shrank the die to
-176.5 x 99.4 um. The second placement is the present floorplan.
+the body existed, with the macros centred in height. It came out at 31%
+utilization, against the 50% that the specification asks for at the start.
+We recomputed the core from the synthesis (see Slice floorplan, Outline). A
+second trial at the plan's 183.9 x 99.4 um, with the macros turned and moved
+against the outer edge, gave 50% before the scan swap and 54% after it, so the
+core lost 137 sites of width. The third placement is the present floorplan,
+with the control pins of the spine edge spread halfway into the channels.
 
-======================= ================== ==================
-Figure                  244.1 x 121.0 um   176.5 x 99.4 um
-======================= ================== ==================
-Utilization, placed     30.9%              51.7%
-Setup WNS               +44.9 ps           +37.3 ps
-Setup TNS               0                  0
-Hold WNS (ideal clock)  -7.3 ps            -8.4 ps
-Cell and macro area     8,762 um2          8,760 um2
-======================= ================== ==================
+======================= ============== ============== ==============
+Figure                  244.1 x 121.0  183.9 x 99.4   176.5 x 99.4
+======================= ============== ============== ==============
+Utilization, placed     30.9%          49.8%          51.7%
+Setup WNS               +41.1 ps       +44.9 ps       +37.3 ps
+Setup TNS               0              0              0
+Hold WNS (ideal clock)  -7.1 ps        -7.3 ps        -8.4 ps
+======================= ============== ============== ==============
 
-Both figures are at the slow corner with 5% derates, 28 ps of uncertainty,
+All figures are at the slow corner with 5% derates, 28 ps of uncertainty,
 placed wires and ideal clocks, under the router's sign-off aim. The worst
 setup paths are the ``xl_link`` outputs, whose budget leaves the slice 130 ps
 from the clock to the pin::

@@ -1,4 +1,5 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,record
 pb_slice_synth_1,pb_slice,synthesis,,,,,,8121.5,pb_slice_first_placement.rst
-pb_slice_place_1,pb_slice,placement,44.9,0.0,-7.3,,,8762,pb_slice_first_placement.rst
-pb_slice_place_2,pb_slice,placement,37.3,0.0,-8.4,,,8760,pb_slice_first_placement.rst
+pb_slice_place_1,pb_slice,placement,41.1,0.0,-7.1,,,,pb_slice_first_placement.rst
+pb_slice_place_2,pb_slice,placement,44.9,0.0,-7.3,,,,pb_slice_first_placement.rst
+pb_slice_place_3,pb_slice,placement,37.3,0.0,-8.4,,,8760,pb_slice_first_placement.rst
