@@ -20,8 +20,8 @@ the body existed, with the macros centred in height. It came out at 31%
 utilization, against the 50% that the specification asks for at the start.
 We recomputed the core from the synthesis (see Slice floorplan, Outline). A
 second trial at the plan's 183.9 x 99.4 um, with the macros turned and moved
-against the outer edge, gave 50% before the scan swap and 54% after it, so the
-core lost 137 sites of width. The third placement is the present floorplan,
+against the outer edge, had 48% by the rule of the floorplan notes (cells at
+scan size and macros over the core), so the core lost 137 sites of width. The third placement is the present floorplan,
 with the control pins of the spine edge spread halfway into the channels.
 
 ======================= ============== ============== ==============
