@@ -1,0 +1,45 @@
+source flow/common/libraries.tcl
+source flow/common/dont_use.tcl
+
+set build build/skate_pb
+set slice_build build/pb_slice
+set netlist $build/synth.v
+set slice_lef $slice_build/pb_slice.lef
+set slice_lib $slice_build/pb_slice_slow.lib
+
+# Trial runs on another netlist or slice abstract.
+foreach {name variable} {TOP_BUILD build TOP_NETLIST netlist SLICE_LEF slice_lef SLICE_LIB slice_lib} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
+file mkdir $build/reports
+
+# TIMING VIEWS
+foreach lib [cell_libraries slow] {
+  read_liberty $lib
+}
+
+# The slice stays a black box until its slow-corner view is written.
+if {[file exists $slice_lib]} {
+  read_liberty $slice_lib
+} else {
+  puts "pb_slice has no timing view yet, paths into the slices are not timed"
+}
+
+# Opens the database of an earlier stage with its constraints.
+proc open_stage {stage} {
+  global build
+  read_db $build/$stage.odb
+  uplevel #0 {
+    read_sdc constraints/skate_pb.func.sdc
+    source flow/common/rc.tcl
+  }
+}
+
+# Writes the database and the DEF of a stage.
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+}
