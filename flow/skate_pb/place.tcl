@@ -1,0 +1,124 @@
+source flow/skate_pb/setup.tcl
+open_stage scan
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# GLOBAL PLACEMENT
+# The top's cells cover a few percent of the free core, so the target density
+# only bounds the crowding around the ends of the spine.
+global_placement -timing_driven -routability_driven -density 0.5
+
+# SCAN CHAINS
+# Chains 16 and 17 take the top's clk registers and chain 18 its hclk
+# registers, each in bands of 5.4 um, west to east and back, so that every
+# chain stays in one clock domain. Chains 0 to 15 are the slices' own, which
+# the RTL feeds from scan_in, so only their outputs are joined here.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+
+proc drive_scan_out {chain net} {
+  global block
+  set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set input [$driver findITerm A]
+  $input disconnect
+  $input connect $net
+}
+
+proc stitch_chain {chain flops} {
+  global block dbu scan_enable and_master
+  set band [expr {round(5.4 * $dbu)}]
+  set ordered {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    lappend ordered [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+  }
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach member [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
+    set si [[lindex $member 2] findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[[lindex $member 2] findITerm QN] getNet]
+  }
+
+  # The output is low while scan_en is low, as the slices' are.
+  set gate [odb::dbInst_create $block $and_master scan_out_gate_$chain]
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}[[lindex $flops end] getLocation]
+  $gate setPlacementStatus PLACED
+  drive_scan_out $chain $gated
+  puts "scan chain $chain: [llength $flops] registers"
+}
+
+set ahb_flops {}
+foreach cell [all_registers -clock hclk -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set ahb_flops $inst 1
+  }
+}
+set core_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $ahb_flops $inst]} {
+    lappend core_flops [list [lindex [$inst getLocation] 0] $inst]
+  }
+}
+set core_flops [lmap flop [lsort -integer -index 0 $core_flops] { lindex $flop 1 }]
+set half [expr {[llength $core_flops] / 2}]
+stitch_chain 16 [lrange $core_flops 0 [expr {$half - 1}]]
+stitch_chain 17 [lrange $core_flops $half end]
+stitch_chain 18 [dict keys $ahb_flops]
+
+foreach inst [$block getInsts] {
+  if {[scan [$inst getName] u_slice%d%s index rest] != 1} continue
+  foreach bit {0 1} {
+    drive_scan_out [expr {2 * $index + $bit}] [[$inst findITerm "scan_out\[$bit\]"] getNet]
+  }
+}
+
+# Tie cells left without a load once the scan outputs were rewired.
+foreach inst [$block getInsts] {
+  if {![regexp {^TIE(LO|HI)} [[$inst getMaster] getName] -> level]} continue
+  set net [[$inst findITerm [string index $level 0]] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# PORT BUFFERS
+# Each port gets its own buffer. Those of the cluster ports land in the port
+# strips, beside the slice pins that they drive or read.
+buffer_ports -inputs -outputs
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 40 -fields {slew cap fanout} > $build/reports/place_setup.txt
+report_checks -path_delay min -group_path_count 10 > $build/reports/place_hold.txt
+report_design_area > $build/reports/place_area.txt
+report_cell_usage > $build/reports/place_cells.txt
+
+set summary [open $build/reports/place_summary.txt w]
+puts $summary "wns [format %.1f [worst_slack -max]]"
+puts $summary "tns [format %.1f [total_negative_slack -max]]"
+puts $summary "hold [format %.1f [worst_slack -min]]"
+puts $summary "utilization [format %.3f [rsz::utilization]]"
+close $summary
+
+save_stage place

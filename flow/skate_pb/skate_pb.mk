@@ -1,0 +1,45 @@
+# TOP LAYOUT
+# The top runs on its own cores, so that it can go beside a slice run.
+TOP_SETUP := flow/skate_pb/setup.tcl $(COMMON) $(TOP_SDC)
+TOP_CPUS ?= 8-11
+
+.PHONY: floorplan-top place-top check-top
+
+floorplan-top: $(TOP)/pdn.odb
+place-top: $(TOP)/place.odb
+
+$(TOP)/%.odb: private CPUS = $(TOP_CPUS)
+$(TOP)/%.odb: private THREADS = 4
+
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(SLICE)/pb_slice.lef FORCE
+	@$(call stamp,$(TOP)/synth.v $(SLICE)/pb_slice.lef $(TOP_SETUP) flow/skate_pb/floorplan.tcl,$(PNR))
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
+	$(PNR) -log $(TOP)/logs/floorplan.log flow/skate_pb/floorplan.tcl > /dev/null
+	@cat $(TOP)/reports/floorplan.txt
+
+$(TOP)/pins.stamp: $(TOP)/floorplan.odb FORCE
+	@$(call stamp,$< $(TOP_SETUP) flow/skate_pb/pins.tcl,$(PNR))
+
+$(TOP)/pins.odb: $(TOP)/pins.stamp
+	$(PNR) -log $(TOP)/logs/pins.log flow/skate_pb/pins.tcl > /dev/null
+
+$(TOP)/pdn.stamp: $(TOP)/pins.odb FORCE
+	@$(call stamp,$< $(TOP_SETUP) flow/skate_pb/pdn.tcl,$(PNR))
+
+$(TOP)/pdn.odb: $(TOP)/pdn.stamp
+	$(PNR) -log $(TOP)/logs/pdn.log flow/skate_pb/pdn.tcl > /dev/null
+
+$(TOP)/scan.stamp: $(TOP)/pdn.odb FORCE
+	@$(call stamp,$< $(TOP_SETUP) flow/scan/swap.tcl flow/skate_pb/scan.tcl,$(PNR))
+
+$(TOP)/scan.odb: $(TOP)/scan.stamp
+	$(PNR) -log $(TOP)/logs/scan.log flow/skate_pb/scan.tcl > /dev/null
+
+# Placement times the slices by their slow-corner view once it exists.
+$(TOP)/place.stamp: $(TOP)/scan.odb FORCE
+	@$(call stamp,$< $(wildcard $(SLICE)/pb_slice_slow.lib) $(TOP_SETUP) flow/skate_pb/place.tcl,$(PNR))
+
+$(TOP)/place.odb: $(TOP)/place.stamp
+	$(PNR) -log $(TOP)/logs/place.log flow/skate_pb/place.tcl > /dev/null
+	@cat $(TOP)/reports/place_summary.txt
