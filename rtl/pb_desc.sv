@@ -4,6 +4,7 @@ module pb_desc
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   input  logic                  in_valid,
   input  logic [28:0]           in_desc,       // head, length, cluster, error
@@ -70,10 +71,23 @@ module pb_desc
     return (pointer == 4'(ENTRIES - 1)) ? 4'd0 : pointer + 4'd1;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_pointer] <= late_desc;
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+
+    pb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && (write_pointer == 4'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [28:0] stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= late_desc;
     end
+
+    assign entry[e] = stored;
   end
 
   always_ff @(posedge clk) begin

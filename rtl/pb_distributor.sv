@@ -4,6 +4,7 @@ module pb_distributor
 (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        scan_en,
 
   // CONFIGURATION
   input  logic [SLICES-1:0]           cfg_enable,
@@ -18,7 +19,6 @@ module pb_distributor
   input  logic [6:0]                  beat_bytes,
   input  logic [7:0]                  beat_chunks,
   input  logic [2:0]                  beat_cluster,
-  input  logic [CHUNK_W-1:0]          beat_data,
   output logic                        beat_accept,
   output logic                        beat_admitted,
 
@@ -35,7 +35,7 @@ module pb_distributor
   // WRITE BUS, FIRST STAGE
   output logic [SLICES-1:0]           bus_valid,
   output logic [INDEX_W-1:0]          bus_index,
-  output logic [CHUNK_W-1:0]          bus_data,
+  output logic                        bus_zero,       // data of an inserted end chunk
   output link_t                       bus_link,
   output logic                        bus_desc_valid,
   output logic [POINTER_W-1:0]        bus_desc_head,
@@ -45,6 +45,9 @@ module pb_distributor
 );
 
   // POINTER QUEUES
+  // Counts, pointers and flags are computed early in the cycle for zero,
+  // one and two pointers taken, and the late take count only selects among
+  // them.
   logic [INDEX_W-1:0] queue_entry [SLICES][POINTER_QUEUE_DEPTH];
   logic [3:0]         queue_read [SLICES];
   logic [3:0]         queue_write [SLICES];
@@ -56,10 +59,37 @@ module pb_distributor
   logic [1:0]         taken [SLICES];   // pointers taken this cycle
 
   for (genvar s = 0; s < SLICES; s++) begin : g_queue
-    always_ff @(posedge clk) begin
-      if (ptr_valid[s]) begin
-        queue_entry[s][queue_write[s]] <= ptr_index[s];
+    logic [4:0] filled;
+    logic [4:0] count_by_taken [3];
+    logic [3:0] read_by_taken [3];
+    logic [2:0] one_by_taken;
+    logic [2:0] two_by_taken;
+
+    for (genvar e = 0; e < POINTER_QUEUE_DEPTH; e++) begin : g_entry
+      logic entry_clk;
+      logic [INDEX_W-1:0] stored;
+
+      pb_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (ptr_valid[s] && (queue_write[s] == 4'(e))),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        stored <= ptr_index[s];
       end
+
+      assign queue_entry[s][e] = stored;
+    end
+
+    assign filled = queue_count[s] + {4'd0, ptr_valid[s]};
+
+    for (genvar k = 0; k < 3; k++) begin : g_by_taken
+      assign count_by_taken[k] = filled - 5'(k);
+      assign read_by_taken[k] = queue_read[s] + 4'(k);
+      assign one_by_taken[k] = (filled > 5'(k));
+      assign two_by_taken[k] = (filled > 5'(k + 1));
     end
 
     always_ff @(posedge clk) begin
@@ -67,22 +97,25 @@ module pb_distributor
         queue_read[s] <= '0;
         queue_write[s] <= '0;
         queue_count[s] <= '0;
+        queue_one[s] <= 1'b0;
+        queue_two[s] <= 1'b0;
       end else begin
-        queue_read[s] <= queue_read[s] + {2'b00, taken[s]};
+        queue_read[s] <= read_by_taken[taken[s]];
         queue_write[s] <= queue_write[s] + {3'b000, ptr_valid[s]};
-        queue_count[s] <= queue_count[s] + {4'b0000, ptr_valid[s]} - {3'b000, taken[s]};
+        queue_count[s] <= count_by_taken[taken[s]];
+        queue_one[s] <= one_by_taken[taken[s]];
+        queue_two[s] <= two_by_taken[taken[s]];
       end
     end
 
     assign queue_first[s] = queue_entry[s][queue_read[s]];
     assign queue_second[s] = queue_entry[s][queue_read[s] + 4'd1];
-    assign queue_one[s] = (queue_count[s] != 5'd0);
-    assign queue_two[s] = (queue_count[s] > 5'd1);
 
     // The slice holds one credit per queue entry, so a full queue never
     // receives a pointer.
     assert property (@(posedge clk) disable iff (reset)
-      !(ptr_valid[s] && (queue_count[s] == 5'(POINTER_QUEUE_DEPTH)) && (taken[s] == 2'd0)));
+      !(ptr_valid[s] && (queue_count[s] == 5'(POINTER_QUEUE_DEPTH))));
+    assert property (@(posedge clk) disable iff (reset) taken[s] != 2'd3);
   end
 
   // FREE COUNTS
@@ -92,75 +125,105 @@ module pb_distributor
   logic [SLICES-1:0] above_threshold;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_count
+    logic [8:0] freed;
+    logic [8:0] count_by_taken [3];
+    logic [3:0] at_or_above;     // count + freed at least threshold + k
+    logic [3:0] nonzero;         // count + freed above k
+
+    assign freed = free_count[s] + {8'd0, ptr_freed[s]};
+
+    for (genvar k = 0; k < 4; k++) begin : g_compare
+      assign at_or_above[k] = ({1'b0, freed} >= {1'b0, cfg_tail_threshold} + 10'(k));
+      assign nonzero[k] = (freed > 9'(k));
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_by_taken
+      assign count_by_taken[k] = freed - 9'(k);
+    end
+
     always_ff @(posedge clk) begin
       if (reset) begin
         free_count[s] <= 9'(CHUNKS);
+        at_least_1[s] <= 1'b1;
+        at_least_2[s] <= 1'b1;
+        at_threshold[s] <= 1'b0;
+        above_threshold[s] <= 1'b0;
       end else begin
-        free_count[s] <= free_count[s] + {8'd0, ptr_freed[s]} - {7'd0, taken[s]};
+        free_count[s] <= count_by_taken[taken[s]];
+        at_least_1[s] <= nonzero[taken[s]];
+        at_least_2[s] <= nonzero[taken[s] + 2'd1];
+        at_threshold[s] <= at_or_above[taken[s]];
+        above_threshold[s] <= at_or_above[taken[s] + 2'd1];
       end
     end
-
-    assign at_least_1[s] = (free_count[s] != 9'd0);
-    assign at_least_2[s] = (free_count[s] > 9'd1);
-    assign at_threshold[s] = (free_count[s] >= cfg_tail_threshold);
-    assign above_threshold[s] = (free_count[s] > cfg_tail_threshold);
   end
 
-  // ENABLES AND ADMISSION TOTALS
-  // The free total is summed a cycle ahead for both the kept and the new
-  // enable set. The pointers taken in that cycle are then subtracted by
-  // choosing among three registered comparisons.
+  // ENABLES AND ADMISSION TOTAL
+  // The free total of the enabled slices takes two cycles: two half sums,
+  // then the total compared with the threshold plus each number of pointers
+  // (0 to 4) that the two cycles may have taken. Frees in the second cycle
+  // are not counted, which only errs toward dropping. A head waits while
+  // the enable set differs from the one that the total was summed over.
   logic [SLICES-1:0] enable;
+  logic [SLICES-1:0] enable_summed [2];
   logic              open;
   logic              open_next;
-  logic              enable_load;
-  logic              enable_load_q;
-  logic [11:0]       sum_kept;
-  logic [11:0]       sum_new;
-  logic [2:0]        kept_ok;
-  logic [2:0]        new_ok;
+  logic [10:0]       half_sum [2];
+  logic [10:0]       half_sum_q [2];
+  logic [11:0]       sum;
+  logic [4:0]        sum_ok;
   logic [1:0]        taken_total;
-  logic [1:0]        taken_total_q;
-  logic [2:0]        total_ok_by_taken;
+  logic [1:0]        taken_total_q [2];
+  logic [2:0]        taken_recent;
+  logic              sum_stale;
   logic              total_ok;
 
   always_comb begin
-    sum_kept = '0;
-    sum_new = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (enable[s]) begin
-        sum_kept = sum_kept + {3'd0, free_count[s]} + {11'd0, ptr_freed[s]};
-      end
-      if (cfg_enable[s]) begin
-        sum_new = sum_new + {3'd0, free_count[s]} + {11'd0, ptr_freed[s]};
+    for (int h = 0; h < 2; h++) begin
+      half_sum[h] = '0;
+      for (int s = 4 * h; s < 4 * h + 4; s++) begin
+        if (enable[s]) begin
+          half_sum[h] = half_sum[h] + {2'd0, free_count[s]} + {10'd0, ptr_freed[s]};
+        end
       end
     end
   end
 
-  assign enable_load = !open_next;
+  assign sum = {1'b0, half_sum_q[0]} + {1'b0, half_sum_q[1]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       enable <= '0;
-      enable_load_q <= 1'b0;
-      kept_ok <= '0;
-      new_ok <= '0;
-      taken_total_q <= '0;
+      enable_summed <= '{default: '0};
+      half_sum_q <= '{default: '0};
+      sum_ok <= '0;
+      taken_total_q <= '{default: '0};
     end else begin
-      if (enable_load) begin
+      if (!open_next) begin
         enable <= cfg_enable;
       end
-      enable_load_q <= enable_load;
-      for (int k = 0; k < 3; k++) begin
-        kept_ok[k] <= ({1'b0, sum_kept} >= {1'b0, cfg_admit_threshold} + 13'(k));
-        new_ok[k] <= ({1'b0, sum_new} >= {1'b0, cfg_admit_threshold} + 13'(k));
+      enable_summed[0] <= enable;
+      enable_summed[1] <= enable_summed[0];
+      half_sum_q <= half_sum;
+      for (int k = 0; k < 5; k++) begin
+        sum_ok[k] <= ({1'b0, sum} >= {1'b0, cfg_admit_threshold} + 13'(k));
       end
-      taken_total_q <= taken_total;
+      taken_total_q[0] <= taken_total;
+      taken_total_q[1] <= taken_total_q[0];
     end
   end
 
-  assign total_ok_by_taken = enable_load_q ? new_ok : kept_ok;
-  assign total_ok = total_ok_by_taken[taken_total_q];
+  assign taken_recent = {1'b0, taken_total_q[0]} + {1'b0, taken_total_q[1]};
+  always_comb begin
+    case (taken_recent)
+      3'd0:    total_ok = sum_ok[0];
+      3'd1:    total_ok = sum_ok[1];
+      3'd2:    total_ok = sum_ok[2];
+      3'd3:    total_ok = sum_ok[3];
+      default: total_ok = sum_ok[4];
+    endcase
+  end
+  assign sum_stale = (enable_summed[1] != enable);
 
   // NEXT CHUNK CHOICE
   // A head beat takes its own pointer from slice in_cluster in the same
@@ -216,19 +279,20 @@ module pb_distributor
 
   // ACCEPTANCE
   logic [4:0] desc_outstanding;
+  logic [4:0] desc_released;
   logic       desc_room;
   logic       admit;
   logic       write;
   logic       take_head;
   logic       take_next;
 
-  assign desc_room = (desc_outstanding != 5'(DESC_CREDITS));
   assign admit = enable[head_slice] && at_least_1[head_slice] && total_ok;
 
   always_comb begin
     case (beat_kind)
       BEAT_HEAD:
-        beat_accept = desc_room && (!admit || (queue_one[head_slice] && (beat_close || next_ready)));
+        beat_accept = desc_room && !sum_stale
+                      && (!admit || (queue_one[head_slice] && (beat_close || next_ready)));
       BEAT_TAIL:
         beat_accept = beat_close || next_ready;
       default:
@@ -247,11 +311,18 @@ module pb_distributor
 
   assign taken_total = {1'b0, take_head} + {1'b0, take_next};
 
+  assign desc_released = desc_outstanding - {4'd0, desc_release};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       desc_outstanding <= '0;
+      desc_room <= 1'b1;
+    end else if (take_head) begin
+      desc_outstanding <= desc_released + 5'd1;
+      desc_room <= (desc_released != 5'(DESC_CREDITS - 1));
     end else begin
-      desc_outstanding <= desc_outstanding + {4'd0, take_head} - {4'd0, desc_release};
+      desc_outstanding <= desc_released;
+      desc_room <= (desc_released != 5'(DESC_CREDITS));
     end
   end
 
@@ -324,9 +395,11 @@ module pb_distributor
   always_ff @(posedge clk) begin
     if (reset) begin
       bus_valid <= '0;
+      bus_zero <= 1'b0;
       bus_desc_valid <= 1'b0;
     end else begin
       bus_valid <= write ? (SLICES'(1) << write_slice) : '0;
+      bus_zero <= is_insert;
       bus_desc_valid <= write && beat_close;
     end
   end
@@ -335,7 +408,6 @@ module pb_distributor
   always_ff @(posedge clk) begin
     bus_index <= write_index;
     bus_link <= write_link;
-    bus_data <= is_insert ? '0 : beat_data;
     bus_desc_head <= is_head ? {head_slice, queue_first[head_slice]} : packet_head;
     bus_desc_length <= {beat_chunks, 6'd0} + {7'd0, beat_bytes};
     bus_desc_cluster <= is_head ? head_slice : packet_cluster;

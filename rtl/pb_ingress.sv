@@ -4,6 +4,7 @@ module pb_ingress
 (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               port_ready,      // registers have arrived
 
   input  logic               in_valid,
@@ -21,9 +22,9 @@ module pb_ingress
   output logic [6:0]         beat_bytes,      // byte count of its chunk, 1 to 64
   output logic [7:0]         beat_chunks,     // chunks before it in the packet
   output logic [2:0]         beat_cluster,
-  output logic [CHUNK_W-1:0] beat_data,
   input  logic               beat_accept,
   input  logic               beat_admitted,   // a head beat was admitted
+  output logic [CHUNK_W-1:0] accepted_data,   // data of the beat accepted a cycle ago
 
   output logic               frame_error,
   output logic               drop,
@@ -48,17 +49,44 @@ module pb_ingress
 
   assign push = in_valid & in_ready;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data[write_pointer] <= in_data;
-      entry_sop[write_pointer] <= in_sop;
-      entry_eop[write_pointer] <= in_eop;
-      entry_bytes[write_pointer] <= in_bytes;
-      entry_cluster[write_pointer] <= in_cluster;
-      entry_in_range[write_pointer] <= (in_bytes != 7'd0) && (in_bytes <= 7'd64);
-      entry_full[write_pointer] <= (in_bytes == 7'd64);
-      entry_short[write_pointer] <= (in_bytes != 7'd0) && (in_bytes < 7'd64);
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clk;
+
+    pb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && (write_pointer == 1'(e))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [CHUNK_W-1:0] data;
+    logic               sop;
+    logic               eop;
+    logic [6:0]         bytes;
+    logic [2:0]         cluster;
+    logic               in_range;
+    logic               full;
+    logic               short;
+
+    always_ff @(posedge entry_clk) begin
+      data <= in_data;
+      sop <= in_sop;
+      eop <= in_eop;
+      bytes <= in_bytes;
+      cluster <= in_cluster;
+      in_range <= (in_bytes != 7'd0) && (in_bytes <= 7'd64);
+      full <= (in_bytes == 7'd64);
+      short <= (in_bytes != 7'd0) && (in_bytes < 7'd64);
     end
+
+    assign entry_data[e] = data;
+    assign entry_sop[e] = sop;
+    assign entry_eop[e] = eop;
+    assign entry_bytes[e] = bytes;
+    assign entry_cluster[e] = cluster;
+    assign entry_in_range[e] = in_range;
+    assign entry_full[e] = full;
+    assign entry_short[e] = short;
   end
 
   assign occupancy_next = occupancy + {1'b0, push} - {1'b0, pop};
@@ -77,29 +105,55 @@ module pb_ingress
     end
   end
 
-  // PACKET STATE
-  logic       open;         // an admitted packet is open
-  logic       dropping;     // a dropped packet is open
-  logic [7:0] chunks;       // chunks of the open or dropped packet so far
-
+  // HEAD OF THE BUFFER
+  // The fields that classify a beat are held in registers for the entry at
+  // the read pointer, so the distributor's decision starts from flops.
   logic       head_sop;
   logic       head_eop;
   logic [6:0] head_bytes;
   logic       head_in_range;
   logic       head_full;
   logic       head_short;
+  logic       read_next;
+
+  assign read_next = read_pointer ^ pop;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_sop <= 1'b0;
+      head_eop <= 1'b0;
+      head_bytes <= '0;
+      beat_cluster <= '0;
+      head_in_range <= 1'b0;
+      head_full <= 1'b0;
+      head_short <= 1'b0;
+    end else if (push && (write_pointer == read_next)) begin
+      head_sop <= in_sop;
+      head_eop <= in_eop;
+      head_bytes <= in_bytes;
+      beat_cluster <= in_cluster;
+      head_in_range <= (in_bytes != 7'd0) && (in_bytes <= 7'd64);
+      head_full <= (in_bytes == 7'd64);
+      head_short <= (in_bytes != 7'd0) && (in_bytes < 7'd64);
+    end else begin
+      head_sop <= entry_sop[read_next];
+      head_eop <= entry_eop[read_next];
+      head_bytes <= entry_bytes[read_next];
+      beat_cluster <= entry_cluster[read_next];
+      head_in_range <= entry_in_range[read_next];
+      head_full <= entry_full[read_next];
+      head_short <= entry_short[read_next];
+    end
+  end
+
+  // PACKET STATE
+  logic       open;         // an admitted packet is open
+  logic       dropping;     // a dropped packet is open
+  logic [7:0] chunks;       // chunks of the open or dropped packet so far
+  logic       chunk_255;    // chunks is 255
   logic       chunk_256;
 
-  assign head_sop = entry_sop[read_pointer];
-  assign head_eop = entry_eop[read_pointer];
-  assign head_bytes = entry_bytes[read_pointer];
-  assign head_in_range = entry_in_range[read_pointer];
-  assign head_full = entry_full[read_pointer];
-  assign head_short = entry_short[read_pointer];
-
   assign beat_valid = (occupancy != 2'd0) && port_ready;
-  assign beat_data = entry_data[read_pointer];
-  assign beat_cluster = entry_cluster[read_pointer];
 
   always_comb begin
     if (head_sop) begin
@@ -114,7 +168,7 @@ module pb_ingress
   // FRAMING
   // Only a head beat starts at chunk 0, so only a later beat can be the
   // 256th chunk of its packet.
-  assign chunk_256 = !head_sop && (chunks == 8'd255);
+  assign chunk_256 = !head_sop && chunk_255;
 
   always_comb begin
     beat_close = 1'b1;
@@ -141,21 +195,40 @@ module pb_ingress
 
   assign pop = beat_valid && beat_accept && (beat_kind != BEAT_INSERT);
 
+  // ACCEPTED DATA
+  // The skid entries serve as the first write-bus stage. A popped entry is
+  // not written again in the cycle of its pop, because the buffer was either
+  // full, with in_ready low, or pushing into the other entry.
+  logic last_read;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_read <= 1'b0;
+    end else begin
+      last_read <= read_pointer;
+    end
+  end
+
+  assign accepted_data = entry_data[last_read];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       open <= 1'b0;
       dropping <= 1'b0;
       chunks <= '0;
+      chunk_255 <= 1'b0;
     end else if (beat_valid && beat_accept) begin
       case (beat_kind)
         BEAT_HEAD: begin
           open <= beat_admitted && !beat_close;
           dropping <= !beat_admitted && !beat_close;
           chunks <= 8'd1;
+          chunk_255 <= 1'b0;
         end
         BEAT_TAIL: begin
           open <= !beat_close;
           chunks <= chunks + 8'd1;
+          chunk_255 <= (chunks == 8'd254);
         end
         BEAT_INSERT: begin
           open <= 1'b0;
@@ -165,6 +238,7 @@ module pb_ingress
             dropping <= 1'b0;
           end
           chunks <= chunks + 8'd1;
+          chunk_255 <= (chunks == 8'd254);
         end
       endcase
     end

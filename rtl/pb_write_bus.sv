@@ -8,7 +8,8 @@ module pb_write_bus
 
   input  logic [SLICES-1:0]    bus_valid,
   input  logic [INDEX_W-1:0]   bus_index,
-  input  logic [CHUNK_W-1:0]   bus_data,
+  input  logic [CHUNK_W-1:0]   bus_data,       // from the skid entry, a cycle after acceptance
+  input  logic                 bus_zero,
   input  link_t                bus_link,
   input  logic                 bus_desc_valid,
   input  logic [28:0]          bus_desc,
@@ -43,7 +44,7 @@ module pb_write_bus
 
   always_ff @(posedge clk) begin
     wr_index_near <= bus_index;
-    wr_data_near <= bus_data;
+    wr_data_near <= bus_zero ? '0 : bus_data;
     wr_link_near <= bus_link;
     near_desc <= bus_desc;
   end

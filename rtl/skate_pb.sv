@@ -286,7 +286,7 @@ module skate_pb
   logic [6:0]         beat_bytes;
   logic [7:0]         beat_chunks;
   logic [2:0]         beat_cluster;
-  logic [CHUNK_W-1:0] beat_data;
+  logic [CHUNK_W-1:0] accepted_data;
   logic               beat_accept;
   logic               beat_admitted;
   logic               frame_error;
@@ -296,6 +296,7 @@ module skate_pb
   pb_ingress u_ingress (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .port_ready    (cfg_valid),
     .in_valid      (in_valid),
     .in_ready      (in_ready),
@@ -311,9 +312,9 @@ module skate_pb
     .beat_bytes    (beat_bytes),
     .beat_chunks   (beat_chunks),
     .beat_cluster  (beat_cluster),
-    .beat_data     (beat_data),
     .beat_accept   (beat_accept),
     .beat_admitted (beat_admitted),
+    .accepted_data (accepted_data),
     .frame_error   (frame_error),
     .drop          (drop),
     .discard       (discard)
@@ -377,7 +378,7 @@ module skate_pb
   logic                 desc_release;
   logic [SLICES-1:0]    bus_valid;
   logic [INDEX_W-1:0]   bus_index;
-  logic [CHUNK_W-1:0]   bus_data;
+  logic                 bus_zero;
   link_t                bus_link;
   logic                 bus_desc_valid;
   logic [POINTER_W-1:0] bus_desc_head;
@@ -388,6 +389,7 @@ module skate_pb
   pb_distributor u_distributor (
     .clk                 (clk),
     .reset               (reset),
+    .scan_en             (scan_en),
     .cfg_enable          (cfg_enable),
     .cfg_tail_threshold  (cfg_tail_threshold),
     .cfg_admit_threshold (cfg_admit_threshold),
@@ -398,7 +400,6 @@ module skate_pb
     .beat_bytes          (beat_bytes),
     .beat_chunks         (beat_chunks),
     .beat_cluster        (beat_cluster),
-    .beat_data           (beat_data),
     .beat_accept         (beat_accept),
     .beat_admitted       (beat_admitted),
     .ptr_valid           (ptr_valid),
@@ -409,7 +410,7 @@ module skate_pb
     .desc_release        (desc_release),
     .bus_valid           (bus_valid),
     .bus_index           (bus_index),
-    .bus_data            (bus_data),
+    .bus_zero            (bus_zero),
     .bus_link            (bus_link),
     .bus_desc_valid      (bus_desc_valid),
     .bus_desc_head       (bus_desc_head),
@@ -448,7 +449,8 @@ module skate_pb
     .reset_far      (reset_region[2]),
     .bus_valid      (bus_valid),
     .bus_index      (bus_index),
-    .bus_data       (bus_data),
+    .bus_data       (accepted_data),
+    .bus_zero       (bus_zero),
     .bus_link       (bus_link),
     .bus_desc_valid (bus_desc_valid),
     .bus_desc       ({bus_desc_head, bus_desc_length, bus_desc_cluster, bus_desc_error}),
@@ -469,6 +471,7 @@ module skate_pb
   pb_desc u_desc (
     .clk            (clk),
     .reset          (reset_region[3]),
+    .scan_en        (scan_en),
     .in_valid       (east_desc_valid),
     .in_desc        (east_desc),
     .desc_valid     (desc_valid),
