@@ -1,0 +1,645 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF of the top or the slice to the floorplan and scan targets."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+import tomllib
+from collections import defaultdict
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+# FLOORPLAN TARGETS
+TOP = {
+    "slices": 8,
+    "channel_max": 12.0,       # between neighbouring slices
+    "spine_min": 88.0,         # from the wire count at the busiest cut
+    "strip_min": 4.0,          # port strips along north and south
+    "east_keep": 12.0,         # east zone beyond the strip that the late change gives up
+    "strip_share": 0.05,
+    "utilization_max": 0.70,
+    "chains": 19,
+}
+SLICE = {
+    "utilization_min": 0.45,
+    "utilization_max": 0.56,   # 50% at the start, 56% in the revision without the east strip
+    "chains": 2,
+}
+
+ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+
+
+class Failure(Exception):
+    pass
+
+
+# LEF
+def read_lef(path, masters):
+    text = open(path).read()
+    for macro in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+        name, body = macro.groups()
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+        cls = re.search(r"CLASS\s+([A-Z]+)(?:\s+([A-Z]+))?", body)
+        pins = {}
+        layers = set()
+        for pin in re.finditer(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
+            direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+            pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            layers.update(re.findall(r"LAYER\s+(\S+)\s*;", pin.group(2)))
+        obstruction = re.search(r"^\s*OBS\b(.*?)^\s*END\s*$", body, re.S | re.M)
+        if obstruction:
+            layers.update(re.findall(r"LAYER\s+(\S+)\s*;", obstruction.group(1)))
+        masters[name] = {
+            "width": float(size.group(1)) if size else 0.0,
+            "height": float(size.group(2)) if size else 0.0,
+            "class": " ".join(part for part in cls.groups() if part) if cls else "",
+            "pins": pins,
+            "layers": layers,
+        }
+
+
+# DEF
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise Failure(f"the DEF has no {name} section")
+    return match.group(1)
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not units or not die:
+        raise Failure("the DEF has no units or die area")
+    scale = float(units.group(1))
+    design["die"] = [int(value) / scale for value in die.groups()]
+
+    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
+    if not rows:
+        raise Failure("the DEF has no rows")
+    design["rows"] = [(int(x) / scale, int(y) / scale, int(count) * int(step) / scale) for x, y, count, _, step, _ in rows]
+
+    components = {}
+    for statement in section(text, "COMPONENTS").split(";"):
+        match = re.match(r"\s*- (\S+) (\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", rest)
+        components[name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    design["components"] = components
+
+    pins = {}
+    for statement in section(text, "PINS").split(";"):
+        match = re.match(r"\s*- (\S+) \+ NET (\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, net, rest = match.groups()
+        direction = re.search(r"\+ DIRECTION (\w+)", rest)
+        layer = re.search(r"\+ LAYER (\S+)", rest)
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", rest)
+        pins[name] = {
+            "net": net,
+            "direction": direction.group(1) if direction else "INOUT",
+            "layers": set(re.findall(r"\+ LAYER (\S+)", rest)),
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "special": "+ SPECIAL" in rest or "+ USE POWER" in rest or "+ USE GROUND" in rest,
+        }
+        if layer is None and not pins[name]["special"]:
+            pins[name]["layers"] = set()
+    design["pins"] = pins
+
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section(text, "SPECIALNETS")))
+
+    nets = {}
+    routed_layers = set()
+    for statement in section(text, "NETS").split(";"):
+        match = re.match(r"\s*- (\S+)(.*)", statement, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        connections, _, wiring = rest.partition("+")
+        nets[name] = re.findall(r"\( (\S+) (\S+) \)", connections)
+        routed_layers.update(re.findall(r"(?:ROUTED|NEW) (M\d+)", wiring))
+    design["nets"] = nets
+    design["routed_layers"] = routed_layers
+
+    blockages = []
+    match = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    if match:
+        for box in re.finditer(r"PLACEMENT.*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(1)):
+            blockages.append([int(value) / scale for value in box.groups()])
+    design["blockages"] = blockages
+    return design
+
+
+# NETLIST QUERIES
+class Netlist:
+    def __init__(self, design, masters):
+        self.components = design["components"]
+        self.masters = masters
+        self.pins = design["pins"]
+        self.net_of = {}
+        self.loads = defaultdict(list)
+        self.driver = {}
+        self.port_nets = defaultdict(list)
+        for pin, info in self.pins.items():
+            self.port_nets[info["net"]].append(pin)
+            if info["direction"] == "INPUT":
+                self.driver[info["net"]] = ("PIN", pin)
+        for net, connections in design["nets"].items():
+            for component, pin in connections:
+                if component == "PIN":
+                    continue
+                self.net_of[(component, pin)] = net
+                direction = self.direction(component, pin)
+                if direction == "OUTPUT":
+                    self.driver[net] = (component, pin)
+                else:
+                    self.loads[net].append((component, pin))
+
+    def master(self, component):
+        return self.components[component]["master"]
+
+    def direction(self, component, pin):
+        master = self.masters.get(self.master(component))
+        if master is None:
+            raise Failure(f"no LEF for {self.master(component)}")
+        return master["pins"].get(pin, "INOUT")
+
+    def output(self, component):
+        master = self.masters[self.master(component)]
+        outputs = [pin for pin, direction in master["pins"].items() if direction == "OUTPUT"]
+        return self.net_of.get((component, outputs[0])) if len(outputs) == 1 else None
+
+
+def is_buffer(master):
+    return re.match(r"(BUF|INV|HB\d|CKINV)", master) is not None
+
+
+def is_scan_flop(master):
+    return master.startswith("SDF")
+
+
+def is_flop(master):
+    return re.match(r"(SDF|DFF|DHL|DLL|ASYNC)", master) is not None
+
+
+def clock_domain(netlist, flop):
+    net = netlist.net_of.get((flop, "CLK"))
+    for _ in range(64):
+        if net is None or net not in netlist.driver:
+            return None
+        component, pin = netlist.driver[net]
+        if component == "PIN":
+            return pin
+        master = netlist.master(component)
+        if master.startswith("ICG"):
+            net = netlist.net_of.get((component, "CLK"))
+        elif is_buffer(master):
+            net = netlist.net_of.get((component, "A"))
+        else:
+            return None
+    return None
+
+
+def follow_chain(netlist, start_net, end_port, slice_master):
+    """Flops of one chain from a scan input net to its scan output port, in order."""
+    flops = []
+    visits = []
+    net = start_net
+    current = None
+    for _ in range(200000):
+        targets = []
+        reached_end = False
+        frontier = [net]
+        seen = set()
+        while frontier:
+            here = frontier.pop()
+            if here in seen:
+                continue
+            seen.add(here)
+            if end_port in netlist.port_nets.get(here, []):
+                reached_end = True
+            for component, pin in netlist.loads.get(here, []):
+                master = netlist.master(component)
+                if is_scan_flop(master) and pin == "SI":
+                    if component != current:
+                        targets.append((component, "QN"))
+                elif master == slice_master and pin.startswith("scan_in["):
+                    targets.append((component, pin.replace("scan_in", "scan_out")))
+                elif is_buffer(master) and pin == "A":
+                    frontier.append(netlist.output(component))
+                elif component.startswith("scan_out_gate") and pin == "A":
+                    frontier.append(netlist.output(component))
+        if len(targets) > 1:
+            raise Failure(f"chain toward {end_port} forks after {current}: {[t[0] for t in targets]}")
+        if not targets:
+            if reached_end:
+                return flops, visits
+            return None, visits
+        component, out_pin = targets[0]
+        if is_scan_flop(netlist.master(component)):
+            flops.append(component)
+        else:
+            visits.append(component)
+        current = component
+        net = netlist.net_of.get((component, out_pin))
+        if net is None:
+            raise Failure(f"{component} {out_pin} drives no net")
+    raise Failure(f"chain toward {end_port} does not end")
+
+
+# CHECKS
+class Report:
+    def __init__(self):
+        self.failures = []
+
+    def check(self, condition, text):
+        print(("ok    " if condition else "FAIL  ") + text)
+        if not condition:
+            self.failures.append(text)
+
+    def note(self, text):
+        print("note  " + text)
+
+
+def std_cell_area(design, masters):
+    area = 0.0
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"].startswith("CORE") and master["class"] not in ("CORE WELLTAP", "CORE SPACER", "ENDCAP"):
+            area += master["width"] * master["height"]
+    return area
+
+
+def core_box(design):
+    left = min(row[0] for row in design["rows"])
+    bottom = min(row[1] for row in design["rows"])
+    right = max(row[0] + row[2] for row in design["rows"])
+    top = max(row[1] for row in design["rows"]) + 0.27
+    return left, bottom, right, top
+
+
+def footprint(component, master):
+    width, height = master["width"], master["height"]
+    if ORIENT.get(component["orient"], "R0") in ("R90", "R270", "MXR90", "MYR90"):
+        width, height = height, width
+    return component["x"], component["y"], component["x"] + width, component["y"] + height
+
+
+def pin_side(pin, die):
+    left, bottom, right, top = die
+    distances = {
+        "west": abs(pin["x"] - left),
+        "east": abs(right - pin["x"]),
+        "south": abs(pin["y"] - bottom),
+        "north": abs(top - pin["y"]),
+    }
+    return min(distances, key=distances.get)
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer)
+    return int(match.group(1)) if match else 0
+
+
+def check_layers(report, design, masters, level, top_layer, top_supply_layer, flow_dir):
+    highest = layer_number(top_layer)
+    pin_layers = set()
+    for pin in design["pins"].values():
+        if not pin["special"]:
+            pin_layers.update(pin["layers"])
+    report.check(all(layer_number(layer) <= highest for layer in pin_layers),
+                 f"signal pins on {sorted(pin_layers)}, at most {top_layer}")
+    supply = set(design["special_layers"])
+    for pin in design["pins"].values():
+        if pin["special"]:
+            supply.update(pin["layers"])
+    report.check(bool(supply) and all(layer_number(layer) <= layer_number(top_supply_layer) for layer in supply),
+                 f"supply wires and pins on {sorted(supply, key=layer_number)}, at most {top_supply_layer}")
+    if design["routed_layers"]:
+        report.check(all(layer_number(layer) <= highest for layer in design["routed_layers"]),
+                     f"signal wires on {sorted(design['routed_layers'], key=layer_number)}, at most {top_layer}")
+
+    settings = []
+    for script in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
+        for line in open(script):
+            match = re.search(r"set_routing_layers.*-(?:signal|clock)\s+\S+-(M\d+)", line)
+            if match:
+                settings.append((os.path.basename(script), match.group(1)))
+    if settings:
+        report.check(all(layer_number(layer) <= highest for _, layer in settings),
+                     f"routing layers set by the flow: {settings}, at most {top_layer}")
+    elif design["routed_layers"]:
+        report.check(False, f"the DEF is routed but no script in {flow_dir} sets the routing layers")
+    else:
+        report.note(f"no script in {flow_dir} sets routing layers yet; judged again once the design is routed")
+
+
+def check_scan(report, design, masters, chains, slice_master, pre_stitch, expected_domains):
+    netlist = Netlist(design, masters)
+    scan_flops = {name for name, component in design["components"].items() if is_scan_flop(component["master"])}
+    plain = [name for name, component in design["components"].items()
+             if is_flop(component["master"]) and not is_scan_flop(component["master"])]
+    report.check(all(".meta$" in name for name in plain),
+                 f"{len(plain)} plain flops, all first stages of synchronizers")
+
+    self_looped = sum(1 for flop in scan_flops
+                      if netlist.net_of.get((flop, "SI")) == netlist.net_of.get((flop, "QN")))
+    if self_looped:
+        text = f"scan chains not yet stitched: {self_looped} of {len(scan_flops)} scan flops read their own output"
+        if pre_stitch:
+            report.note(text + " (pre-stitch stage)")
+        else:
+            report.check(False, text)
+        return
+
+    in_chain = {}
+    for chain in range(chains):
+        start = f"scan_in[{chain}]"
+        end = f"scan_out[{chain}]"
+        if start not in design["pins"] or end not in design["pins"]:
+            report.check(False, f"chain {chain} has no port {start} or {end}")
+            continue
+        flops, visits = follow_chain(netlist, design["pins"][start]["net"], end, slice_master)
+        if flops is None:
+            report.check(False, f"chain {chain} does not reach {end}")
+            continue
+        through = [name for name in visits if netlist.master(name) == slice_master]
+        domains = {clock_domain(netlist, flop) for flop in flops}
+        expected = expected_domains.get(chain)
+        text = f"chain {chain}: {len(flops)} flops" + (f" through {', '.join(through)}" if through else "")
+        if flops:
+            text += f", clock {'/'.join(sorted(str(domain) for domain in domains))}"
+        report.check(bool(flops or through) and (expected is None or domains == {expected}), text)
+        for flop in flops:
+            if flop in in_chain:
+                report.check(False, f"{flop} is on chains {in_chain[flop]} and {chain}")
+            in_chain[flop] = chain
+    missing = scan_flops - set(in_chain)
+    report.check(not missing, f"{len(scan_flops) - len(missing)} of {len(scan_flops)} scan flops on a chain"
+                 + (f", first missing {sorted(missing)[0]}" if missing else ""))
+
+
+def check_top(report, design, masters, args):
+    die = design["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    report.note(f"die {width:.3f} x {height:.3f} um")
+
+    slices = {}
+    for name, component in design["components"].items():
+        match = re.fullmatch(r"u_slice(\d+)", name)
+        if match:
+            slices[int(match.group(1))] = component
+    report.check(sorted(slices) == list(range(TOP["slices"])), f"slices found: {sorted(slices)}")
+    if not slices:
+        return
+    slice_master = next(iter(slices.values()))["master"]
+    if slice_master not in masters:
+        raise Failure(f"no LEF for {slice_master}")
+    boxes = {index: footprint(component, masters[slice_master]) for index, component in slices.items()}
+
+    # Macro orientation and grid
+    for index, component in sorted(slices.items()):
+        want = "R0" if index < 4 else "MX"
+        have = ORIENT.get(component["orient"], component["orient"])
+        report.check(have == want and component["status"] in ("FIXED", "FIRM"),
+                     f"u_slice{index} {have} {component['status']}, wants {want} and fixed")
+    north = [boxes[index] for index in range(4) if index in boxes]
+    south = [boxes[index] for index in range(4, 8) if index in boxes]
+    for row in (north, south):
+        report.check(all(row[k][0] < row[k + 1][0] for k in range(len(row) - 1)), "slices in column order, west to east")
+    if len(north) == 4 and len(south) == 4:
+        report.check(min(box[1] for box in north) > max(box[3] for box in south), "slices 0 to 3 north of 4 to 7")
+
+        # Channels and spine
+        for row in (north, south):
+            for k in range(3):
+                gap = row[k + 1][0] - row[k][2]
+                report.check(0 < gap <= TOP["channel_max"], f"channel of {gap:.3f} um, at most {TOP['channel_max']}")
+        spine = min(box[1] for box in north) - max(box[3] for box in south)
+        report.check(spine >= TOP["spine_min"], f"spine {spine:.3f} um high, at least {TOP['spine_min']}")
+        strip_north = die[3] - max(box[3] for box in north)
+        strip_south = min(box[1] for box in south) - die[1]
+        report.check(min(strip_north, strip_south) >= TOP["strip_min"],
+                     f"port strips {strip_north:.3f} and {strip_south:.3f} um, at least {TOP['strip_min']}")
+        east_zone = die[2] - max(box[2] for box in north + south)
+        need = TOP["strip_share"] * width + TOP["east_keep"]
+        report.check(east_zone >= need, f"east zone {east_zone:.3f} um, at least {need:.3f}")
+
+    # Keep-outs
+    channels = []
+    for row in ([0, 1, 2, 3], [4, 5, 6, 7]):
+        for left, right in zip(row, row[1:]):
+            if left in boxes and right in boxes:
+                channels.append((boxes[left][2], boxes[left][1], boxes[right][0], boxes[left][3]))
+    intruders = []
+    for name, component in design["components"].items():
+        if name in ("u_slice%d" % index for index in slices) or component["x"] is None:
+            continue
+        master = masters.get(component["master"])
+        if master is None or not master["class"].startswith("CORE"):
+            continue
+        box = footprint(component, master)
+        for area in list(boxes.values()) + channels:
+            if box[0] < area[2] - 1e-3 and box[2] > area[0] + 1e-3 and box[1] < area[3] - 1e-3 and box[3] > area[1] + 1e-3:
+                intruders.append(name)
+                break
+    report.check(not intruders, f"{len(intruders)} cells on a slice or in a channel"
+                 + (f", first {intruders[0]}" if intruders else ""))
+    unplaced = [name for name, component in design["components"].items() if component["status"] == "UNPLACED"]
+    report.check(not unplaced, f"{len(unplaced)} unplaced cells" + (f", first {unplaced[0]}" if unplaced else ""))
+
+    # Utilization
+    left, bottom, right, top = core_box(design)
+    core = (right - left) * (top - bottom)
+    macros = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes.values())
+    utilization = (std_cell_area(design, masters) + macros) / core
+    report.check(utilization <= TOP["utilization_max"],
+                 f"utilization {100 * utilization:.1f}% (cells and slices over the core), at most {100 * TOP['utilization_max']:.0f}%")
+
+    # Pin sides
+    sides = {}
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["x"] is None:
+            report.check(False, f"pin {name} is not placed")
+            continue
+        sides[name] = pin_side(pin, die)
+    wrong = []
+    for name, side in sides.items():
+        base = name.split("[")[0]
+        cluster = re.match(r"c(\d)_", name)
+        if cluster:
+            index = int(cluster.group(1))
+            want = "north" if index < 4 else "south"
+            box = boxes.get(index)
+            inside = box is not None and box[0] <= design["pins"][name]["x"] <= box[2]
+            if side != want or not inside:
+                wrong.append(f"{name} {side}")
+        elif base == "clk":
+            pin = design["pins"][name]
+            if side not in ("west", "south") or pin["x"] - die[0] > 10 or pin["y"] - die[1] > 10:
+                wrong.append(f"{name} {side} ({pin['x']:.1f}, {pin['y']:.1f})")
+        elif base.startswith("desc_"):
+            if side != "east":
+                wrong.append(f"{name} {side}")
+        elif re.match(r"(in_|h|rst_n$|scan_)", base):
+            if side != "west":
+                wrong.append(f"{name} {side}")
+        else:
+            wrong.append(f"{name} has no side in the pin plan")
+    report.check(not wrong, f"{len(sides) - len(wrong)} of {len(sides)} pins on their edge"
+                 + (f", first wrong {wrong[:3]}" if wrong else ""))
+    strip = die[2] - TOP["strip_share"] * width
+    in_strip = [name for name, side in sides.items()
+                if side in ("north", "south") and design["pins"][name]["x"] > strip]
+    report.check(not in_strip, f"{len(in_strip)} north or south pins east of {strip:.3f} um"
+                 + (f", first {in_strip[0]}" if in_strip else ""))
+
+    # Slice abstract under the top's routes
+    slice_layers = {layer for layer in masters[slice_master]["layers"] if re.fullmatch(r"M\d+", layer)}
+    report.check(slice_layers and max(map(layer_number, slice_layers)) <= 6,
+                 f"{slice_master} abstract uses {sorted(slice_layers, key=layer_number)}, leaving M7 to the top")
+
+    return slice_master
+
+
+def check_slice(report, design, masters, args):
+    die = design["die"]
+    report.note(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+
+    macros = {name: component for name, component in design["components"].items()
+              if masters.get(component["master"], {}).get("class", "").startswith("BLOCK")}
+    boxes = {name: footprint(component, masters[component["master"]]) for name, component in macros.items()}
+    data = sorted((box[0], name) for name, box in boxes.items() if macros[name]["master"] == "fakeram_256x128")
+    links = [name for name, component in macros.items() if component["master"] == "fakeram7_256x32"]
+    report.check(len(data) == 4 and len(links) == 1, f"{len(data)} data macros and {len(links)} link macro")
+
+    # Macro orientation: pins are on the west edge as drawn, so each data
+    # pair has its pin edges facing across its logic channel.
+    def pin_edge(name):
+        return "west" if ORIENT.get(macros[name]["orient"]) in ("R0", "MX") else "east"
+    for first, second in (data[0:2], data[2:4]):
+        pair = (first[1], second[1])
+        report.check(pin_edge(pair[0]) == "east" and pin_edge(pair[1]) == "west",
+                     f"{pair[0]} and {pair[1]} face each other ({pin_edge(pair[0])}, {pin_edge(pair[1])} pin edges)")
+    for name in links:
+        report.check(macros[name]["status"] in ("FIXED", "FIRM"), f"{name} fixed")
+
+    # Keep-outs
+    left, bottom, right, top = core_box(design)
+    outside = [name for name, box in boxes.items()
+               if box[0] < left - 1e-3 or box[1] < bottom - 1e-3 or box[2] > right + 1e-3 or box[3] > top + 1e-3]
+    report.check(not outside, f"macros inside the core" + (f", not {outside}" if outside else ""))
+    names = sorted(boxes)
+    overlaps = [(a, b) for i, a in enumerate(names) for b in names[i + 1:]
+                if boxes[a][0] < boxes[b][2] and boxes[a][2] > boxes[b][0] and boxes[a][1] < boxes[b][3] and boxes[a][3] > boxes[b][1]]
+    report.check(not overlaps, "no macros overlap" + (f", {overlaps}" if overlaps else ""))
+    intruders = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if name in macros or master is None or not master["class"].startswith("CORE") or component["x"] is None:
+            continue
+        box = footprint(component, master)
+        if any(box[0] < area[2] - 1e-3 and box[2] > area[0] + 1e-3 and box[1] < area[3] - 1e-3 and box[3] > area[1] + 1e-3
+               for area in boxes.values()):
+            intruders.append(name)
+    report.check(not intruders, f"{len(intruders)} cells on a macro" + (f", first {intruders[0]}" if intruders else ""))
+    unplaced = [name for name, component in design["components"].items() if component["status"] == "UNPLACED"]
+    report.check(not unplaced, f"{len(unplaced)} unplaced cells" + (f", first {unplaced[0]}" if unplaced else ""))
+
+    # Utilization
+    core = (right - left) * (top - bottom)
+    macro_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes.values())
+    utilization = (std_cell_area(design, masters) + macro_area) / core
+    report.check(SLICE["utilization_min"] <= utilization <= SLICE["utilization_max"],
+                 f"utilization {100 * utilization:.1f}% (cells and macros over the core), "
+                 f"{100 * SLICE['utilization_min']:.0f} to {100 * SLICE['utilization_max']:.0f}%")
+
+    # Pin sides: cluster ports on the outer (north) edge, the rest on the spine edge
+    wrong = []
+    count = 0
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if pin["x"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        count += 1
+        side = pin_side(pin, die)
+        want = "north" if re.match(r"(hdr|gth)_", name) else "south"
+        if side != want:
+            wrong.append(f"{name} {side}")
+    report.check(not wrong, f"{count - len(wrong)} of {count} pins on their edge" + (f", first wrong {wrong[:3]}" if wrong else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=["skate_pb", "pb_slice"])
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("--lef", action="append", default=[], help="abstracts beyond the kit's (the slice's at the top)")
+    parser.add_argument("--limits", help="locked limits; default signoff/LEVEL.limits.toml")
+    parser.add_argument("--flow", help="folder of the level's layout scripts; default flow/LEVEL")
+    parser.add_argument("--pre-stitch", action="store_true", help="the DEF is from before the scan chains are stitched")
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        masters = {}
+        lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+        lefs += [os.path.join(PLATFORM, "lef", name) for name in ("fakeram_256x128.lef", "fakeram7_256x32.lef")]
+        for path in lefs + args.lef:
+            if not os.path.exists(path):
+                raise Failure(f"missing LEF {path}")
+            read_lef(path, masters)
+        if not os.path.exists(args.def_file):
+            raise Failure(f"missing DEF {args.def_file}")
+        design = read_def(args.def_file)
+        missing = sorted({component["master"] for component in design["components"].values()} - set(masters))
+        if missing:
+            raise Failure(f"no LEF for {missing}")
+
+        limits_path = args.limits or f"signoff/{args.level}.limits.toml"
+        with open(limits_path, "rb") as handle:
+            routing = tomllib.load(handle).get("routing")
+        if not routing or "top_layer" not in routing or "top_supply_layer" not in routing:
+            raise Failure(f"{limits_path} has no [routing] top_layer and top_supply_layer")
+
+        print(f"{args.level}: {args.def_file}")
+        if args.level == "skate_pb":
+            slice_master = check_top(report, design, masters, args)
+            domains = {16: "clk", 17: "clk", 18: "hclk"}
+            check_scan(report, design, masters, TOP["chains"], slice_master, args.pre_stitch, domains)
+        else:
+            check_slice(report, design, masters, args)
+            check_scan(report, design, masters, SLICE["chains"], None, args.pre_stitch, {0: "clk", 1: "clk"})
+        check_layers(report, design, masters, args.level, routing["top_layer"], routing["top_supply_layer"],
+                     args.flow or f"flow/{args.level}")
+    except (Failure, OSError, tomllib.TOMLDecodeError) as error:
+        print(f"FAIL  {error}")
+        return 1
+
+    if report.failures:
+        print(f"{len(report.failures)} failed")
+        return 1
+    print("floorplan and scan targets met")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
