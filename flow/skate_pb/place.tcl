@@ -100,6 +100,11 @@ foreach inst [$block getInsts] {
 # strips, beside the slice pins that they drive or read.
 buffer_ports -inputs -outputs
 
+# scan_en is held by case analysis, which buffer_ports passes over.
+set scan_enable_pin [[$block findBTerm scan_en] getBBox]
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port -net_name scan_en_port \
+  -location [list [expr {double([$scan_enable_pin xMax]) / $dbu + 1}] [expr {double([$scan_enable_pin yMin]) / $dbu}]]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

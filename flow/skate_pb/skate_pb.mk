@@ -3,7 +3,7 @@
 TOP_SETUP := flow/skate_pb/setup.tcl $(COMMON) $(TOP_SDC)
 TOP_CPUS ?= 8-11
 
-.PHONY: floorplan-top place-top check-top
+.PHONY: floorplan-top place-top image-top check-top
 
 floorplan-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb
@@ -43,3 +43,19 @@ $(TOP)/place.stamp: $(TOP)/scan.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(PNR) -log $(TOP)/logs/place.log flow/skate_pb/place.tcl > /dev/null
 	@cat $(TOP)/reports/place_summary.txt
+
+# PICTURE
+image-top: doc/images/skate_pb_place.png
+
+doc/images/skate_pb_place.png: $(TOP)/place.odb flow/skate_pb/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -no_splash -exit flow/skate_pb/image.tcl > $(TOP)/logs/image.log 2>&1
+
+# FLOORPLAN AND SCAN CHECK
+# Both levels' placed layouts, and a broken top that must fail on exactly its
+# four faults (a south slice not mirrored, ingress on the east edge, a
+# cluster pin in the east strip, an hclk chain on clk).
+check-top:
+	python3 scripts/check_floorplan.py pb_slice $(SLICE)/place.def
+	python3 scripts/check_floorplan.py skate_pb $(TOP)/place.def --lef $(SLICE)/pb_slice.lef
+	python3 scripts/check_floorplan.py skate_pb tests/cases/floorplan_bad.def --lef tests/cases/floorplan_bad_slice.lef \
+	  > $(TOP)/logs/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(TOP)/logs/check_bad_case.log
