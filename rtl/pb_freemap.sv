@@ -16,11 +16,15 @@ module pb_freemap
 );
 
   logic [CHUNKS-1:0]           free_map;     // 1 = free
-  logic [CHUNKS-1:0]           free_below;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CHUNKS-1:0]           free_below;   // the top bit, any chunk free, comes from the index tree
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [CHUNKS-1:0]           first_free;
-  logic [CHUNKS-1:0]           freed;
+  logic [CHUNKS-1:0]           taken;
+  logic [CHUNKS-1:0]           returned;
   logic [INDEX_W-1:0]          first_index;
   logic [POINTER_CREDIT_W-1:0] credits;
+  logic                        has_credit;
   logic                        take_q;
   logic                        allocate;
   logic                        double_free;
@@ -34,24 +38,42 @@ module pb_freemap
     .out (free_below)
   );
 
+  assign has_credit = credits != '0;
   assign first_free = free_map & ~{free_below[CHUNKS-2:0], 1'b0};
-  assign allocate = free_below[CHUNKS-1] && credits != '0;
+  assign taken = has_credit ? first_free : '0;
 
-  always_comb begin
-    first_index = '0;
-    for (int i = 0; i < CHUNKS; i++) begin
-      if (first_free[i]) begin
-        first_index = first_index | INDEX_W'(i);
+  // INDEX OF THE FIRST FREE CHUNK
+  // A binary tree of priority multiplexers beside the bitmap loop. Level l
+  // holds one node per 2^(l+1) chunks, with the lower l+1 bits of the index.
+  for (genvar level = 0; level < INDEX_W; level++) begin : g_level
+    localparam int COUNT = CHUNKS >> (level + 1);
+    logic [COUNT-1:0]          valid;
+    logic [COUNT-1:0][level:0] index;
+    for (genvar n = 0; n < COUNT; n++) begin : g_node
+      if (level == 0) begin : g_leaf
+        assign valid[n] = free_map[2*n] || free_map[2*n+1];
+        assign index[n] = !free_map[2*n];
+      end else begin : g_inner
+        logic left;
+        assign left = g_level[level-1].valid[2*n];
+        assign valid[n] = left || g_level[level-1].valid[2*n+1];
+        assign index[n] = left ? {1'b0, g_level[level-1].index[2*n]}
+                               : {1'b1, g_level[level-1].index[2*n+1]};
       end
     end
   end
 
+  assign first_index = g_level[INDEX_W-1].index[0];
+  assign allocate = has_credit && g_level[INDEX_W-1].valid[0];
+
   // FREE
+  // A free sets its bit whether or not it was already set, so the update
+  // needs no read of the bitmap. The double free shows only in the flag.
   assign double_free = free_valid && free_map[free_index];
 
   always_comb begin
-    freed = '0;
-    freed[free_index] = free_valid && !double_free;
+    returned = '0;
+    returned[free_index] = free_valid;
   end
 
   // BITMAP
@@ -59,7 +81,7 @@ module pb_freemap
     if (!rst_n) begin
       free_map <= '1;
     end else begin
-      free_map <= (free_map & ~(allocate ? first_free : '0)) | freed;
+      free_map <= (free_map & ~taken) | (returned & ~free_map);
     end
   end
 
