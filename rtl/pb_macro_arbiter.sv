@@ -21,43 +21,46 @@ module pb_macro_arbiter
 
   // Requesters in round-robin order: header, lane 0, lane 1
   logic [2:0] request;
+  logic [2:0] choice;                       // the read that goes if no write does
   logic [2:0] grant;
   logic [1:0] last;                         // requester granted most recently
 
-  assign request = write_valid ? 3'b000 : {lane_valid, header_valid};
+  assign request = {lane_valid, header_valid};
 
   always_comb begin
-    grant = 3'b000;
+    choice = 3'b000;
     case (last)
       2'd0: begin
         if (request[1]) begin
-          grant = 3'b010;
+          choice = 3'b010;
         end else if (request[2]) begin
-          grant = 3'b100;
+          choice = 3'b100;
         end else if (request[0]) begin
-          grant = 3'b001;
+          choice = 3'b001;
         end
       end
       2'd1: begin
         if (request[2]) begin
-          grant = 3'b100;
+          choice = 3'b100;
         end else if (request[0]) begin
-          grant = 3'b001;
+          choice = 3'b001;
         end else if (request[1]) begin
-          grant = 3'b010;
+          choice = 3'b010;
         end
       end
       default: begin
         if (request[0]) begin
-          grant = 3'b001;
+          choice = 3'b001;
         end else if (request[1]) begin
-          grant = 3'b010;
+          choice = 3'b010;
         end else if (request[2]) begin
-          grant = 3'b100;
+          choice = 3'b100;
         end
       end
     endcase
   end
+
+  assign grant = write_valid ? 3'b000 : choice;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,22 +75,24 @@ module pb_macro_arbiter
   end
 
   // MACRO CONTROL
+  // The read index is chosen without the write, which then only steers the
+  // last multiplexer in front of the macros.
+  logic [INDEX_W-1:0] read_index;
+
+  always_comb begin
+    read_index = header_index;
+    if (choice[1]) begin
+      read_index = lane_index[INDEX_W-1:0];
+    end
+    if (choice[2]) begin
+      read_index = lane_index[2*INDEX_W-1:INDEX_W];
+    end
+  end
+
   assign header_grant = grant[0];
   assign lane_grant = grant[2:1];
   assign macro_enable = write_valid || |request;
   assign macro_write = write_valid;
-
-  always_comb begin
-    macro_index = write_index;
-    if (grant[0]) begin
-      macro_index = header_index;
-    end
-    if (grant[1]) begin
-      macro_index = lane_index[INDEX_W-1:0];
-    end
-    if (grant[2]) begin
-      macro_index = lane_index[2*INDEX_W-1:INDEX_W];
-    end
-  end
+  assign macro_index = write_valid ? write_index : read_index;
 
 endmodule

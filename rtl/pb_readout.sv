@@ -101,7 +101,7 @@ module pb_readout
     logic [SLICE_W-1:0]    port;
     logic                  tag;
     logic [SLOT_W-1:0]     slot;
-    logic                  lane_free;
+    logic                  lane_free;      // a read may start in this cycle
     logic                  final_beat;
     logic [3*BEAT_W-1:0]   held;           // beats 1 to 3 of the chunk
     logic                  held_clk;
@@ -114,7 +114,6 @@ module pb_readout
     assign from_queue = count != 2'd0;
     assign head[lane] = from_queue ? queue[0] : grant_q;
     assign final_beat = sending && {1'b0, beat} == beats - 3'd1;
-    assign lane_free = !starting_q && (!sending || final_beat);
     assign read_valid[lane] = (from_queue || arriving) && lane_free;
     assign read_index[lane*INDEX_W +: INDEX_W] = head[lane].index;
     assign read_start[lane] = read_grant[lane];
@@ -153,11 +152,23 @@ module pb_readout
     end
 
     // BEAT STATE
+    // The lane is free in the next cycle when no read starts now and the
+    // chunk in flight sends its last beat in that cycle at the latest.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         starting_q <= 1'b0;
         sending <= 1'b0;
+        lane_free <= 1'b0;
       end else begin
+        if (read_start[lane]) begin
+          lane_free <= 1'b0;
+        end else if (starting_q) begin
+          lane_free <= link_beats <= 3'd2;
+        end else if (sending) begin
+          lane_free <= final_beat || {1'b0, beat} + 3'd2 == beats;
+        end else begin
+          lane_free <= 1'b1;
+        end
         starting_q <= read_start[lane];
         if (starting_q) begin
           sending <= link_beats != 3'd1;

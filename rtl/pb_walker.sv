@@ -218,13 +218,12 @@ module pb_walker
       end
     end
 
+    // The fields load in every cycle, and xq_valid marks the request.
     always_ff @(posedge clk) begin
-      if (reserve[tag]) begin
-        xq_slice[tag*SLICE_W +: SLICE_W] <= pointer[POINTER_W-1:INDEX_W];
-        xq_index[tag*INDEX_W +: INDEX_W] <= pointer[INDEX_W-1:0];
-        xq_free[tag] <= start[tag] ? head.free : free;
-        xq_slot[tag*SLOT_W +: SLOT_W] <= slot[tag];
-      end
+      xq_slice[tag*SLICE_W +: SLICE_W] <= pointer[POINTER_W-1:INDEX_W];
+      xq_index[tag*INDEX_W +: INDEX_W] <= pointer[INDEX_W-1:0];
+      xq_free[tag] <= start[tag] ? head.free : free;
+      xq_slot[tag*SLOT_W +: SLOT_W] <= slot[tag];
     end
 
     // UNUSED BEATS
