@@ -47,6 +47,10 @@ module pb_return_fifo
   logic [RETURN_DEPTH-1:0] filled;
   beat_t               stored [RETURN_DEPTH];
   logic [1:0]          skip [RETURN_DEPTH];
+  logic [RETURN_DEPTH-1:0] at_head;
+  logic                head_filled;
+  logic [1:0]          head_skip;
+  beat_t               head_beat;
   logic [1:0]          head_hit;
   logic                available;
   logic                pop;
@@ -86,7 +90,8 @@ module pb_return_fifo
 
     assign written[0] = beat_valid_q[0] && beat_slot_q[0] == SLOT_W'(s);
     assign written[1] = beat_valid_q[1] && beat_slot_q[1] == SLOT_W'(s);
-    assign leaves = pop && head == SLOT_W'(s);
+    assign at_head[s] = head == SLOT_W'(s);
+    assign leaves = pop && at_head[s];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -128,16 +133,28 @@ module pb_return_fifo
   // cycle before it could leave from the slot.
   assign head_hit[0] = beat_valid_q[0] && beat_slot_q[0] == head;
   assign head_hit[1] = beat_valid_q[1] && beat_slot_q[1] == head;
-  assign available = filled[head] || |head_hit;
-  assign pop = available && credits != '0;
-  assign passed = pop ? SLOT_W'(skip[head]) + SLOT_W'(1) : '0;
 
   always_comb begin
-    leaving = stored[head];
-    if (!filled[head] && head_hit[0]) begin
+    head_filled = 1'b0;
+    head_skip = 2'd0;
+    head_beat = '0;
+    for (int s = 0; s < RETURN_DEPTH; s++) begin
+      head_filled = head_filled | (at_head[s] && filled[s]);
+      head_skip = head_skip | (at_head[s] ? skip[s] : 2'd0);
+      head_beat = head_beat | (at_head[s] ? stored[s] : '0);
+    end
+  end
+
+  assign available = head_filled || |head_hit;
+  assign pop = available && credits != '0;
+  assign passed = pop ? SLOT_W'(head_skip) + SLOT_W'(1) : '0;
+
+  always_comb begin
+    leaving = head_beat;
+    if (!head_filled && head_hit[0]) begin
       leaving = beat_q[0];
     end
-    if (!filled[head] && head_hit[1]) begin
+    if (!head_filled && head_hit[1]) begin
       leaving = beat_q[1];
     end
   end
