@@ -35,23 +35,25 @@ set_output_delay {*}$outside -max 400 $cluster_out
 set_output_delay {*}$outside -min 0 $cluster_out
 
 # Spine ports registered at both ends: the top takes 610 ps of the 915 ps
-# left after uncertainty, the slice keeps 305 ps.
+# left after uncertainty, the slice keeps 305 ps. The top holds these inputs
+# stable for 30 ps after the mean clock arrival, and the slice pads its input
+# registers for the rest of their hold.
 set spine_in [get_ports {rst_n port_enable wr_* ptr_take xg_valid xg_port* xg_tag xg_index* xg_free xg_slot* xr_valid* xr_slot* xr_bytes* xr_end* xr_data*}]
 set spine_out [get_ports {ptr_valid ptr_index* ptr_freed ptr_double_free xq_* xg_ready* xd_*}]
 set_input_delay {*}$outside -max 610 $spine_in
-set_input_delay {*}$outside -min 0 $spine_in
+set_input_delay {*}$outside -min 30 $spine_in
 set_output_delay {*}$outside -max 610 $spine_out
 set_output_delay {*}$outside -min 0 $spine_out
 
 # Link entries cross the spine unregistered, from xl_ of one slice to
 # xr_link of another in the same cycle. Each slice keeps 130 ps and the
-# spine 655 ps.
+# spine 655 ps. Their hold is split as for the registered spine ports.
 set link_out [get_ports xl_*]
 set link_in [get_ports xr_link*]
 set_output_delay {*}$outside -max 785 $link_out
 set_output_delay {*}$outside -min 0 $link_out
 set_input_delay {*}$outside -max 785 $link_in
-set_input_delay {*}$outside -min 0 $link_in
+set_input_delay {*}$outside -min 30 $link_in
 
 # Scan ports at a quarter of the period.
 set scan_in [get_ports {scan_en scan_in*}]
