@@ -8,7 +8,7 @@ RTL := rtl/pb_pkg.sv $(filter-out rtl/pb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-slice floorplan-slice place-slice abstract-slice views-slice image-slice synth-top model lint FORCE
+.PHONY: all synth-slice floorplan-slice place-slice clock-slice abstract-slice views-slice image-slice synth-top model lint FORCE
 
 all: place-slice
 
@@ -70,6 +70,15 @@ $(SLICE)/place.stamp: $(SLICE)/scan.odb FORCE
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(PNR) -log $(SLICE)/logs/place.log flow/pb_slice/place.tcl > /dev/null
 	@grep -h -E "^(wns|tns|hold|utilization)" $(SLICE)/reports/place_summary.txt || true
+
+clock-slice: $(SLICE)/clock.odb
+
+$(SLICE)/clock.stamp: $(SLICE)/place.odb FORCE
+	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/clock.tcl,$(PNR))
+
+$(SLICE)/clock.odb: $(SLICE)/clock.stamp
+	$(PNR) -log $(SLICE)/logs/clock.log flow/pb_slice/clock.tcl > /dev/null
+	@cat $(SLICE)/reports/clock_summary.txt
 
 # The timing view leaves out the input drivers, which the top gives itself.
 $(SLICE)/pb_slice_slow.lib: $(SLICE)/place.odb flow/pb_slice/views.tcl

@@ -7,12 +7,22 @@ set sdc constraints/pb_slice.func.sdc
 file mkdir $out/reports
 
 # LIBRARIES
-# One corner a session: the slow one, where setup is judged.
-foreach lib [cell_libraries slow] {
-  read_liberty $lib
+# The slow corner alone, where setup is judged, unless a stage names more.
+# The memories have one view, which serves every corner.
+if {![info exists corners]} {
+  set corners slow
 }
-foreach lib $macro_libs {
-  read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  foreach lib [concat [cell_libraries $corner] $macro_libs] {
+    if {[llength $corners] > 1} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty $lib
+    }
+  }
 }
 
 # A saved stage with its constraints, wires and cell choice.
