@@ -125,20 +125,23 @@ as the top's do. Of the 943 ps period, 28 ps of setup uncertainty leaves 915 ps
 to share between the slice and the logic outside it. Every port has a minimum
 delay of 0.
 
-=================== ============================ ======= ======= ==============
-Group               Ports                        Input   Output  Slice keeps
-=================== ============================ ======= ======= ==============
-Cluster             ``hdr_*``, ``gth_*``         350 ps  400 ps  565 ps in,
-                                                                 515 ps out
-Spine, registered   ``rst_n``, ``port_enable``,  610 ps  610 ps  305 ps
-                    ``wr_*``, ``ptr_*``,
+=================== ============================ ========= ======= ==============
+Group               Ports                        Input     Output  Slice keeps
+=================== ============================ ========= ======= ==============
+Cluster             ``hdr_*``, ``gth_*``         0 to 350  0 to    565 ps in,
+                                                           400     515 ps out
+Spine, registered   ``rst_n``, ``port_enable``,  30 to 610 0 to    305 ps
+                    ``wr_*``, ``ptr_*``,                   610
                     ``xq_*``, ``xg_*``, ``xd_*``,
                     ``xr_*`` but ``xr_link*``
-Link crossing       ``xl_*`` out,                785 ps  785 ps  130 ps
-                    ``xr_link*`` in
-Scan                ``scan_*``                   236 ps  236 ps  (25%)
-Slice number        ``slice_id``                 610 ps          constant
-=================== ============================ ======= ======= ==============
+Link crossing       ``xl_*`` out,                30 to 785 0 to    130 ps
+                    ``xr_link*`` in                        785
+Scan                ``scan_*``                   0 to 236  0 to    (25%)
+                                                           236
+Slice number        ``slice_id``                 0 to 610          constant
+=================== ============================ ========= ======= ==============
+
+Delays are in ps, minimum to maximum.
 
 The cluster budgets are the top's (330 ps in, 380 ps out at the die edge) with
 20 ps added for the port strip, one top buffer and about 4 um of wire between
@@ -156,14 +159,34 @@ register in the spine. Each slice keeps 130 ps, which its port registers meet
 only near the pins (93 ps out and 26 ps in at the first placement), and the
 spine gets 655 ps for a crossing of up to about 650 um.
 
+The minimum input delay of the spine and link ports is 30 ps. The top holds
+these inputs stable for that long after the mean clock arrival, and the slice
+pads its input registers for the rest of their hold. With 0 there, as at the
+die edge, the first clock tree trial of the slice could not close hold at the
+fast corner with 6,200 buffers, while 30 ps closed it with 4,200 (see the run
+record of the first clock tree). The cluster inputs keep the top's minimum of 0.
+
 ``slice_id`` is tied at the top and never switches, so the paths from it are
 false. In shift mode every port has a quarter of the 10 ns period.
+
+Clock tree
+----------
+
+The clock enters at the middle of the spine edge. The tree is built of
+BUFx12f, BUFx16f and BUFx24 cells, with the memories among its sinks, and
+reaches every register in six levels. At the slow corner its latency is 194 to
+207 ps with 13 ps of skew, which is about 50 ps over the 150 ps that the plan
+leaves the slice. The top's trunk then has about 390 ps of the 595 ps limit.
+
+Each memory input needs about five hold buffers at the fast corner, since the
+memories ask 50 ps of hold. From the clock tree on, scan_en is left free, so
+that the shift paths of the chains get hold repair in the same pass.
 
 Status
 ------
 
 The floorplan, grid, scan swap, stitch and timing-driven placement run from
-``make place-slice``. The timing figures come from placed wires and ideal
-clocks at the slow corner, with the memories' typical-only views derated by
-10%, so they are estimates. Static drop, routing and the clock tree have not
-been run on the slice.
+``make place-slice``, and the clock tree from ``make clock-slice``. The timing
+figures come from placed wires at the slow and fast corners, with the
+memories' typical-only views derated by 10%, so they are estimates. Static
+drop and routing have not been run on the slice.

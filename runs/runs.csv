@@ -3,3 +3,5 @@ pb_slice_synth_1,pb_slice,synthesis,,,,,,8121.5,pb_slice_first_placement.rst
 pb_slice_place_1,pb_slice,placement,41.1,0.0,-7.1,,,,pb_slice_first_placement.rst
 pb_slice_place_2,pb_slice,placement,44.9,0.0,-7.3,,,,pb_slice_first_placement.rst
 pb_slice_place_3,pb_slice,placement,37.3,0.0,-8.4,,,8760,pb_slice_first_placement.rst
+pb_slice_clock_1,pb_slice,clock tree,-6.4,,-23.6,,,,pb_slice_first_clock_tree.rst
+pb_slice_clock_2,pb_slice,clock tree,-5.8,-35.8,3.5,,,,pb_slice_first_clock_tree.rst
