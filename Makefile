@@ -33,7 +33,7 @@ $(SLICE)/synth.v: $(SLICE)/synth.stamp
 	SYNTH_TOP=pb_slice SYNTH_OUT=$(SLICE) SYNTH_RTL="rtl/pb_pkg.sv rtl/pb_slice.sv" SYNTH_SDC=$(SLICE_SDC) \
 	SYNTH_BLACKBOXES= SYNTH_BOX_LIBS= \
 	$(SYNTH) > $(SLICE)/logs/synth.log 2>&1
-	@grep -h -E "^(Cells|Area|Registers|Worst|Total)" $(SLICE)/synth_results.txt || true
+	@grep -h -E "^(cells|registers|area|worst slack)" $(SLICE)/synth_results.txt || true
 
 # SLICE LAYOUT
 SLICE_SETUP := flow/pb_slice/setup.tcl $(COMMON) $(SLICE_SDC)
@@ -55,7 +55,10 @@ $(SLICE)/pdn.stamp: $(SLICE)/floorplan.odb FORCE
 $(SLICE)/pdn.odb: $(SLICE)/pdn.stamp
 	$(PNR) -log $(SLICE)/logs/pdn.log flow/pb_slice/pdn.tcl > /dev/null
 
-$(SLICE)/pb_slice.lef: $(SLICE)/pdn.odb flow/pb_slice/abstract.tcl
+$(SLICE)/abstract.stamp: $(SLICE)/pdn.odb FORCE
+	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/abstract.tcl,$(PNR))
+
+$(SLICE)/pb_slice.lef: $(SLICE)/abstract.stamp
 	$(PNR) -log $(SLICE)/logs/abstract.log flow/pb_slice/abstract.tcl > /dev/null
 
 $(SLICE)/scan.stamp: $(SLICE)/pdn.odb FORCE
@@ -81,7 +84,10 @@ $(SLICE)/clock.odb: $(SLICE)/clock.stamp
 	@cat $(SLICE)/reports/clock_summary.txt
 
 # The timing view leaves out the input drivers, which the top gives itself.
-$(SLICE)/pb_slice_slow.lib: $(SLICE)/place.odb flow/pb_slice/views.tcl
+$(SLICE)/views.stamp: $(SLICE)/place.odb FORCE
+	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/views.tcl,$(PNR))
+
+$(SLICE)/pb_slice_slow.lib: $(SLICE)/views.stamp
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE)/view.sdc
 	$(PNR) -log $(SLICE)/logs/views.log flow/pb_slice/views.tcl > /dev/null
 
@@ -105,7 +111,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	SYNTH_TOP=skate_pb SYNTH_OUT=$(TOP) SYNTH_RTL="rtl/pb_pkg.sv rtl/skate_pb.sv" SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_BLACKBOXES=pb_slice SYNTH_BOX_LIBS="$(TOP_BOX_LIBS)" \
 	$(SYNTH) > $(TOP)/logs/synth.log 2>&1
-	@grep -h -E "^(Cells|Area|Registers|Worst|Total)" $(TOP)/synth_results.txt || true
+	@grep -h -E "^(cells|registers|area|worst slack)" $(TOP)/synth_results.txt || true
 
 -include flow/skate_pb/skate_pb.mk
 

@@ -20,6 +20,13 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup
 detailed_placement
+
+# Repair can put a buffer over a macro, on the straight line from a channel to
+# a pin below the memory, and legalization then moves it 10 um or more. A
+# second pass repairs from the legal places.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement
 
 # REPORTS

@@ -25,11 +25,13 @@ foreach corner $corners {
   }
 }
 
-# A saved stage with its constraints, wires and cell choice.
+# A saved stage with its constraints, wires, layers and cell choice. The
+# slice routes on M2 to M6, and its clock on M4 and above.
 proc load_stage {name} {
   global out sdc dont_use_cells
   read_db $out/$name.odb
   read_sdc $sdc
   source flow/common/rc.tcl
+  set_routing_layers -signal M2-M6 -clock M4-M6
   set_dont_use $dont_use_cells
 }
