@@ -31,5 +31,11 @@ at the fast corner, at the ``xr_link`` inputs, whose 130 ps of setup budget
 leaves hold repair little room. The memories' inputs took most of the 5,046
 hold buffers.
 
-Not checked: whether the lane pins under the memories route, which needs
-global routing.
+A trial global route of that clock tree database, on M2 to M6 with the
+platform's 25% capacity adjustment, used 21.9% of the tracks and left no
+edge short of tracks. 49 edges exceeded the adjusted capacity by 50 tracks in
+all, 43 of them on M6. The tightest spot was the read data pins of
+``g_data[1]`` (47.9, 82.1 um), at 99% of what detailed routing can fill.
+
+Not checked: detailed routing, and whether the lane pins under the memories
+route clean.

@@ -7,4 +7,4 @@ pb_slice_clock_1,pb_slice,clock tree,-6.4,,-23.6,,,,pb_slice_first_clock_tree.rs
 pb_slice_clock_2,pb_slice,clock tree,-5.8,-35.8,3.5,,,,pb_slice_first_clock_tree.rst
 pb_slice_place_4,pb_slice,placement,-31.7,-31.7,-3.9,,,,pb_slice_repair_over_macros.rst
 pb_slice_place_5,pb_slice,placement,36.9,0.0,-3.9,,,,pb_slice_repair_over_macros.rst
-pb_slice_clock_3,pb_slice,clock tree,-4.7,-35.2,-1.1,,,,pb_slice_repair_over_macros.rst
+pb_slice_clock_3,pb_slice,clock tree,-4.7,-35.2,-1.1,0,,,pb_slice_repair_over_macros.rst
