@@ -125,23 +125,21 @@ as the top's do. Of the 943 ps period, 28 ps of setup uncertainty leaves 915 ps
 to share between the slice and the logic outside it. Every port has a minimum
 delay of 0.
 
-=================== ============================ ========= ======= ==============
-Group               Ports                        Input     Output  Slice keeps
-=================== ============================ ========= ======= ==============
-Cluster             ``hdr_*``, ``gth_*``         0 to 350  0 to    565 ps in,
-                                                           400     515 ps out
-Spine, registered   ``rst_n``, ``port_enable``,  30 to 610 0 to    305 ps
-                    ``wr_*``, ``ptr_*``,                   610
-                    ``xq_*``, ``xg_*``, ``xd_*``,
-                    ``xr_*`` but ``xr_link*``
-Link crossing       ``xl_*`` out,                30 to 785 0 to    130 ps
-                    ``xr_link*`` in                        785
-Scan                ``scan_*``                   0 to 236  0 to    (25%)
-                                                           236
-Slice number        ``slice_id``                 0 to 610          constant
-=================== ============================ ========= ======= ==============
+================= ============================= ======= ======= ======= ======= ===========
+Group             Ports                         In min  In max  Out min Out max Slice keeps
+================= ============================= ======= ======= ======= ======= ===========
+Cluster           ``hdr_*``, ``gth_*``          0       350     0       400     565 in,
+                                                                                515 out
+Spine, registered ``rst_n``, ``port_enable``,   30      610     0       610     305
+                  ``wr_*``, ``ptr_*``,
+                  ``xq_*``, ``xg_*``, ``xd_*``,
+                  ``xr_*`` but ``xr_link*``
+Link crossing     ``xl_*`` out, ``xr_link*`` in 30      785     0       785     130
+Scan              ``scan_*``                    0       236     0       236     25%
+Slice number      ``slice_id``                  0       610                     constant
+================= ============================= ======= ======= ======= ======= ===========
 
-Delays are in ps, minimum to maximum.
+Delays are in ps.
 
 The cluster budgets are the top's (330 ps in, 380 ps out at the die edge) with
 20 ps added for the port strip, one top buffer and about 4 um of wire between
