@@ -122,8 +122,7 @@ Port budgets
 
 The slice's port delays count from the mean clock arrival at its registers,
 as the top's do. Of the 943 ps period, 28 ps of setup uncertainty leaves 915 ps
-to share between the slice and the logic outside it. Every port has a minimum
-delay of 0.
+to share between the slice and the logic outside it.
 
 ================= ============================= ======= ======= ======= ======= ===========
 Group             Ports                         In min  In max  Out min Out max Slice keeps
@@ -155,7 +154,8 @@ Link entries leave ``xl_`` of one slice and enter ``xr_link`` of the slice of
 the requesting port in the same cycle (cycle 2 of the chain walk), with no
 register in the spine. Each slice keeps 130 ps, which its port registers meet
 only near the pins (93 ps out and 26 ps in at the first placement), and the
-spine gets 655 ps for a crossing of up to about 650 um.
+spine gets 655 ps for a crossing of up to about 650 um (three slices and
+three channels east to west, and the spine's height).
 
 The minimum input delay of the spine and link ports is 30 ps. The top holds
 these inputs stable for that long after the mean clock arrival, and the slice
