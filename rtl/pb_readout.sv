@@ -50,15 +50,15 @@ module pb_readout
     logic [SLOT_W-1:0]  slot;
   } grant_t;
 
-  grant_t       grant_q;
-  logic         grant_valid_q;
-  grant_t       issued;
-  logic [SLICE_W-1:0] reading_port;        // the read whose data is out of the macros
-  logic         reading_tag;
-  logic [SLOT_W-1:0] reading_slot;
-  logic [1:0]   reading_lane;
-  link_t        link;
-  logic [2:0]   link_beats;
+  grant_t             grant_q;
+  logic               grant_valid_q;
+  grant_t             issued;
+  logic [SLICE_W-1:0] reading_port;      // the read whose data leaves the macros
+  logic               reading_tag;
+  logic [SLOT_W-1:0]  reading_slot;
+  logic [1:0]         reading_lane;
+  link_t              link;
+  logic [2:0]         link_beats;
 
   // GRANT REGISTER
   always_ff @(posedge clk) begin
@@ -77,8 +77,8 @@ module pb_readout
   // Each lane holds up to two grants. A read starts only when its lane sends
   // the last beat of the previous chunk in that cycle, or is idle, because the
   // first beat of a read leaves in the cycle after it.
-  grant_t       head [2];
-  logic [1:0]   read_start;
+  grant_t             head [2];
+  logic [1:0]         read_start;
 
   assign link = read_link;
   assign link_beats = beats_of(link.bytes);

@@ -59,7 +59,7 @@ module pb_walker
   logic         room_one;
   logic         room_two;
   logic         prefer_tag1;
-  logic [SLOT_W-1:0] slot [2];
+  logic [SLOT_W-1:0] slot [2];     // first reserved slot of each tag's request
 
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
