@@ -19,8 +19,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [get_ports -filter "direction == output" {hdr_* gth_*}]
-set_load 10 [get_ports -filter "direction == output" {scan_* ptr_* xq_* xg_* xd_* xl_*}]
+set_load 5 [get_ports {hdr_* gth_*}]
+set_load 10 [get_ports {rst_n port_enable slice_id* scan_* wr_* ptr_* xq_* xg_* xd_* xl_* xr_*}]
 
 # PORT BUDGETS
 # Every port at a quarter of the period.
