@@ -84,7 +84,7 @@ $(SLICE)/clock.odb: $(SLICE)/clock.stamp
 	@cat $(SLICE)/reports/clock_summary.txt
 
 # The timing view leaves out the input drivers, which the top gives itself.
-$(SLICE)/views.stamp: $(SLICE)/place.odb FORCE
+$(SLICE)/views.stamp: $(SLICE)/clock.odb FORCE
 	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/views.tcl,$(PNR))
 
 $(SLICE)/pb_slice_slow.lib: $(SLICE)/views.stamp

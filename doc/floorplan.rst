@@ -184,7 +184,11 @@ Status
 ------
 
 The floorplan, grid, scan swap, stitch and timing-driven placement run from
-``make place-slice``, and the clock tree from ``make clock-slice``. The timing
+``make place-slice``, and the clock tree from ``make clock-slice``. The
+abstract (``make abstract-slice``) is written from the power grid database,
+with its pins and supply straps, and the slow-corner timing view (``make
+views-slice``) from the clock tree database, so that the top sees the
+slice's own latency and a clock pin of one buffer. The timing
 figures come from placed wires at the slow and fast corners, with the
 memories' typical-only views derated by 10%, so they are estimates. Static
 drop and routing have not been run on the slice.
