@@ -5,10 +5,58 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# ZONES
+# The ingress, the distributor, the AHB slave and its crossings stay in the
+# west zone beside their pins, and the descriptor queue in the east zone. The
+# placer would otherwise pull them to the middle of the spine, where the write
+# bus fans out, and leave the ingress pins 340 um from their registers.
+# Synthesis keeps only the registers' names, so the fences hold the registers
+# and the logic between them follows.
+set slice_boxes [lmap inst [$block getInsts] {
+  if {![string match u_slice* [$inst getName]]} continue
+  $inst getBBox
+}]
+set core [$block getCoreArea]
+set halo [expr {round(3.54 * $dbu)}]
+set west_edge [expr {[tcl::mathfunc::min {*}[lmap box $slice_boxes { $box xMin }]] - $halo}]
+set east_edge [expr {[tcl::mathfunc::max {*}[lmap box $slice_boxes { $box xMax }]] + $halo}]
+
+proc fence {name x1 x2 patterns} {
+  global block core
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 [$core yMin] $x2 [$core yMax]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "zone $name holds $count registers"
+}
+
+fence west_zone [$core xMin] $west_edge {u_ingress.* u_distributor.* u_ahb.* u_config_sync.* u_reset_sync.u_*}
+fence east_zone $east_edge [$core xMax] {u_desc.*}
+
 # GLOBAL PLACEMENT
 # The top's cells cover a few percent of the free core, so the target density
 # only bounds the crowding around the ends of the spine.
 global_placement -timing_driven -routability_driven -density 0.5
+
+# Repair puts a new buffer into the group of the cell that it drives from, so
+# a buffer halfway down a wire out of a zone would be pulled back into it at
+# legalization. The zones have done their work once the cells are placed.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # SCAN CHAINS
 # Chains 16 and 17 take the top's clk registers and chain 18 its hclk
