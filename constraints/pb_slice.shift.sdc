@@ -23,13 +23,16 @@ set_load 5 [get_ports {hdr_* gth_*}]
 set_load 10 [get_ports {rst_n port_enable slice_id* scan_* wr_* ptr_* xq_* xg_* xd_* xl_* xr_*}]
 
 # PORT BUDGETS
-# Every port at a quarter of the period.
+# Every port at a quarter of the period. The spine and link inputs keep the
+# functional mode's hold split, in which the top holds them 30 ps.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
+set spine_in [get_ports {rst_n port_enable wr_* ptr_take xg_valid xg_port* xg_tag xg_index* xg_free xg_slot* xr_*}]
 set_input_delay {*}$outside -max 2500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 30 $spine_in
 set_output_delay {*}$outside -max 2500 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
