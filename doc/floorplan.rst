@@ -192,3 +192,162 @@ slice's own latency and a clock pin of one buffer. The timing
 figures come from placed wires at the slow and fast corners, with the
 memories' typical-only views derated by 10%, so they are estimates. Static
 drop and routing have not been run on the slice.
+
+Top floorplan
+=============
+
+The top ``skate_pb`` holds the eight slices in two rows of four, with the
+spine between the rows. The spine is the top's own logic region. It carries
+the write bus east from the ingress, the crossbar's arbiters and return
+multiplexers and the read-out lanes between the slices. The west zone holds
+the ingress, the distributor and the AHB slave beside their pins, and the east
+zone holds the descriptor queue. Each slice's cluster ports sit on the die
+edge straight outside its outer edge, with their top buffers in a narrow port
+strip.
+
+.. image:: images/skate_pb_place.png
+
+The picture shows the placed top as cell density, with the slices in red.
+
+Outline
+-------
+
+The die follows from the slice's abstract (176.526 x 99.36 um) and the zones
+below. Slices sit on a 0.432 um grid, a common multiple of the site and of
+the M3 and M5 pitches, so that their edge pins stay on the top's tracks.
+
+=============== ==================== ==========================================
+Region          Size (um)            Reason
+=============== ==================== ==========================================
+West zone       40.176               ingress skid, distributor, AHB slave and
+                                     crossings, about 1,400 um2 of cells (13%)
+Slice columns   4 x 176.526
+Channels        5.778 to 6.210       no cells, at most 12
+East zone       53.298               5% of the width (40.889) for the late
+                                     change, and 12.41 for the descriptor stage
+Port strips     4.32                 16 rows, of which the core margin and
+                                     the slices' halo leave 6 for the cluster
+                                     ports' buffers
+Spine           90.18                167 row pairs, see below
+Die             817.776 x 297.54     2.75 to 1
+=============== ==================== ==========================================
+
+The width solves W = (x + 12) / 0.95, where x = 764.478 um is the east edge
+of the slices, so the descriptor stage keeps 12 um once the east 5% is given
+up. The height is two strips, two slices and the spine.
+
+The channels carry no top wire, because every east-west wire runs in the
+spine and every cluster port lands on its slice's outer edge. They are kept
+to about 6 um, which is the slices' 2 um halos and room for the grid, and have
+neither rows nor cells. The outline is 2.75 to 1 rather than 3 to 1 because
+the slice came out narrower than the plan's estimate and the channels need
+less than 12 um.
+
+Spine
+-----
+
+We size the spine by its east-west wires at the busiest cut. On the first
+placement of the full top, the nets that cross each column boundary are:
+
+======================= =====
+Cut                     Nets
+======================= =====
+Columns 0 and 1         2,068
+Columns 1 and 2         2,341
+Columns 2 and 3         1,991
+Column 3 and east zone  108
+======================= =====
+
+The middle cut carries the far write-bus stage (about 570 wires), eight
+read-out lanes of 143 wires, the eight slices' chunk requests (272) and link
+entries (192), and the pointer supply of the east half. The plan estimated
+2,500.
+
+Horizontal tracks are on M2, M4 and M6, 64 per um as drawn. The M2 rails and
+the cells' pin access take most of M2, and the M6 straps about 7% of M6, which
+leaves about 36 usable tracks per um. We keep the through wires to about 72% of
+them and leave the rest to the spine's own cells. That gives
+2,341 / (0.72 x 36) = 90.3 um, taken as 90.18 um (167 row pairs). The
+floorplan check holds the spine to at least 86.94 um, the height at which the
+through wires would take three quarters of the usable tracks.
+
+A global route of the first placement (all layers derated by 30%) agreed. It
+left 510 gcell edges over by at most two tracks, all in the dense middle of
+the spine, and used 37% of M4 and M6.
+
+Slices
+------
+
+Slice i is in column i % 4 and row i / 4. The north row is placed as drawn
+(R0) and the south row mirrored in y (MX), so that every slice has its cluster
+pins on the die edge and its spine pins on the spine. The slices are found by
+name (``u_slice*``) and fixed.
+
+===== ======== ========= ======
+Row   Slices   y (um)    Orient
+===== ======== ========= ======
+north 0 to 3   193.86    R0
+south 4 to 7   4.32      MX
+===== ======== ========= ======
+
+Columns 0 to 3 start at x = 40.176, 222.912, 405.216 and 587.952 um.
+
+The rows keep 2 um from the slices along the spine and the strips, for pin
+access. Beside the slices' east and west edges the rows are cut 3.54 um back,
+which removes the rows of the channels entirely. Placement blockages cover the
+channels as well.
+
+During global placement the ingress, distributor, AHB slave, configuration
+crossing and reset synchronizers are fenced into the west zone and the
+descriptor queue into the east zone. Without the fences the placer pulled the
+ingress and the distributor to the middle of the spine, where the write bus
+fans out, and left the ingress registers 340 um from their pins. The fences
+are removed before repair. Otherwise a repair buffer on a wire that leaves a
+zone joins the zone's group and is pulled back into it, and one such buffer
+moved 221 um and cost 110 ps.
+
+Pins
+----
+
+All pins are found by name pattern. West and east pins are on M4, north and
+south pins on M5.
+
+====== ====================== ================================================
+Edge   Span (um)              Ports
+====== ====================== ================================================
+west   3                      ``clk``, at the southwest corner
+west   10 to 98.68            ``rst_n``, ``scan_*``
+west   105.68 to 191.86       ``in_*``, facing the spine
+west   198.86 to 292.54       ``h*`` (AHB, ``hclk``, ``hresetn``)
+east   133.68 to 163.86       ``desc_*``, in bus order
+north  over slices 0 to 3     ``c0_*`` to ``c3_*``
+south  under slices 4 to 7    ``c4_*`` to ``c7_*``
+====== ====================== ================================================
+
+Each cluster port is placed at the x of the slice pin that it feeds, on the
+die edge straight outside it, so its buffer in the port strip needs about
+4 um of wire on each side. Pins that would share a track are pushed east by
+two tracks. No north or south pin lies east of 0.95 W (776.887 um), since the
+cluster pins stay within their slices' spans.
+
+Power grid
+----------
+
+The top's grid reaches M7 and lands on the slices' M6 straps.
+
+===== ========= ================================ ==============================
+Layer Direction Shape                            Joins
+===== ========= ================================ ==============================
+M1    along     0.018 um rails on the rows
+M2    along     0.018 um rails on the rows       M1
+M5    across    0.12 um pairs, 10.8 um pitch     M2
+M6    along     0.288 um pairs, 10.8 um pitch    M5
+M7    across    0.544 um pairs, 10.8 um pitch    M6, the slices' M6 straps, pins
+===== ========= ================================ ==============================
+
+The M5 and M6 straps stop at the slices, whose abstract blocks M1 to M6. The
+M7 straps cross the whole die, so each M7 strap over a slice meets 18 of the
+slice's M6 straps of each net. The V6 cuts are spread to a pitch of
+0.34 x 0.08 um, because pdngen's own arrays break the kit's V6 spacing rule.
+The M7 straps are the top's supply pins. The top's share of the static drop is
+2% of the supply (12.6 mV). It has not been analysed yet.
