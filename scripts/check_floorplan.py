@@ -15,7 +15,7 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 TOP = {
     "slices": 8,
     "channel_max": 12.0,       # between neighbouring slices
-    "spine_min": 88.0,         # from the wire count at the busiest cut
+    "spine_min": 86.94,        # through wires at three quarters of the usable tracks
     "strip_min": 4.0,          # port strips along north and south
     "east_keep": 12.0,         # east zone beyond the strip that the late change gives up
     "strip_share": 0.05,
