@@ -161,9 +161,10 @@ module pb_distributor
   // ENABLES AND ADMISSION TOTAL
   // The free total of the enabled slices takes two cycles: two half sums,
   // then the total compared with the threshold plus each number of pointers
-  // (0 to 4) that the two cycles may have taken. Frees in the second cycle
-  // are not counted, which only errs toward dropping. A head waits while
-  // the enable set differs from the one that the total was summed over.
+  // (0 to 4) that the two cycles may have taken. Frees of the last two
+  // cycles are not counted, which only errs toward dropping. A head waits
+  // while the enable set differs from the one that the total was summed
+  // over.
   logic [SLICES-1:0] enable;
   logic [SLICES-1:0] enable_summed [2];
   logic              open;
@@ -183,7 +184,7 @@ module pb_distributor
       half_sum[h] = '0;
       for (int s = 4 * h; s < 4 * h + 4; s++) begin
         if (enable[s]) begin
-          half_sum[h] = half_sum[h] + {2'd0, free_count[s]} + {10'd0, ptr_freed[s]};
+          half_sum[h] = half_sum[h] + {2'd0, free_count[s]};
         end
       end
     end
@@ -355,19 +356,28 @@ module pb_distributor
   logic [1:0] take_owed [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_take
-    logic [2:0] due;
+    logic [1:0] owed_by_taken [3];
+    logic [2:0] send_by_taken;
 
-    assign due = {1'b0, take_owed[s]} + {1'b0, taken[s]};
+    for (genvar k = 0; k < 3; k++) begin : g_by_taken
+      logic [2:0] due;
+
+      assign due = {1'b0, take_owed[s]} + 3'(k);
+      assign owed_by_taken[k] = 2'(due - {2'b00, due != 3'd0});
+      assign send_by_taken[k] = (due != 3'd0);
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         take_owed[s] <= '0;
         ptr_take[s] <= 1'b0;
       end else begin
-        take_owed[s] <= 2'(due - {2'b00, due != 3'd0});
-        ptr_take[s] <= (due != 3'd0);
+        take_owed[s] <= owed_by_taken[taken[s]];
+        ptr_take[s] <= send_by_taken[taken[s]];
       end
     end
+
+    assert property (@(posedge clk) disable iff (reset) take_owed[s] != 2'd3);
   end
 
   // WRITE BUS HEAD

@@ -114,9 +114,35 @@ module pb_ingress
   logic       head_in_range;
   logic       head_full;
   logic       head_short;
-  logic       read_next;
+  logic       stay_sop;
+  logic       stay_eop;
+  logic [6:0] stay_bytes;
+  logic [2:0] stay_cluster;
+  logic       stay_in_range;
+  logic       stay_full;
+  logic       stay_short;
 
-  assign read_next = read_pointer ^ pop;
+  // The head after a pop is the other entry, or the beat pushed into it.
+  // Without a pop it stays, unless the buffer was empty and takes the push.
+  always_comb begin
+    if (push && (write_pointer == read_pointer)) begin
+      stay_sop = in_sop;
+      stay_eop = in_eop;
+      stay_bytes = in_bytes;
+      stay_cluster = in_cluster;
+      stay_in_range = (in_bytes != 7'd0) && (in_bytes <= 7'd64);
+      stay_full = (in_bytes == 7'd64);
+      stay_short = (in_bytes != 7'd0) && (in_bytes < 7'd64);
+    end else begin
+      stay_sop = head_sop;
+      stay_eop = head_eop;
+      stay_bytes = head_bytes;
+      stay_cluster = beat_cluster;
+      stay_in_range = head_in_range;
+      stay_full = head_full;
+      stay_short = head_short;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -127,7 +153,15 @@ module pb_ingress
       head_in_range <= 1'b0;
       head_full <= 1'b0;
       head_short <= 1'b0;
-    end else if (push && (write_pointer == read_next)) begin
+    end else if (!pop) begin
+      head_sop <= stay_sop;
+      head_eop <= stay_eop;
+      head_bytes <= stay_bytes;
+      beat_cluster <= stay_cluster;
+      head_in_range <= stay_in_range;
+      head_full <= stay_full;
+      head_short <= stay_short;
+    end else if (push) begin
       head_sop <= in_sop;
       head_eop <= in_eop;
       head_bytes <= in_bytes;
@@ -136,13 +170,13 @@ module pb_ingress
       head_full <= (in_bytes == 7'd64);
       head_short <= (in_bytes != 7'd0) && (in_bytes < 7'd64);
     end else begin
-      head_sop <= entry_sop[read_next];
-      head_eop <= entry_eop[read_next];
-      head_bytes <= entry_bytes[read_next];
-      beat_cluster <= entry_cluster[read_next];
-      head_in_range <= entry_in_range[read_next];
-      head_full <= entry_full[read_next];
-      head_short <= entry_short[read_next];
+      head_sop <= entry_sop[~read_pointer];
+      head_eop <= entry_eop[~read_pointer];
+      head_bytes <= entry_bytes[~read_pointer];
+      beat_cluster <= entry_cluster[~read_pointer];
+      head_in_range <= entry_in_range[~read_pointer];
+      head_full <= entry_full[~read_pointer];
+      head_short <= entry_short[~read_pointer];
     end
   end
 
