@@ -21,27 +21,56 @@ set halo [expr {round(3.54 * $dbu)}]
 set west_edge [expr {[tcl::mathfunc::min {*}[lmap box $slice_boxes { $box xMin }]] - $halo}]
 set east_edge [expr {[tcl::mathfunc::max {*}[lmap box $slice_boxes { $box xMax }]] + $halo}]
 
-proc fence {name x1 x2 patterns} {
+proc fence {name x1 x2 patterns {y1 ""} {y2 ""}} {
   global block core
+  if {$y1 eq ""} {
+    set y1 [$core yMin]
+    set y2 [$core yMax]
+  }
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x1 [$core yMin] $x2 [$core yMax]
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
   set group [odb::dbGroup_create $region $name]
   set count 0
   foreach inst [$block getInsts] {
+    # Names keep the netlist's escapes, as in g_port\[3\].
+    set plain [string map {\\ {}} [$inst getName]]
     foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
+      if {[string match $pattern $plain]} {
         $group addInst $inst
         incr count
         break
       }
     }
   }
-  puts "zone $name holds $count registers"
+  puts "fence $name holds $count registers"
 }
 
 fence west_zone [$core xMin] $west_edge {u_ingress.* u_distributor.* u_ahb.* u_config_sync.* u_reset_sync.u_*}
 fence east_zone $east_edge [$core xMax] {u_desc.*}
+
+# Each slice's arbiter sits in a box of 60 x 12 um in the spine, facing the
+# slice's grant pins. The grant runs from the slice's xg_ready through the
+# arbiter back into the slice's xg inputs in one cycle, and left free the
+# placer drew the arbiters of the end slices toward the middle. The boxes are
+# kept small, because the placer keeps every other cell out of them.
+set arbiter_width [expr {round(60 * $dbu)}]
+set arbiter_depth [expr {round(12 * $dbu)}]
+set halo_y [expr {round(2 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[scan [$inst getName] u_slice%d%s index rest] != 1} continue
+  set grant_pin [[$inst findITerm xg_valid] getBBox]
+  set x [expr {([$grant_pin xMin] + [$grant_pin xMax]) / 2}]
+  if {$index < 4} {
+    set y2 [expr {[[$inst getBBox] yMin] - $halo_y}]
+    set y1 [expr {$y2 - $arbiter_depth}]
+  } else {
+    set y1 [expr {[[$inst getBBox] yMax] + $halo_y}]
+    set y2 [expr {$y1 + $arbiter_depth}]
+  }
+  fence arbiter_$index [expr {$x - $arbiter_width / 2}] [expr {$x + $arbiter_width / 2}] \
+    [list [format {u_xbar.g_arbiter\[%d\].*} $index]] $y1 $y2
+}
 
 # GLOBAL PLACEMENT
 # The top's cells cover a few percent of the free core, so the target density
