@@ -8,3 +8,15 @@ pb_slice_clock_2,pb_slice,clock tree,-5.8,-35.8,3.5,,,,pb_slice_first_clock_tree
 pb_slice_place_4,pb_slice,placement,-31.7,-31.7,-3.9,,,,pb_slice_repair_over_macros.rst
 pb_slice_place_5,pb_slice,placement,36.9,0.0,-3.9,,,,pb_slice_repair_over_macros.rst
 pb_slice_clock_3,pb_slice,clock tree,-4.7,-35.2,-1.1,0,,,pb_slice_repair_over_macros.rst
+skate_pb_synth_1,skate_pb,synthesis,,,,,,,skate_pb_first_placement.rst
+skate_pb_place_1,skate_pb,placement,-25.1,-319.7,36.1,,,,skate_pb_first_placement.rst
+skate_pb_route_1,skate_pb,global route trial,-208.9,-87857.0,,510,,,skate_pb_first_placement.rst
+skate_pb_synth_2,skate_pb,synthesis,,,,,,77019.4,skate_pb_first_placement.rst
+skate_pb_place_2,skate_pb,placement,-117.8,-4270.9,37.2,,,,skate_pb_first_placement.rst
+skate_pb_place_3,skate_pb,placement,-177.6,-1284.1,39.2,,,,skate_pb_first_placement.rst
+skate_pb_place_4,skate_pb,placement,-66.9,-1279.1,20.9,,,,skate_pb_first_placement.rst
+skate_pb_place_5,skate_pb,placement,-45.7,-1117.1,20.7,,,,skate_pb_first_placement.rst
+skate_pb_place_6,skate_pb,placement,-121.8,-6256.7,21.0,,,150086,skate_pb_first_placement.rst
+skate_pb_place_7,skate_pb,placement,-1880.1,-2171480.6,24.6,,,,skate_pb_first_placement.rst
+skate_pb_place_8,skate_pb,placement,-115.5,-2912.1,19.0,,,150086,skate_pb_first_placement.rst
+skate_pb_route_2,skate_pb,global route trial,-142.2,-34698.6,,1198,,,skate_pb_first_placement.rst

@@ -1,0 +1,98 @@
+Top, first floorplan and placement
+==================================
+
+The first top placements ran on the full RTL with the slices as macros (their
+abstract and slow-corner view), on the outline of the floorplan notes (Top
+floorplan). Every figure is at the slow corner with 5% derates, 28 ps of setup
+uncertainty, ideal clocks and placement-estimated wires. The slices' memories
+have typical views only, so paths through the slices are estimates.
+
+Synthesis of the top gave 41,846 cells on the first RTL and 36,424 on the RTL
+of "Select the pointer takes and the next head fields by precomputed cases".
+The plan expected 17,000. Most of the difference is the return multiplexers
+(12,300 AO32 and AO332 cells) and the port and lane registers.
+
+::
+
+   cells 36424
+   registers 8927
+   area 77019.440
+   worst slack -89.1527
+
+Zones
+-----
+
+With the slices fixed and nothing else steered, the placer pulled the ingress
+and the distributor to the middle of the spine, where the write bus fans out to
+all eight slices. On the RTL that gates the skid and the pointer queues this
+left the ingress registers 340 um from their pins (``in_valid`` to
+``u_ingress.head_short`` at -96.5 ps) and gave -117.8 ps.
+
+We fenced the ingress, distributor, AHB slave, configuration crossing and
+reset synchronizers into the west zone and the descriptor queue into the east
+zone. The first try kept the fences through repair and got worse, -177.6 ps.
+Repair had put a buffer of a wire out of the west zone into the zone's group,
+and legalization pulled it 221 um back into the zone::
+
+   rebuffer28795/Y (BUFx2_ASAP7_75t_R)   x 199.7 um
+   rebuffer933/Y (BUFx4_ASAP7_75t_R)     x  36.2 um    230.56   696.14
+   _48365_/Y (NOR2x1_ASAP7_75t_R)        x 314.3 um    341.02  1037.17
+   slack (VIOLATED)                                             -177.60
+
+The fences are now removed after global placement. The worst path then ran
+from slice 5's pointer supply to the double-free counter in the west zone
+(434 um and 13 levels, -66.9 ps), so the counters were left out of the fence.
+
+Arbiters
+--------
+
+The slice's view behind its own clock tree moved the worst paths into the
+slices' grant loop: ``xg_ready`` of slice s through the arbiter of slice s
+into ``xg_*`` of slice s, up to -78 ps at the end slices, whose arbiters sat
+about 200 um toward the middle. A fence for each arbiter covering the spine's
+half beside its slice failed badly (-1,880 ps). The placer keeps every other
+cell out of a fence, and the eight halves with the zones covered the whole
+spine, so the rest of the top was packed into 4,529 um2 at 91%. A box of
+60 x 12 um facing each slice's grant pins cleared every grant path.
+
+=============================== ========== ========== ========== ==========
+Placement                        WNS (ps)   TNS (ps)   Hold (ps)  Worst
+=============================== ========== ========== ========== ==========
+First RTL, no zones              -25.1      -319.7     36.1       desc_ready
+Gated RTL, no zones              -117.8     -4,270.9   37.2       distributor
+Zones through repair             -177.6     -1,284.1   39.2       write bus
+Zones dropped before repair      -66.9      -1,279.1   20.9       counters
+Counters free                    -45.7      -1,117.1   20.7       distributor
+Slice view behind its tree       -121.8     -6,256.7   21.0       scan_in
+Arbiter boxes                    -115.5     -2,912.1   19.0       distributor
+=============================== ========== ========== ========== ==========
+
+Remaining paths
+---------------
+
+The last placement misses the 47 ps target on two groups of paths.
+
+============================================ ======= ====== ======== ===========
+Path                                         Slack   Levels Distance Cause
+============================================ ======= ====== ======== ===========
+``u_ingress.beat_cluster``, ``head_sop`` to  -115.5  23-27  7-82 um  logic depth
+``u_distributor.current_index``,
+``bus_link``, ``queue_count``, ``free_count``
+``u_distributor.half_sum_q`` to ``sum_ok``   -64.3   15     5 um     logic depth
+``scan_in[k]`` to ``scan_in`` of slices 2,   -86.0   0      up to    wire
+3, 6 and 7                                                  665 um
+============================================ ======= ====== ======== ===========
+
+The distributor paths are the choice of the next chunk's slice and pointer
+and the admission sum, both within the west zone, so placement cannot help.
+The scan input paths carry the quarter-period budget of functional mode
+(236 ps) across the die into the slices, whose timing view keeps its scan
+input checks although scan_en is 0 in that mode.
+
+A global route of the last placement, all layers derated by 30%, left 1,198
+gcell edges over by at most two tracks and used 41% of M4 and 40% of M6. With
+its wires the worst slack was -142 ps and the total -34.7 ns, against -209 ps
+and -87.9 ns for the first placement.
+
+Not checked: the clock tree, hold at the fast corner, static drop, routing and
+the early sign-off run, whose configuration does not exist yet.
