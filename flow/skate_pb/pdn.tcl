@@ -10,11 +10,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2, M5 and M6 straps in the spine and the zones, and M7
 # straps across the whole die. The M6 straps cost the spine about 7% of its
-# horizontal tracks, so their pitch is kept at 10.8 um.
+# horizontal tracks, so their pitch is kept at 10.8 um. The M5 straps stand
+# at 5.4 um, because the repair buffers crowd the rows beside the slices, and
+# at 10.8 um their M2 rails dropped 20 mV (3.2%).
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 5.28 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.35
 add_pdn_connect -grid top -layers {M1 M2}

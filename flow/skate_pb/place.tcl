@@ -188,6 +188,7 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+global_connect
 
 # REPORTS
 estimate_parasitics -placement
@@ -195,6 +196,12 @@ report_checks -path_delay max -group_path_count 40 -fields {slew cap fanout} > $
 report_checks -path_delay min -group_path_count 10 > $build/reports/place_hold.txt
 report_design_area > $build/reports/place_area.txt
 report_cell_usage > $build/reports/place_cells.txt
+
+# Static drop of the top's own cells at the default activity, fed along the
+# M7 straps as the supply pins are. The slices' current is not counted.
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type FULL -voltage_file $build/reports/place_ir_$net.csv
+}
 
 set summary [open $build/reports/place_summary.txt w]
 puts $summary "wns [format %.1f [worst_slack -max]]"
