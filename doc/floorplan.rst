@@ -340,7 +340,7 @@ Layer Direction Shape                            Joins
 ===== ========= ================================ ==============================
 M1    along     0.018 um rails on the rows
 M2    along     0.018 um rails on the rows       M1
-M5    across    0.12 um pairs, 10.8 um pitch     M2
+M5    across    0.12 um pairs, 5.4 um pitch      M2
 M6    along     0.288 um pairs, 10.8 um pitch    M5
 M7    across    0.544 um pairs, 10.8 um pitch    M6, the slices' M6 straps, pins
 ===== ========= ================================ ==============================
@@ -350,4 +350,11 @@ M7 straps cross the whole die, so each M7 strap over a slice meets 18 of the
 slice's M6 straps of each net. The V6 cuts are spread to a pitch of
 0.34 x 0.08 um, because pdngen's own arrays break the kit's V6 spacing rule.
 The M7 straps are the top's supply pins. The top's share of the static drop is
-2% of the supply (12.6 mV). It has not been analysed yet.
+2% of the supply (12.6 mV).
+
+The repair buffers crowd the rows right beside the slices' spine edges, where
+the nearest M6 strap of each net can be 10 um away. With M5 at 10.8 um the M2
+rails there dropped 20 mV (3.2%). At 5.4 um the placed top drops 12.4 mV
+(1.97%) on VDD and 7.5 mV (1.18%) on VSS, for its own cells at the default
+activity (47 mW), fed along the M7 straps. The slices' current and a real
+workload are not in these figures.
