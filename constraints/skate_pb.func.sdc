@@ -71,6 +71,11 @@ set_input_delay {*}$ahb_edge -min 0 [get_ports {scan_in[18]}]
 set_output_delay {*}$ahb_edge -max 625 [get_ports {scan_out[18]}]
 set_output_delay {*}$ahb_edge -min 0 [get_ports {scan_out[18]}]
 
+# In this mode scan_en is 0, so the first flop of each slice chain ignores
+# its scan input. The slice's timing view still carries that setup check, which
+# case analysis would remove in a flat design, so it is cut here. Hold stays.
+set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_pins {u_slice*/scan_in[*]}]
+
 # RESETS
 # Both resets are asynchronous at the pins and only feed the first stage of
 # their synchronizer. The bound of one period keeps the wire short, and hold
