@@ -341,7 +341,7 @@ Layer Direction Shape                            Joins
 M1    along     0.018 um rails on the rows
 M2    along     0.018 um rails on the rows       M1
 M5    across    0.12 um pairs, 5.4 um pitch      M2
-M6    along     0.288 um pairs, 10.8 um pitch    M5
+M6    along     0.288 um pairs, 10.624 um pitch  M5
 M7    across    0.544 um pairs, 10.8 um pitch    M6, the slices' M6 straps, pins
 ===== ========= ================================ ==============================
 
@@ -352,9 +352,12 @@ slice's M6 straps of each net. The V6 cuts are spread to a pitch of
 The M7 straps are the top's supply pins. The top's share of the static drop is
 2% of the supply (12.6 mV).
 
-The repair buffers crowd the rows right beside the slices' spine edges, where
-the nearest M6 strap of each net can be 10 um away. With M5 at 10.8 um the M2
-rails there dropped 20 mV (3.2%). At 5.4 um the placed top drops 12.4 mV
-(1.97%) on VDD and 7.5 mV (1.18%) on VSS, for its own cells at the default
-activity (47 mW), fed along the M7 straps. The slices' current and a real
-workload are not in these figures.
+The repair buffers crowd the rows right beside the slices' spine edges. With
+M5 at 10.8 um and the M6 pairs on a plain 10.8 um grid, the nearest M6 strap
+of a net there could be 10 um away, and the M2 rails dropped 20 mV (3.2%).
+M5 at 5.4 um took that to 2.1%. The M6 pairs now start 2.2 um inside each
+edge of the spine, with the pitch (10.624 um, eight gaps) derived from the
+spine's height in the grid script. The placed top then drops 9.2 mV (1.46%)
+on VDD and 9.8 mV (1.55%) on VSS, for its own cells at the default activity
+(47 mW), fed along the M7 straps. The slices' current and a real workload are
+not in these figures.
