@@ -20,3 +20,6 @@ skate_pb_place_6,skate_pb,placement,-121.8,-6256.7,21.0,,,150086,skate_pb_first_
 skate_pb_place_7,skate_pb,placement,-1880.1,-2171480.6,24.6,,,,skate_pb_first_placement.rst
 skate_pb_place_8,skate_pb,placement,-115.5,-2912.1,19.0,,,150086,skate_pb_first_placement.rst
 skate_pb_route_2,skate_pb,global route trial,-142.2,-34698.6,,1198,,,skate_pb_first_placement.rst
+skate_pb_place_9,skate_pb,placement,-131.2,-3144.5,20.6,,,,skate_pb_first_placement.rst
+skate_pb_place_10,skate_pb,placement,32.3,0.0,18.4,,,,skate_pb_first_placement.rst
+skate_pb_place_11,skate_pb,placement,46.8,0.0,16.3,,,150086,skate_pb_first_placement.rst

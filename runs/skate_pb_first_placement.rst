@@ -67,10 +67,10 @@ Slice view behind its tree       -121.8     -6,256.7   21.0       scan_in
 Arbiter boxes                    -115.5     -2,912.1   19.0       distributor
 =============================== ========== ========== ========== ==========
 
-Remaining paths
----------------
+Scan inputs
+-----------
 
-The last placement misses the 47 ps target on two groups of paths.
+With the arbiters in place, the worst paths were of two kinds.
 
 ============================================ ======= ====== ======== ===========
 Path                                         Slack   Levels Distance Cause
@@ -83,16 +83,43 @@ Path                                         Slack   Levels Distance Cause
 3, 6 and 7                                                  665 um
 ============================================ ======= ====== ======== ===========
 
-The distributor paths are the choice of the next chunk's slice and pointer
-and the admission sum, both within the west zone, so placement cannot help.
-The scan input paths carry the quarter-period budget of functional mode
-(236 ps) across the die into the slices, whose timing view keeps its scan
-input checks although scan_en is 0 in that mode.
+The scan input paths carry the functional mode's quarter-period budget
+(236 ps) across the die into the slices. Their repeaters already ran at
+0.83 ps/um (22 BUFx6f and BUFx12f at 36 um), against 0.75 ps/um needed. The
+paths are false in that mode, because scan_en is 0 and the first flop of each
+slice chain ignores its scan input, but the slice's timing view keeps the
+check. The functional constraints now cut the setup check from the scan ports
+to the slices' scan inputs, with that reason, and keep the hold check.
+
+Repair then closed the distributor paths as well. It had spent its passes on
+the scan input paths, which no sizing could mend, and stopped there. Taken
+alone, the distributor paths came out at +32 ps.
+
+Static drop
+-----------
+
+The placed top's own cells (47 mW at the default activity), fed along the M7
+straps, first dropped 20 mV (3.2%) on VDD, in the rows beside the slices'
+spine edges where the repair buffers crowd and the nearest M6 strap of the
+net was up to 10 um away. Halving the M5 pitch gave 2.1%. Starting the M6
+pairs 2.2 um inside each spine edge gave 1.46% on VDD and 1.55% on VSS,
+inside the top's 2%. The slices' current is not counted.
+
+=============================== ========== ========== ========== ==========
+Placement                        WNS (ps)   TNS (ps)   Hold (ps)  VDD drop
+=============================== ========== ========== ========== ==========
+Arbiter boxes                    -115.5     -2,912.1   19.0
+M5 at 5.4 um                     -131.2     -3,144.5   20.6       1.97%
+Scan inputs cut in setup         32.3       0          18.4       2.14%
+M6 pairs at the spine edges      46.8       0          16.3       1.46%
+=============================== ========== ========== ========== ==========
 
 A global route of the last placement, all layers derated by 30%, left 1,198
 gcell edges over by at most two tracks and used 41% of M4 and 40% of M6. With
 its wires the worst slack was -142 ps and the total -34.7 ns, against -209 ps
 and -87.9 ns for the first placement.
 
-Not checked: the clock tree, hold at the fast corner, static drop, routing and
-the early sign-off run, whose configuration does not exist yet.
+Not checked: the clock tree, hold at the fast corner, static drop under a real
+workload and with the slices' current, routing, and the early sign-off run,
+whose configuration does not exist yet. The global route above was on the
+placement with the arbiter boxes, before the scan inputs were cut.
