@@ -54,7 +54,7 @@ doc/images/skate_pb_place.png: $(TOP)/place.odb flow/skate_pb/image.tcl
 # Both levels' placed layouts, and a broken top that must fail on exactly its
 # four faults (a south slice not mirrored, ingress on the east edge, a
 # cluster pin in the east strip, an hclk chain on clk).
-check-top:
+check-top: $(SLICE)/place.odb $(TOP)/place.odb
 	python3 scripts/check_floorplan.py pb_slice $(SLICE)/place.def
 	python3 scripts/check_floorplan.py skate_pb $(TOP)/place.def --lef $(SLICE)/pb_slice.lef
 	python3 scripts/check_floorplan.py skate_pb tests/cases/floorplan_bad.def --lef tests/cases/floorplan_bad_slice.lef \
