@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF of the top or the slice to the floorplan and scan targets."""
-
 import argparse
 import glob
 import os
@@ -215,7 +213,6 @@ def clock_domain(netlist, flop):
 
 
 def follow_chain(netlist, start_net, end_port, slice_master):
-    """Flops of one chain from a scan input net to its scan output port, in order."""
     flops = []
     visits = []
     net = start_net
@@ -530,8 +527,8 @@ def check_slice(report, design, masters, args):
     links = [name for name, component in macros.items() if component["master"] == "fakeram7_256x32"]
     report.check(len(data) == 4 and len(links) == 1, f"{len(data)} data macros and {len(links)} link macro")
 
-    # Macro orientation: pins are on the west edge as drawn, so each data
-    # pair has its pin edges facing across its logic channel.
+    # The memories' pins are on their west edge as drawn. Each data pair must
+    # have its pin edges facing across its logic channel.
     def pin_edge(name):
         return "west" if ORIENT.get(macros[name]["orient"]) in ("R0", "MX") else "east"
     for first, second in (data[0:2], data[2:4]):
@@ -571,7 +568,7 @@ def check_slice(report, design, masters, args):
                  f"utilization {100 * utilization:.1f}% (cells and macros over the core), "
                  f"{100 * SLICE['utilization_min']:.0f} to {100 * SLICE['utilization_max']:.0f}%")
 
-    # Pin sides: cluster ports on the outer (north) edge, the rest on the spine edge
+    # Cluster ports on the outer (north) edge, the rest on the spine edge
     wrong = []
     count = 0
     for name, pin in design["pins"].items():
@@ -589,7 +586,7 @@ def check_slice(report, design, masters, args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan targets.")
     parser.add_argument("level", choices=["skate_pb", "pb_slice"])
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--lef", action="append", default=[], help="abstracts beyond the kit's (the slice's at the top)")
