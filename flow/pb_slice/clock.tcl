@@ -36,6 +36,28 @@ report_checks -path_delay max -group_path_count 30 -fields {slew cap fanout} > $
 report_checks -path_delay min -group_path_count 30 > $out/reports/clock_hold.txt
 report_design_area > $out/reports/clock_area.txt
 
+# STATIC DROP
+# The memories draw what the specification gives them, and the cells their
+# power at the default activity. The top's M7 straps cross every M6 strap of
+# the slice at 10.8 um, so the whole M6 grid is taken as fed.
+foreach {master power} {fakeram_256x128 0.006 fakeram7_256x32 0.002} {
+  foreach inst [get_cells -hierarchical -filter "ref_name == $master"] {
+    set_pdnsim_inst_power -inst [get_full_name $inst] -power $power -corner slow
+  }
+}
+set drop {}
+foreach {net supply} {VDD 0.63 VSS 0.0} {
+  analyze_power_grid -net $net -corner slow -source_type FULL -voltage_file $out/reports/clock_ir_$net.csv
+  set worst 0.0
+  set csv [open $out/reports/clock_ir_$net.csv]
+  gets $csv
+  while {[gets $csv line] >= 0} {
+    set worst [expr {max($worst, abs([lindex [split $line ,] end] - $supply))}]
+  }
+  close $csv
+  dict set drop $net [expr {100.0 * $worst / 0.63}]
+}
+
 set summary [open $out/reports/clock_summary.txt w]
 foreach corner $corners {
   puts $summary "$corner wns [format %.1f [worst_slack -max -corner $corner]]"
@@ -43,6 +65,9 @@ foreach corner $corners {
   puts $summary "$corner hold [format %.1f [worst_slack -min -corner $corner]]"
 }
 puts $summary "utilization [format %.3f [rsz::utilization]]"
+dict for {net percent} $drop {
+  puts $summary "$net drop [format %.2f $percent]%"
+}
 close $summary
 
 write_db $out/clock.odb

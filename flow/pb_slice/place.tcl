@@ -12,6 +12,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_chains 2
 source flow/scan/stitch.tcl
+global_connect
 
 # REPAIR
 # scan_en is held by case analysis in the functional mode, and its net still
