@@ -115,7 +115,10 @@ step warns of it (PDN-0195 and PDN-0110), so the offset is checked again
 whenever the macros move.
 
 The slice's share of the static drop is 1% of the supply, 6.3 mV. The memories
-draw 6 mW each and the link memory 2 mW. The drop has not been analysed yet.
+draw 6 mW each and the link memory 2 mW. The clock tree stage solves the grid
+with those figures and the cells' power at the default activity (37.8 mW in
+all at the slow corner), feeding the whole M6 grid as the top's M7 straps
+do every 10.8 um. It finds a worst drop of 0.49% on VDD and 0.55% on VSS.
 
 Port budgets
 ------------
@@ -190,8 +193,8 @@ with its pins and supply straps, and the slow-corner timing view (``make
 views-slice``) from the clock tree database, so that the top sees the
 slice's own latency and a clock pin of one buffer. The timing
 figures come from placed wires at the slow and fast corners, with the
-memories' typical-only views derated by 10%, so they are estimates. Static
-drop and routing have not been run on the slice.
+memories' typical-only views derated by 10%, so they are estimates, as is the
+static drop at the default activity. Routing has not been run on the slice.
 
 Top floorplan
 =============
