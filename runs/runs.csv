@@ -23,3 +23,6 @@ skate_pb_route_2,skate_pb,global route trial,-142.2,-34698.6,,1198,,,skate_pb_fi
 skate_pb_place_9,skate_pb,placement,-131.2,-3144.5,20.6,,,,skate_pb_first_placement.rst
 skate_pb_place_10,skate_pb,placement,32.3,0.0,18.4,,,,skate_pb_first_placement.rst
 skate_pb_place_11,skate_pb,placement,46.8,0.0,16.3,,,150086,skate_pb_first_placement.rst
+skate_pb_route_3,skate_pb,global route trial,-116.1,-11277.9,,1858,,,skate_pb_first_placement.rst
+skate_pb_place_12,skate_pb,placement,-49.1,-636.5,20.9,,,,skate_pb_first_placement.rst
+skate_pb_route_4,skate_pb,global route trial,-116.2,-18516.5,,3007,,,skate_pb_first_placement.rst

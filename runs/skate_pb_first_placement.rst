@@ -114,10 +114,30 @@ Scan inputs cut in setup         32.3       0          18.4       2.14%
 M6 pairs at the spine edges      46.8       0          16.3       1.46%
 =============================== ========== ========== ========== ==========
 
-A global route of the last placement, all layers derated by 30%, left 1,198
-gcell edges over by at most two tracks and used 41% of M4 and 40% of M6. With
-its wires the worst slack was -142 ps and the total -34.7 ns, against -209 ps
-and -87.9 ns for the first placement.
+Global route trials
+-------------------
+
+Global routes of three placements, with all layers derated by 30% and no
+repair on the routed wires, show what the later stages inherit.
+
+=============================== ========== ========== ============ ========
+Placement                        WNS (ps)   TNS (ns)   Edges over   M4, M6
+=============================== ========== ========== ============ ========
+First RTL, no zones              -208.9     -87.9      510          37%, 37%
+Arbiter boxes                    -142.2     -34.7      1,198        41%, 40%
+M6 pairs at the spine edges      -116.1     -11.3      1,858        41%, 41%
+=============================== ========== ========== ============ ========
+
+No edge is over by more than three tracks. The worst routed paths are the
+single-cycle hops across the spine that placement estimates too kindly: the
+read-out lane of slice 3 into the return register of port 0 (310 um,
+-116 ps), the far write-bus stage into slice 3 (383 um, -114 ps) and chunk
+requests from slice 0 into the arbiter of slice 3 (632 um). They need repair
+on routed wires and the long nets on M6 and M7.
+
+A trial that also boxed the write bus's near and far stages over the channels
+between their column pairs made it worse (-49 ps placed, -18.5 ns routed,
+3,007 edges over), because the stages then sat 362 um apart, and was dropped.
 
 Not checked: the clock tree, hold at the fast corner, static drop under a real
 workload and with the slices' current, routing, and the early sign-off run,
