@@ -36,7 +36,7 @@ proc spread_on_side {names edge low high} {
   }
 }
 
-# ZONES FROM THE SLICES
+# SPINE EDGES
 set north_bottom $die_height
 set south_top 0
 foreach inst [$block getInsts] {
