@@ -5,16 +5,16 @@ module pb_ahb
   input  logic                hclk,
   input  logic                hreset,
 
-  // Word registers ignore the byte address bits, NONSEQ and SEQ are served
-  // alike, and register bits above 11 read 0.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                hsel,
+  // Word registers ignore the byte address bits, NONSEQ and SEQ are served
+  // alike, and no register is wider than 12 bits.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]         haddr,
   input  logic [1:0]          htrans,
-  input  logic                hwrite,
-  input  logic [2:0]          hsize,
   input  logic [31:0]         hwdata,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                hwrite,
+  input  logic [2:0]          hsize,
   input  logic                hready,
   output logic                hreadyout,
   output logic [31:0]         hrdata,

@@ -61,11 +61,19 @@ module pb_desc
   logic        load;
   logic        bypass;
   logic        push;
+  logic [28:0] first;
 
   assign pop = desc_valid && desc_ready;
   assign load = !desc_valid || pop;
   assign bypass = load && (count == 4'd0);
   assign push = late_valid && !bypass;
+
+  always_comb begin
+    first = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      first = first | ({29{read_pointer == 4'(e)}} & entry[e]);
+    end
+  end
 
   function automatic logic [3:0] step(input logic [3:0] pointer);
     return (pointer == 4'(ENTRIES - 1)) ? 4'd0 : pointer + 4'd1;
@@ -109,7 +117,7 @@ module pb_desc
       if (load) begin
         if (count != 4'd0) begin
           desc_valid <= 1'b1;
-          {desc_head, desc_length, desc_cluster, desc_error} <= entry[read_pointer];
+          {desc_head, desc_length, desc_cluster, desc_error} <= first;
         end else begin
           desc_valid <= late_valid;
           {desc_head, desc_length, desc_cluster, desc_error} <= late_desc;

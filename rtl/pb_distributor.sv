@@ -56,14 +56,14 @@ module pb_distributor
   logic [INDEX_W-1:0] queue_second [SLICES];
   logic [SLICES-1:0]  queue_one;        // at least one pointer
   logic [SLICES-1:0]  queue_two;        // at least two pointers
-  logic [1:0]         taken [SLICES];   // pointers taken this cycle
+  logic [1:0]         taken [SLICES];   // pointers taken this cycle, 0 to 2
 
   for (genvar s = 0; s < SLICES; s++) begin : g_queue
     logic [4:0] filled;
-    logic [4:0] count_by_taken [3];
-    logic [3:0] read_by_taken [3];
-    logic [2:0] one_by_taken;
-    logic [2:0] two_by_taken;
+    logic [4:0] count_by_taken [4];
+    logic [3:0] read_by_taken [4];
+    logic [3:0] one_by_taken;
+    logic [3:0] two_by_taken;
 
     for (genvar e = 0; e < POINTER_QUEUE_DEPTH; e++) begin : g_entry
       logic entry_clk;
@@ -91,6 +91,12 @@ module pb_distributor
       assign one_by_taken[k] = (filled > 5'(k));
       assign two_by_taken[k] = (filled > 5'(k + 1));
     end
+
+    // Never more than two pointers are taken in a cycle.
+    assign count_by_taken[3] = count_by_taken[2];
+    assign read_by_taken[3] = read_by_taken[2];
+    assign one_by_taken[3] = one_by_taken[2];
+    assign two_by_taken[3] = two_by_taken[2];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -126,7 +132,7 @@ module pb_distributor
 
   for (genvar s = 0; s < SLICES; s++) begin : g_count
     logic [8:0] freed;
-    logic [8:0] count_by_taken [3];
+    logic [8:0] count_by_taken [4];
     logic [3:0] at_or_above;     // count + freed at least threshold + k
     logic [3:0] nonzero;         // count + freed above k
 
@@ -140,6 +146,8 @@ module pb_distributor
     for (genvar k = 0; k < 3; k++) begin : g_by_taken
       assign count_by_taken[k] = freed - 9'(k);
     end
+
+    assign count_by_taken[3] = count_by_taken[2];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -356,8 +364,8 @@ module pb_distributor
   logic [1:0] take_owed [SLICES];
 
   for (genvar s = 0; s < SLICES; s++) begin : g_take
-    logic [1:0] owed_by_taken [3];
-    logic [2:0] send_by_taken;
+    logic [1:0] owed_by_taken [4];
+    logic [3:0] send_by_taken;
 
     for (genvar k = 0; k < 3; k++) begin : g_by_taken
       logic [2:0] due;
@@ -366,6 +374,9 @@ module pb_distributor
       assign owed_by_taken[k] = 2'(due - {2'b00, due != 3'd0});
       assign send_by_taken[k] = (due != 3'd0);
     end
+
+    assign owed_by_taken[3] = owed_by_taken[2];
+    assign send_by_taken[3] = send_by_taken[2];
 
     always_ff @(posedge clk) begin
       if (reset) begin
