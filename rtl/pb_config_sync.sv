@@ -2,6 +2,8 @@
 module pb_config_sync
   import pb_pkg::*;
 (
+  input  logic               scan_en,
+
   // CORE SIDE
   input  logic               clk,
   input  logic               reset,
@@ -77,28 +79,54 @@ module pb_config_sync
   // lowering answer and this side seeing it (3 clk).
   assign core_waited = (core_wait == 4'd15);
 
+  logic core_raise;
+  logic core_take;
+  logic snapshot_clk;
+  logic config_clk;
+
+  assign core_raise = core_waited && !request && !answer_seen;
+  assign core_take = core_waited && request && answer_seen;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       core_wait <= '0;
       request <= 1'b0;
       cfg_valid <= 1'b0;
-      cfg_enable <= '0;
-      cfg_tail_threshold <= '0;
-      cfg_admit_threshold <= '0;
     end else if (!core_waited) begin
       core_wait <= core_wait + 4'd1;
-    end else if (!request && !answer_seen) begin
+    end else if (core_raise) begin
       request <= 1'b1;
-    end else if (request && answer_seen) begin
+    end else if (core_take) begin
       request <= 1'b0;
       cfg_valid <= 1'b1;
-      {cfg_enable, cfg_tail_threshold, cfg_admit_threshold} <= config_bus;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (core_waited && !request && !answer_seen) begin
-      snapshot_bus <= snapshot_now;
+  pb_clock_gate u_snapshot_gate (
+    .clk       (clk),
+    .enable    (core_raise && !reset),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_bus <= snapshot_now;
+  end
+
+  // The core's copy is cleared by the gated clock, which runs in every
+  // cycle of reset.
+  pb_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (core_take || reset),
+    .scan_en   (scan_en),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    if (reset) begin
+      {cfg_enable, cfg_tail_threshold, cfg_admit_threshold} <= '0;
+    end else begin
+      {cfg_enable, cfg_tail_threshold, cfg_admit_threshold} <= config_bus;
     end
   end
 
@@ -111,26 +139,24 @@ module pb_config_sync
   // settling request (6 clk) and this side's synchronizer.
   assign ahb_waited = (ahb_wait == 3'd7);
 
+  logic ahb_raise;
+  logic answer_clk;
+  logic snap_clk;
+
+  assign ahb_raise = ahb_waited && !answer && request_seen && !hreset;
+
   always_ff @(posedge hclk) begin
     if (hreset) begin
       ahb_wait <= '0;
       answer <= 1'b0;
       pending <= 1'b1;
       fresh <= 1'b0;
-      for (int s = 0; s < SLICES; s++) begin
-        snap_free_count[s] <= 9'(CHUNKS);
-      end
-      {snap_discards, snap_double_frees, snap_drops, snap_frame_errors} <= '0;
     end else begin
       if (!ahb_waited) begin
         ahb_wait <= ahb_wait + 3'd1;
-      end else if (!answer && request_seen) begin
+      end else if (ahb_raise) begin
         answer <= 1'b1;
         fresh <= 1'b1;
-        for (int s = 0; s < SLICES; s++) begin
-          snap_free_count[s] <= snapshot_bus[s*9 +: 9];
-        end
-        {snap_discards, snap_double_frees, snap_drops, snap_frame_errors} <= snapshot_bus[SLICES*9 +: 64];
       end else if (answer && !request_seen) begin
         answer <= 1'b0;
         if (fresh) begin
@@ -144,9 +170,38 @@ module pb_config_sync
     end
   end
 
-  always_ff @(posedge hclk) begin
-    if (ahb_waited && !answer && request_seen) begin
-      config_bus <= {reg_enable, reg_tail_threshold, reg_admit_threshold};
+  // The configuration bus has no reset, as explained above.
+  pb_clock_gate u_answer_gate (
+    .clk       (hclk),
+    .enable    (ahb_raise),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    config_bus <= {reg_enable, reg_tail_threshold, reg_admit_threshold};
+  end
+
+  // The snapshot copy takes its reset values through its gated clock, which
+  // runs in every cycle of hresetn.
+  pb_clock_gate u_snap_gate (
+    .clk       (hclk),
+    .enable    (ahb_raise || hreset),
+    .scan_en   (scan_en),
+    .gated_clk (snap_clk)
+  );
+
+  always_ff @(posedge snap_clk) begin
+    if (hreset) begin
+      for (int s = 0; s < SLICES; s++) begin
+        snap_free_count[s] <= 9'(CHUNKS);
+      end
+      {snap_discards, snap_double_frees, snap_drops, snap_frame_errors} <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        snap_free_count[s] <= snapshot_bus[s*9 +: 9];
+      end
+      {snap_discards, snap_double_frees, snap_drops, snap_frame_errors} <= snapshot_bus[SLICES*9 +: 64];
     end
   end
 

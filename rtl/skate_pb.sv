@@ -253,6 +253,7 @@ module skate_pb
   );
 
   pb_config_sync u_config_sync (
+    .scan_en             (scan_en),
     .clk                 (clk),
     .reset               (reset),
     .free_count          (free_count),
