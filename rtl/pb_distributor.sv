@@ -237,30 +237,40 @@ module pb_distributor
   // NEXT CHUNK CHOICE
   // A head beat takes its own pointer from slice in_cluster in the same
   // cycle, so that slice must have one pointer more to be chosen again.
-  logic [2:0]        head_slice;
-  logic              is_head;
-  logic              is_tail;
-  logic              is_insert;
-  logic [SLICES-1:0] self;
-  logic [SLICES-1:0] first_choice;
-  logic [SLICES-1:0] any_choice;
-  logic [2:0]        origin;
-  logic [2:0]        next_slice;
-  logic              next_found;
-  logic              next_ready;
-  logic [INDEX_W-1:0] next_index;
-  logic [2:0]        current_slice;
-  logic [INDEX_W-1:0] current_index;
+  // The choices after a head and after a tail are made side by side, and
+  // the beat kind only selects between them.
+  logic [2:0]           head_slice;
+  logic                 is_head;
+  logic                 is_tail;
+  logic                 is_insert;
+  logic [SLICES-1:0]    head_self;
+  logic [SLICES-1:0]    head_pick;
+  logic [SLICES-1:0]    tail_pick;
+  logic                 head_ready;
+  logic                 tail_ready;
+  logic [SLICES-1:0]    next_pick;
+  logic [2:0]           next_slice;
+  logic                 next_ready;
+  logic [INDEX_W-1:0]   next_index;
+  logic [2:0]           current_slice;
+  logic [INDEX_W-1:0]   current_index;
   logic [POINTER_W-1:0] packet_head;
-  logic [2:0]        packet_cluster;
+  logic [2:0]           packet_cluster;
 
-  function automatic logic [3:0] first_after(input logic [2:0] from, input logic [SLICES-1:0] mask);
-    logic [3:0] result;
-    result = '0;
-    for (int k = SLICES; k >= 1; k--) begin
-      if (mask[3'(from + 3'(k))]) begin
-        result = {1'b1, 3'(from + 3'(k))};
+  // One-hot of the first slice in mask after from, with from itself last.
+  // The order test depends on from alone, so each slice's blocking term is
+  // one level of AND-OR over the mask.
+  function automatic logic [SLICES-1:0] first_after(input logic [2:0] from, input logic [SLICES-1:0] mask);
+    logic [SLICES-1:0] result;
+    for (int s = 0; s < SLICES; s++) begin
+      logic blocked;
+      blocked = 1'b0;
+      for (int j = 0; j < SLICES; j++) begin
+        if ((3'(j) - from - 3'd1) < (3'(s) - from - 3'd1)) begin
+          blocked = blocked | mask[j];
+        end
       end
+      result[s] = mask[s] && !blocked;
     end
     return result;
   endfunction
@@ -269,22 +279,39 @@ module pb_distributor
   assign is_head = beat_kind == BEAT_HEAD;
   assign is_tail = beat_kind == BEAT_TAIL;
   assign is_insert = beat_kind == BEAT_INSERT;
-  assign self = is_head ? (SLICES'(1) << head_slice) : '0;
-  assign first_choice = enable & ((self & above_threshold & at_least_2) | (~self & at_threshold & at_least_1));
-  assign any_choice = enable & ((self & at_least_2) | (~self & at_least_1));
-  assign origin = is_head ? head_slice : current_slice;
+  assign head_self = SLICES'(1) << head_slice;
 
   always_comb begin
-    logic [3:0] first;
-    logic [3:0] any;
-    first = first_after(origin, first_choice);
-    any = first_after(origin, any_choice);
-    next_found = any[3];
-    next_slice = first[3] ? first[2:0] : any[2:0];
+    logic [SLICES-1:0] head_first;
+    logic [SLICES-1:0] head_any;
+    logic [SLICES-1:0] tail_first;
+    logic [SLICES-1:0] tail_any;
+
+    head_first = enable & ((head_self & above_threshold & at_least_2) | (~head_self & at_threshold & at_least_1));
+    head_any = enable & ((head_self & at_least_2) | (~head_self & at_least_1));
+    tail_first = enable & at_threshold & at_least_1;
+    tail_any = enable & at_least_1;
+    head_pick = first_after(head_slice, (head_first != '0) ? head_first : head_any);
+    tail_pick = first_after(current_slice, (tail_first != '0) ? tail_first : tail_any);
   end
 
-  assign next_ready = next_found && (self[next_slice] ? queue_two[next_slice] : queue_one[next_slice]);
-  assign next_index = self[next_slice] ? queue_second[next_slice] : queue_first[next_slice];
+  assign head_ready = |(head_pick & ((head_self & queue_two) | (~head_self & queue_one)));
+  assign tail_ready = |(tail_pick & queue_one);
+  assign next_pick = is_head ? head_pick : tail_pick;
+  assign next_ready = is_head ? head_ready : tail_ready;
+
+  always_comb begin
+    next_slice = '0;
+    next_index = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      next_slice = next_slice | ({3{next_pick[s]}} & 3'(s));
+      if (is_head && head_self[s]) begin
+        next_index = next_index | ({INDEX_W{next_pick[s]}} & queue_second[s]);
+      end else begin
+        next_index = next_index | ({INDEX_W{next_pick[s]}} & queue_first[s]);
+      end
+    end
+  end
 
   // ACCEPTANCE
   logic [4:0] desc_outstanding;
@@ -315,7 +342,7 @@ module pb_distributor
   assign take_next = write && !is_insert && !beat_close;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_taken
-    assign taken[s] = {1'b0, take_head && (head_slice == 3'(s))} + {1'b0, take_next && (next_slice == 3'(s))};
+    assign taken[s] = {1'b0, take_head && head_self[s]} + {1'b0, take_next && next_pick[s]};
   end
 
   assign taken_total = {1'b0, take_head} + {1'b0, take_next};
