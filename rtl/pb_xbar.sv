@@ -4,6 +4,7 @@ module pb_xbar
 (
   input  logic                 clk,
   input  logic [SLICES-1:0]    reset_region,
+  input  logic                 scan_en,
 
   // CHUNK REQUESTS
   input  logic [1:0]           xq_valid [SLICES],
@@ -51,6 +52,7 @@ module pb_xbar
     ) u_arbiter (
       .clk      (clk),
       .reset    (reset_region[s]),
+      .scan_en  (scan_en),
       .xq_valid (xq_valid),
       .xq_slice (xq_slice),
       .xq_index (xq_index),

@@ -6,6 +6,7 @@ module pb_xbar_arbiter
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
 
   // REQUESTS OF EVERY PORT, ONE LANE PER TAG
   input  logic [1:0]           xq_valid [SLICES],
@@ -48,13 +49,30 @@ module pb_xbar_arbiter
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (arrive[r]) begin
-        index[r] <= xq_index[PORT][TAG*INDEX_W +: INDEX_W];
-        free[r] <= xq_free[PORT][TAG];
-        slot[r] <= xq_slot[PORT][TAG*SLOT_W +: SLOT_W];
-      end
+    // A gate in place of 13 hold multiplexers also lightens the load on
+    // arrive, which ends a wire across the die.
+    logic request_clk;
+
+    pb_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (arrive[r]),
+      .scan_en   (scan_en),
+      .gated_clk (request_clk)
+    );
+
+    logic [INDEX_W-1:0] held_index;
+    logic               held_free;
+    logic [SLOT_W-1:0]  held_slot;
+
+    always_ff @(posedge request_clk) begin
+      held_index <= xq_index[PORT][TAG*INDEX_W +: INDEX_W];
+      held_free <= xq_free[PORT][TAG];
+      held_slot <= xq_slot[PORT][TAG*SLOT_W +: SLOT_W];
     end
+
+    assign index[r] = held_index;
+    assign free[r] = held_free;
+    assign slot[r] = held_slot;
 
     // A walker has one chunk request open per tag.
     assert property (@(posedge clk) disable iff (reset) !(arrive[r] && pending[r] && !grant[r]));

@@ -530,6 +530,7 @@ module skate_pb
   pb_xbar u_xbar (
     .clk           (clk),
     .reset_region  (reset_region),
+    .scan_en       (scan_en),
     .xq_valid      (xq_valid),
     .xq_slice      (xq_slice),
     .xq_index      (xq_index),
