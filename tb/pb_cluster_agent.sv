@@ -29,6 +29,7 @@ module pb_cluster_agent #(
     bit then_free;
     int chunk;
     int beat;
+    int received;
   } request_t;
 
   pb_random rng;
@@ -119,6 +120,7 @@ module pb_cluster_agent #(
     r.unchecked = 0;
     r.chunk = 0;
     r.beat = 0;
+    r.received = 0;
     r.free = !p.plain_first;
     r.then_free = p.plain_first;
     gather_queue.push_back(r);
@@ -188,6 +190,7 @@ module pb_cluster_agent #(
       chunk_open = 1;
       chunk_tag = t;
     end
+    r.received++;
     in_flight[t][0] = r;
     if (last || gth_last) begin
       void'(in_flight[t].pop_front());
@@ -201,6 +204,7 @@ module pb_cluster_agent #(
         r.then_free = 0;
         r.chunk = 0;
         r.beat = 0;
+        r.received = 0;
         gather_queue.push_back(r);
       end
     end
@@ -211,6 +215,21 @@ module pb_cluster_agent #(
     in_flight[gth_req_tag].push_back(r);
     if (r.free && r.packet != null)
       model.free_start(r.packet);
+  endfunction
+
+  // A request waits for the context of its tag, so it goes to the tag with
+  // the fewer beats still to come.
+  function automatic int quicker_tag();
+    int remaining[2];
+    for (int t = 0; t < 2; t++) begin
+      remaining[t] = 0;
+      foreach (in_flight[t][i])
+        if (!in_flight[t][i].unchecked)
+          remaining[t] += in_flight[t][i].packet.beats() - in_flight[t][i].received;
+    end
+    if (remaining[0] == remaining[1])
+      return next_tag;
+    return remaining[0] < remaining[1] ? 0 : 1;
   endfunction
 
   function automatic void next_gather();
@@ -224,6 +243,7 @@ module pb_cluster_agent #(
       r.then_free = 0;
       r.chunk = 0;
       r.beat = 0;
+      r.received = 0;
       tag = g.tag;
     end else if (gather_queue.size() > 0 && !rng.chance(request_gap_pct)) begin
       r = gather_queue.pop_front();
@@ -234,7 +254,7 @@ module pb_cluster_agent #(
     end
     if (tag < 0) begin
       if (alternate_tags)
-        tag = next_tag;
+        tag = quicker_tag();
       else
         tag = rng.below(2);
       next_tag = !tag;

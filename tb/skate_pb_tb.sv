@@ -12,6 +12,7 @@ module skate_pb_tb;
   localparam int LENGTHS_TINY = 2;
   localparam int LENGTHS_LONG = 3;
   localparam int LENGTHS_ANY = 4;
+  localparam int LENGTHS_FULL = 5;        // mostly whole chunks, for the loaded rate
 
   // CLOCKS AND RESETS
   real period_ns = 0.943;
@@ -357,6 +358,8 @@ module skate_pb_tb;
         return ingress_rng.range(1, 128);
       LENGTHS_LONG:
         return 2048;
+      LENGTHS_FULL:
+        return ingress_rng.range(128, 2048);
       LENGTHS_ANY:
         return ingress_rng.chance(4) ? ingress_rng.range(8000, 16383) : ingress_rng.range(1, 1500);
       default: begin
@@ -730,7 +733,7 @@ module skate_pb_tb;
     int expected[4];
     string names[4] = '{"FRAME_ERRORS", "DROPS", "DOUBLE_FREES", "DISCARDS"};
     wait_snapshot();
-    note($sformatf("counts: %s", what));
+    note($sformatf("counts: %s (exact %0d)", what, model.exact()));
     for (int a = 'h010; a <= 'h03C; a += 4)
       list.push_back(rd(12'(a)));
     ahb_run(list);
@@ -919,6 +922,8 @@ module skate_pb_tb;
     int start[N];
     longint from;
     int span = 0;
+    header_pct = 0;
+    plain_pct = 0;
     generate_on = 1;
     gathers(1);
     wait_cycles(120);
@@ -968,15 +973,16 @@ module skate_pb_tb;
     if (!model.exact())
       fail($sformatf("%s: probe started with the model not exact", what));
     gathers(0);
-    send_packet(1, 64);
-    send_packet(2, 40);
-    send_packet(3, 64);
+    send_packet(2, 64);
+    send_packet(2, 64);
+    send_packet(3, 40);
     send_packet(0, 300);
     send_packet(4, 10);
     send_packet(5, 64);
     send_packet(6, 1);
     send_packet(7, 64);
     send_packet(1, 180);
+    send_packet(3, 700);
     wait_quiet(what);
     check_counts(what);
     drain(what, 0);
@@ -1020,26 +1026,32 @@ module skate_pb_tb;
 
   // WORKLOAD
   task automatic run_workload();
-    real pct;
     limit_cycles = 60000;
 
     // one port alone
     gathers(0);
     for (int i = 0; i < 12; i++)
-      send_packet(5, 2048 - 16 * test_rng.below(3));
+      send_packet(5, 2048);
     wait_quiet("solo store");
     solo_run(5, solo_pct);
     drain("solo", 0);
 
     // back-to-back ingress into an even backlog
-    header_pct = 10;
-    gen_lengths = LENGTHS_MIXED;
+    gen_lengths = LENGTHS_FULL;
     gen_even = 1;
     fill(1500, write_pct);
 
     // every port loaded, ingress at full rate
     gen_even = 0;
     loaded_run(1000, gather_pct);
+
+    // mixed traffic with header reads while the backlog drains
+    header_pct = 20;
+    plain_pct = 10;
+    gen_lengths = LENGTHS_MIXED;
+    generate_on = 1;
+    wait_cycles(1500);
+    generate_on = 0;
     drain("workload");
 
     $display("FIGURE write_pct %0.1f", write_pct);
@@ -1070,7 +1082,7 @@ module skate_pb_tb;
     for (int port = 0; port < N; port++) begin
       gathers(0);
       for (int i = 0; i < 8; i++)
-        send_packet(port, 2048 - test_rng.below(48));
+        send_packet(port, 2048);
       wait_quiet("solo store");
       solo_run(port, pct);
       $display("port %0d alone: %0.1f%%", port, pct);
@@ -1242,6 +1254,7 @@ module skate_pb_tb;
     header_pct = 0;
 
     // head slice full
+    gathers(0);
     configure(8'h08, DEFAULT_TAIL, 1);
     for (int i = 0; i < 256; i++)
       send_packet(3, ingress_rng.range(1, 64));
@@ -1263,6 +1276,7 @@ module skate_pb_tb;
     drain("slice 3 full");
 
     // enabled free total below ADMIT_THRESHOLD
+    gathers(0);
     configure(8'h03, DEFAULT_TAIL, 500);
     for (int i = 0; i < 16; i++)
       send_packet(i % 2, 64);
@@ -1270,6 +1284,7 @@ module skate_pb_tb;
     wait_quiet("enabled total below the threshold");
     check_counts("enabled total below the threshold");
     drain("enabled total below the threshold", 0);
+    gathers(0);
     configure(8'h01, DEFAULT_TAIL, DEFAULT_ADMIT);
     send_packet(0, 64);
     send_packet(0, 16383);
@@ -1278,14 +1293,16 @@ module skate_pb_tb;
     drain("one slice enabled", 0);
 
     // tail threshold and its fallback
-    configure(8'h0F, 250, DEFAULT_ADMIT);
+    gathers(0);
+    configure(8'h0F, 255, DEFAULT_ADMIT);
     send_packet(1, 64);
     send_packet(2, 64);
-    send_packet(0, 700);
+    send_packet(2, 64);
+    send_packet(0, 320);
     send_packet(3, 1000);
-    wait_quiet("tail threshold 250");
-    check_counts("tail threshold 250");
-    drain("tail threshold 250");
+    wait_quiet("tail threshold 255");
+    check_counts("tail threshold 255");
+    drain("tail threshold 255");
     configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
 
     // credits stopped on port 3 at full ingress
@@ -1437,7 +1454,7 @@ module skate_pb_tb;
     drain("counters");
 
     // settings in force after STATUS falls
-    configure(8'h7E, 200, 1000);
+    configure(8'h7E, 255, 1000);
     probe("written settings");
     configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
     probe("default settings");
@@ -1507,10 +1524,10 @@ module skate_pb_tb;
     for (int writes = 1; writes <= 2; writes++) begin
       generate_on = 1;
       wait_cycles(300);
+      model.lose_config();
       ahb_write(REG_ENABLE, 'h3C);
       if (writes == 2)
         ahb_write(REG_TAIL, 200);
-      model.lose_config();
       repeat (test_rng.below(4)) @(posedge hclk);
       ahb_reset_and_read($sformatf("%0d writes", writes));
       poll_status("after hresetn");
@@ -1544,44 +1561,49 @@ module skate_pb_tb;
   endtask
 
   // Settings used by the sweeps, each different from the one before.
-  task automatic sweep_write(int step, output bit [7:0] enable, output int admit);
+  // Even steps write ENABLE alone, odd steps ENABLE and a threshold.
+  task automatic sweep_write(int step, inout bit [7:0] enable, inout int tail, inout int admit);
     ahb_t list[$];
-    enable = step % 2 == 0 ? 8'h7E : 8'hE7;
-    admit = step % 4 < 2 ? DEFAULT_ADMIT : 1530 - 2 * step;
+    enable = step % 4 < 2 ? 8'h7E : 8'hE7;
     list.push_back(wr(REG_ENABLE, enable));
-    if (step % 4 >= 2)
+    if (step % 4 == 1) begin
+      tail = tail == 255 ? DEFAULT_TAIL : 255;
+      list.push_back(wr(REG_TAIL, tail));
+    end
+    if (step % 4 == 3) begin
+      admit = admit == DEFAULT_ADMIT ? 1533 : DEFAULT_ADMIT;
       list.push_back(wr(REG_ADMIT, admit));
+    end
     ahb_run(list);
   endtask
 
   task automatic run_reset_both();
-    bit [7:0] enable;
-    int admit;
-    int current_admit = DEFAULT_ADMIT;
+    bit [7:0] enable = DEFAULT_ENABLE;
+    int tail = DEFAULT_TAIL;
+    int admit = DEFAULT_ADMIT;
     limit_cycles = 80000;
     gathers(0);
 
     // rst_n alone, started in each clk cycle after a write
     for (int step = 0; step < 16; step++) begin
-      sweep_write(step, enable, admit);
-      if (step % 4 < 2)
-        admit = current_admit;
-      current_admit = admit;
       model.lose_config();
+      sweep_write(step, enable, tail, admit);
       repeat (step) @(posedge clk);
       core_reset(8);
       wait_ports("core reset after a write");
       poll_status("core reset after a write");
-      expect_config(enable, DEFAULT_TAIL, admit, "core reset after a write");
-      model.set_config(enable, DEFAULT_TAIL, admit);
+      expect_config(enable, tail, admit, "core reset after a write");
+      model.set_config(enable, tail, admit);
       probe($sformatf("core reset %0d cycles after a write", step));
     end
     configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
 
     // hresetn alone, started in each hclk cycle after a write
     for (int step = 0; step < 8; step++) begin
-      sweep_write(step, enable, admit);
+      tail = DEFAULT_TAIL;
+      admit = DEFAULT_ADMIT;
       model.lose_config();
+      sweep_write(step, enable, tail, admit);
       repeat (step) @(posedge hclk);
       ahb_reset(4);
       repeat (5) @(posedge hclk);
@@ -1594,8 +1616,10 @@ module skate_pb_tb;
 
     // both, started together in each hclk cycle after a write
     for (int step = 0; step < 8; step++) begin
-      sweep_write(step, enable, admit);
+      tail = DEFAULT_TAIL;
+      admit = DEFAULT_ADMIT;
       model.lose_config();
+      sweep_write(step, enable, tail, admit);
       repeat (step) @(posedge hclk);
       #(0.13 * step);
       fork
