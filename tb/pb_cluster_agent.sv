@@ -44,15 +44,15 @@ module pb_cluster_agent #(
   pb_packet free_packet[$];
   longint free_due[$];
 
-  int low_edges;
-  int high_edges;
-  bit armed;
-  int credit;                      // credits the port holds, as counted here
-  int owed;                        // credits still to return
-  bit credit_started;
-  bit chunk_open;
-  bit chunk_tag;
-  bit next_tag;
+  int low_edges = 0;
+  int high_edges = 0;
+  bit armed = 0;
+  int credit = 0;                      // credits the port holds, as counted here
+  int owed = 0;                        // credits still to return
+  bit credit_started = 0;
+  bit chunk_open = 0;
+  bit chunk_tag = 0;
+  bit next_tag = 0;
 
   initial begin
     int seed;

@@ -30,7 +30,7 @@ package pb_model_pkg;
   localparam int DROPPING = 2;
 
   // FAILURES
-  int fails;
+  int fails = 0;
 
   function automatic void fail(string reason);
     fails++;
@@ -102,21 +102,21 @@ package pb_model_pkg;
 
   // PACKETS
   class pb_packet;
-    int id;
-    int cluster;
-    int length;
-    bit error;
-    int admit;                 // YES, or MAYBE until its descriptor settles it
-    bit closed;
+    int id = 0;
+    int cluster = 0;
+    int length = 0;
+    bit error = 0;
+    int admit = YES;           // or MAYBE until its descriptor settles it
+    bit closed = 0;
     int bytes[$];              // per chunk, 1 to 64
     int unsigned keys[$];      // per chunk, the data of its ingress beat
     bit zero[$];               // per chunk, the 1-byte end chunk of value 0
     int slices[$];             // per chunk, -1 where the model cannot tell
     int head = -1;
-    bit freeing;
-    bit freed;
-    int header_pending;
-    bit plain_first;
+    bit freeing = 0;
+    bit freed = 0;
+    int header_pending = 0;
+    bit plain_first = 0;
 
     function int chunks();
       return bytes.size();
@@ -168,16 +168,16 @@ package pb_model_pkg;
     // counts unsettled packets as stored, hi does the opposite.
     int lo[SLICES];
     int hi[SLICES];
-    int total_lo;
-    int total_hi;
-    bit placement_known;
+    int total_lo = TOTAL_CHUNKS;
+    int total_hi = TOTAL_CHUNKS;
+    bit placement_known = 1;
 
     // ingress state
-    int state;
+    int state = IDLE;
     pb_packet open;
-    int open_chunks;
-    bit [7:0] open_enable;
-    int next_slice;
+    int open_chunks = 0;
+    bit [7:0] open_enable = DEFAULT_ENABLE;
+    int next_slice = -1;
 
     pb_packet expected[$];
     pb_packet by_head[2048];
@@ -186,15 +186,14 @@ package pb_model_pkg;
     bit route = 1;
 
     // counters
-    int frame_errors;
-    int drops;
-    int double_frees;
-    int discards;
-    int packets;
-    int maybes;
-    int descriptors;
-    int admitted;
-    int unsettled_drops;       // settled as dropped, for reports
+    int frame_errors = 0;
+    int drops = 0;
+    int double_frees = 0;
+    int discards = 0;
+    int packets = 0;
+    int maybes = 0;
+    int descriptors = 0;
+    int admitted = 0;
 
     function new();
       reset();
@@ -478,7 +477,6 @@ package pb_model_pkg;
           frame_errors++;
       end else begin
         drops++;
-        unsettled_drops++;
         total_lo += p.chunks();
       end
     endfunction
@@ -566,15 +564,15 @@ package pb_model_pkg;
   pb_model model = new();
 
   // AGENT CONTROL
-  bit gather_on[SLICES];
-  bit credit_stop[SLICES];
-  int full_credit[SLICES];
-  int credit_pct[SLICES];
-  int header_pct;
-  int plain_pct;
-  int request_gap_pct;
+  bit gather_on[SLICES] = '{default: 0};
+  bit credit_stop[SLICES] = '{default: 0};
+  int full_credit[SLICES] = '{default: 0};
+  int credit_pct[SLICES] = '{default: 0};
+  int header_pct = 0;
+  int plain_pct = 0;
+  int request_gap_pct = 0;
   bit alternate_tags = 1;
-  bit first_access;              // hold a header read across a core reset
+  bit first_access = 0;          // hold a header read across a core reset
 
   // Directed gathers, taken before the cluster's own packets.
   typedef struct {
@@ -587,14 +585,14 @@ package pb_model_pkg;
   gather_t directed[SLICES][$];
 
   // AGENT STATUS
-  bit agent_idle[SLICES];
-  int beats[SLICES];
-  int gathers_done[SLICES];
-  longint first_beat[SLICES];
-  longint last_beat[SLICES];
-  bit loaded[SLICES];            // a further gather is waiting to be requested
-  bit record_beats[SLICES];
+  bit agent_idle[SLICES] = '{default: 0};
+  int beats[SLICES] = '{default: 0};
+  int gathers_done[SLICES] = '{default: 0};
+  longint first_beat[SLICES] = '{default: 0};
+  longint last_beat[SLICES] = '{default: 0};
+  bit loaded[SLICES] = '{default: 0};    // a further gather is waiting to be requested
+  bit record_beats[SLICES] = '{default: 0};
   longint beat_cycles[SLICES][$];
-  longint cycle;
+  longint cycle = 0;
 
 endpackage

@@ -27,10 +27,10 @@ module skate_pb_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     forever begin
+      #(period_ns - high_ns);
       clk = 1;
       #(high_ns);
       clk = 0;
-      #(period_ns - high_ns);
     end
   end
 
@@ -92,7 +92,7 @@ module skate_pb_tb;
   wire hreadyout;
   wire [31:0] hrdata;
   wire hresp;
-  bit hready_low;                // another slave holds the bus
+  bit hready_low = 0;            // another slave holds the bus
 
   assign hready = hreadyout && !hready_low;
 
@@ -282,7 +282,7 @@ module skate_pb_tb;
   end
 
   // RUN STATE
-  bit verbose;
+  bit verbose = 0;
   string test = "workload";
   int seed = 1;
   longint limit_cycles = 400000;
@@ -302,30 +302,30 @@ module skate_pb_tb;
 
   beat_t beat_queue[$];
   beat_t beat_now;
-  bit beat_held;
-  int gap_left;
+  bit beat_held = 0;
+  int gap_left = 0;
   int unsigned next_key = 1;
-  longint accepted;
-  int in_low_edges;
-  int in_high_edges;
-  bit in_armed;
+  longint accepted = 0;
+  int in_low_edges = 0;
+  int in_high_edges = 0;
+  bit in_armed = 0;
 
   // write-rate window
-  bit write_window;
+  bit write_window = 0;
   longint write_first = -1;
-  longint write_last;
-  longint write_count;
+  longint write_last = 0;
+  longint write_count = 0;
 
   // generator
-  bit generate_on;
+  bit generate_on = 0;
   int gen_lengths = LENGTHS_MIXED;
   bit [7:0] gen_clusters = 8'hFF;
   int gen_cluster3_pct = -1;
-  int gen_gap_pct;
-  int gen_bad_pct;
-  bit gen_distinct;
-  bit gen_even;                  // the cluster with the fewest chunks so far, not a random one
-  int gen_chunks[N];
+  int gen_gap_pct = 0;
+  int gen_bad_pct = 0;
+  bit gen_distinct = 0;
+  bit gen_even = 0;              // the cluster with the fewest chunks so far, not a random one
+  int gen_chunks[N] = '{default: 0};
   int recent[N][$];
 
   function automatic void send_beat(bit sop, bit eop, int bytes, int cluster, int gap = 0);
@@ -515,7 +515,7 @@ module skate_pb_tb;
 
   // QUEUE MANAGER
   int queue_ready_pct = 100;
-  bit desc_held;
+  bit desc_held = 0;
   logic [10:0] held_head;
   logic [13:0] held_length;
   logic [2:0] held_cluster;
@@ -551,9 +551,9 @@ module skate_pb_tb;
   end
 
   // AHB RESET MONITOR
-  int h_low_edges;
-  int h_high_edges;
-  bit h_armed;
+  int h_low_edges = 0;
+  int h_high_edges = 0;
+  bit h_armed = 0;
 
   always @(posedge hclk) begin
     if (!hresetn) begin
@@ -843,8 +843,8 @@ module skate_pb_tb;
   // cycles after rst_n ends, when hresetn is high.
   task automatic check_ports_return(string what);
     bit seen_in = 0;
-    bit seen_header[N];
-    bit seen_gather[N];
+    bit seen_header[N] = '{default: 0};
+    bit seen_gather[N] = '{default: 0};
     int limit = 4 + 64 + $rtoi($ceil(8 * hclk_ns / period_ns)) + 12;
     @(posedge rst_n);
     for (int i = 0; i < limit; i++) begin
