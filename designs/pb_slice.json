@@ -1,0 +1,82 @@
+{
+  "top": "pb_slice",
+  "files": [
+    "rtl/pb_pkg.sv",
+    "rtl/pb_clock_gate.sv",
+    "rtl/pb_freemap.sv",
+    "rtl/pb_gather_port.sv",
+    "rtl/pb_header_port.sv",
+    "rtl/pb_macro_arbiter.sv",
+    "rtl/pb_prefix_or.sv",
+    "rtl/pb_readout.sv",
+    "rtl/pb_return_fifo.sv",
+    "rtl/pb_slice.sv",
+    "rtl/pb_sram_256x128.sv",
+    "rtl/pb_sram_256x32.sv",
+    "rtl/pb_walker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "skate_pb_tb",
+    "files": [
+      "rtl/pb_ahb.sv",
+      "rtl/pb_config_sync.sv",
+      "rtl/pb_counters.sv",
+      "rtl/pb_desc.sv",
+      "rtl/pb_distributor.sv",
+      "rtl/pb_ingress.sv",
+      "rtl/pb_pipe.sv",
+      "rtl/pb_reset_sync.sv",
+      "rtl/pb_return_mux.sv",
+      "rtl/pb_sync.sv",
+      "rtl/pb_write_bus.sv",
+      "rtl/pb_xbar.sv",
+      "rtl/pb_xbar_arbiter.sv",
+      "rtl/skate_pb.sv",
+      "tb/pb_model.sv",
+      "tb/pb_cluster_agent.sv",
+      "tb/skate_pb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/pb_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pb_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
