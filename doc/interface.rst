@@ -208,7 +208,9 @@ Admission
 A packet is admitted at its SOP beat when all of these hold:
 
 - slice ``in_cluster`` is enabled and its free count is at least 1;
-- the free counts of the enabled slices add up to ADMIT_THRESHOLD or more;
+- the free counts of the enabled slices add up to ADMIT_THRESHOLD or more.
+  The sum is taken over two cycles, so frees of the last two cycles are not
+  yet in it, which can only drop a packet that would just have fitted;
 - the descriptor queue has room (else ``in_ready`` stays low until it has).
 
 A packet that fails the first two is dropped whole: its beats are accepted and
@@ -232,11 +234,11 @@ sends its descriptor with ``desc_error`` set. FRAME_ERRORS counts one.
 ========================================= ====================================
 Case                                       End chunk written
 ========================================= ====================================
-SOP beat while a packet is open            ``in_ready`` falls for one cycle,
-                                           in which an end chunk of 1 byte
-                                           (value 0) is written at the chunk
-                                           chosen for the next chunk. The SOP
-                                           beat then starts its own packet.
+SOP beat while a packet is open            the SOP beat waits one cycle, in
+                                           which an end chunk of 1 byte (value
+                                           0) is written at the chunk chosen
+                                           for the next chunk. The SOP beat
+                                           then starts its own packet.
 EOP beat with ``in_bytes`` 0 or above 64   this beat, with 64 bytes
 non-EOP beat with ``in_bytes`` not 64      this beat, with ``in_bytes`` bytes,
                                            or 64 if ``in_bytes`` is 0 or above
@@ -257,8 +259,10 @@ Descriptors
 
 A descriptor leaves in packet order, at least two cycles after the macro write
 of the packet's last chunk. A read of any chunk of the packet after the
-descriptor is taken returns that packet's data. The descriptor queue holds 8
-descriptors. When it is full, ``in_ready`` stays low at the next SOP beat.
+descriptor is taken returns that packet's data. At most 16 admitted packets
+can be without a taken descriptor. With 16 outstanding, the next SOP beat
+waits, and ``in_ready`` falls one cycle after that beat arrives, because the
+ingress skid buffer still takes one more beat.
 
 Throughput
 ~~~~~~~~~~

@@ -37,7 +37,10 @@ the first stage of each synchronizer.
 Both resets pass a two-flop synchronizer (``pb_sync``), because the kit has no
 scan flop with an asynchronous reset. Every other flop is reset synchronously.
 The top carries the synchronized core reset to each slice through one
-pipeline flop per slice, so the slice port ``rst_n`` is synchronous.
+pipeline flop per slice, so the slice port ``rst_n`` is synchronous. Control
+flops and every output port are reset. Data registers that a reset valid flag
+qualifies (buses, queue entries, return data, crossing buses) have no reset,
+to save the reset multiplexers on about 20,000 flops.
 
 Common constants
 ----------------
@@ -51,7 +54,8 @@ SLICES               8       slices and clusters
 CHUNKS               256     chunks per slice
 RETURN_DEPTH         12      beats in a gather port's return queue (8 to 15)
 POINTER_QUEUE_DEPTH  16      pointers queued in the distributor per slice
-DESC_QUEUE_DEPTH     8       descriptors queued at the east edge
+DESC_QUEUE_DEPTH     8       half the descriptor credits (16 cover the queue
+                             and its 11-cycle credit loop)
 CREDIT_MAX           63      gather credits a port can hold
 SLICE_CHAINS         2       scan chains per slice
 ==================== ======= ==================================================
