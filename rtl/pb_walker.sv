@@ -162,8 +162,9 @@ module pb_walker
     logic [2:0]           beats;
     logic [POINTER_W-1:0] pointer;
 
-    assign start[tag] = head_valid && head.tag == tag[0] && !busy;
+    // A packet may start in the cycle that the end chunk's link entry is in.
     assign linked = link_valid_q[tag] && waiting;
+    assign start[tag] = head_valid && head.tag == tag[0] && (!busy || (linked && link_q[tag].last));
     assign beats = beats_of(link_q[tag].bytes);
     assign wanted[tag] = start[tag] || (linked && !link_q[tag].last) || wanting;
 
