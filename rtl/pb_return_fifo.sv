@@ -57,6 +57,7 @@ module pb_return_fifo
   beat_t               leaving;
   logic [SLOT_W-1:0]   passed;             // slots freed by a pop
   logic [SLOT_W-1:0]   reserved;
+  logic [SLOT_W-1:0]   unreserved;         // slots free before this cycle's pop
   logic                output_clk;
 
   // INPUT REGISTERS
@@ -160,17 +161,20 @@ module pb_return_fifo
   end
 
   // RESERVATION
+  // Slots that the head passes in this cycle can be reserved in the same
+  // cycle, which takes one cycle off every slot's turn.
+  assign free_slots = unreserved + passed;
   assign reserved = SLOT_W'({reserve[0] && reserve[1], reserve[0] ^ reserve[1], 2'b00});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
       next_slot <= '0;
-      free_slots <= SLOT_W'(RETURN_DEPTH);
+      unreserved <= SLOT_W'(RETURN_DEPTH);
     end else begin
       head <= slot_add(head, passed);
       next_slot <= slot_add(next_slot, reserved);
-      free_slots <= free_slots + passed - reserved;
+      unreserved <= free_slots - reserved;
     end
   end
 
