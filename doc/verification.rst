@@ -124,14 +124,16 @@ Run                             Checks                                     Cover
 ``+test=reset_both +seed=10``   ``rst_n`` started in each of 16 ``clk``    R6, Resets
                                 cycles after a write, ``hresetn`` and both
                                 in each of 8 ``hclk`` cycles, both in
-                                traffic, core held while the AHB side stays
-                                in reset
+                                traffic, core held while the AHB side
+                                stays in reset
 ``+test=directed +seed=11``     three and eight ports on one slice, two    R3, R12, R13, R16
                                 gathers of one packet then the freeing
                                 one, double free, rewrite of freed chunks,
-                                second free after reuse
+                                second free after reuse, a full
+                                descriptor queue stopping ingress
 ``+test=random +seed=12``       random lengths, gaps, malformed packets,   all rules
-                                back-pressure, credits, tags and settings
+                                back-pressure, credits from 1 to 63, tags
+                                and settings
 =============================== ========================================== ==================
 
 Readings of the specification

@@ -1795,6 +1795,19 @@ module skate_pb_tb;
     model.route = 1;
     model.resync();
     check_counts("directed");
+
+    // a full descriptor queue stops ingress at a SOP, and loses nothing
+    queue_ready_pct = 0;
+    gathers(1);
+    for (int i = 0; i < 40; i++)
+      send_packet(i % N, 64);
+    wait_cycles(300);
+    if (beat_queue.size() == 0)
+      fail("ingress took 40 packets with no descriptor taken");
+    if (desc_valid !== 1'b1)
+      fail("no descriptor offered while the queue manager waits");
+    queue_ready_pct = 100;
+    drain("descriptor queue full");
   endtask
 
   // RANDOM TRAFFIC
@@ -1810,7 +1823,7 @@ module skate_pb_tb;
     alternate_tags = 0;
     for (int c = 0; c < N; c++) begin
       credit_pct[c] = 30 + test_rng.below(70);
-      full_credit[c] = 4 + test_rng.below(60);
+      full_credit[c] = c == 0 ? 63 : 1 + test_rng.below(63);
     end
     for (int round = 0; round < 4; round++) begin
       bit [7:0] enable;
