@@ -3,6 +3,8 @@ MODELS := gather_messages gather_pipeline
 RUMUR ?= rumur
 CC ?= cc
 THREADS ?= 2
+DEADLOCK_gather_messages := stuck
+DEADLOCK_gather_pipeline := stuttering
 TIME_LIMIT ?= 300
 
 .PHONY: model check-tools
@@ -16,7 +18,7 @@ check-tools:
 
 $(BUILD)/%.c: %.m | check-tools
 	mkdir -p $(BUILD)
-	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck --output $@ $<
+	$(RUMUR) --threads $(THREADS) --deadlock-detection $(DEADLOCK_$*) --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) -std=c11 -O2 -mcx16 -o $@ $< -lpthread
