@@ -193,7 +193,7 @@ Counterexamples and specification changes
 -----------------------------------------
 
 Give-back of unused beats as a count
-  The plan had a short end chunk give back its unused beats to the free
+  Skate-PB plan had a short end chunk give back its unused beats to the free
   count of the return queue. The slots are a ring in reservation order, so
   the given-back slots are not at the write pointer. The messages model found
   a packet of one one-beat chunk on tag 1, reserved in slots 0 and 1, whose
