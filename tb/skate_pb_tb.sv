@@ -697,8 +697,6 @@ module skate_pb_tb;
     fail($sformatf("%s: STATUS still 1 after %0d reads", what, limit));
   endtask
 
-  // Writes the three settings, waits until the core has them and tells the
-  // model.
   task automatic configure(bit [7:0] enable, int tail, int admit);
     ahb_t list[$];
     list.push_back(wr(REG_ENABLE, enable));
@@ -726,7 +724,6 @@ module skate_pb_tb;
     repeat (8) @(posedge hclk);
   endtask
 
-  // Counters and free counts against the model, at a quiet point.
   task automatic check_counts(string what);
     ahb_t list[$];
     int sum = 0;
@@ -765,8 +762,6 @@ module skate_pb_tb;
     return 0;
   endfunction
 
-  // Waits until ingress has drained, every stored packet has its descriptor
-  // and every gather that the agents hold has finished.
   task automatic wait_quiet(string what, int limit = 20000);
     int still = 0;
     note($sformatf("waiting: %s", what));
@@ -790,8 +785,6 @@ module skate_pb_tb;
       gather_on[c] = on;
   endtask
 
-  // Gathers every stored packet with free and checks that every chunk is
-  // free again.
   task automatic drain(string what, bit check = 1);
     gathers(1);
     wait_quiet(what);
@@ -951,8 +944,6 @@ module skate_pb_tb;
     generate_on = 0;
   endtask
 
-  // Stores packets without gathering them, until the buffer holds about
-  // the given number of chunks.
   task automatic fill(int chunks, output real pct);
     gathers(0);
     write_window_start();
