@@ -66,7 +66,3 @@ set_output_delay {*}$outside -min 0 $scan_out
 # SLICE NUMBER
 set_input_delay {*}$outside -max 610 [get_ports slice_id*]
 set_input_delay {*}$outside -min 0 [get_ports slice_id*]
-
-# slice_id is tied to a constant at the top and never switches, so no path
-# from it is timed.
-set_false_path -from [get_ports slice_id*]

@@ -35,7 +35,3 @@ set_input_delay {*}$outside -min 0 $inputs
 set_input_delay {*}$outside -min 30 $spine_in
 set_output_delay {*}$outside -max 2500 $outputs
 set_output_delay {*}$outside -min 0 $outputs
-
-# slice_id is tied to a constant at the top and never switches, so no path
-# from it is timed.
-set_false_path -from [get_ports slice_id*]
