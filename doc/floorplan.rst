@@ -167,8 +167,10 @@ die edge, the first clock tree trial of the slice could not close hold at the
 fast corner with 6,200 buffers, while 30 ps closed it with 4,200 (see the run
 record of the first clock tree). The cluster inputs keep the top's minimum of 0.
 
-``slice_id`` is tied at the top and never switches, so the paths from it are
-false. In shift mode every port has a quarter of the 10 ns period.
+``slice_id`` is tied at the top, and no logic in the slice reads it yet, so
+it has a plain budget and no exception. In shift mode every port has a
+quarter of the 10 ns period, and the spine and link inputs keep their 30 ps
+minimum.
 
 Clock tree
 ----------
