@@ -26,3 +26,5 @@ skate_pb_place_11,skate_pb,placement,46.8,0.0,16.3,,,150086,skate_pb_first_place
 skate_pb_route_3,skate_pb,global route trial,-116.1,-11277.9,,1858,,,skate_pb_first_placement.rst
 skate_pb_place_12,skate_pb,placement,-49.1,-636.5,20.9,,,,skate_pb_first_placement.rst
 skate_pb_route_4,skate_pb,global route trial,-116.2,-18516.5,,3007,,,skate_pb_first_placement.rst
+pb_slice_place_6,pb_slice,placement,39.6,0.0,20.2,,,,pb_slice_early_signoff.rst
+pb_slice_clock_4,pb_slice,clock tree,6.4,0.0,-1.1,,,,pb_slice_early_signoff.rst
