@@ -333,9 +333,9 @@ def check_layers(report, design, masters, level, top_layer, top_supply_layer, fl
     settings = []
     for script in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
         for line in open(script):
-            match = re.search(r"set_routing_layers.*-(?:signal|clock)\s+\S+-(M\d+)", line)
-            if match:
-                settings.append((os.path.basename(script), match.group(1)))
+            if "set_routing_layers" in line:
+                for layer in re.findall(r"-(?:signal|clock)\s+\S+?-(M\d+)", line):
+                    settings.append((os.path.basename(script), layer))
     if settings:
         report.check(all(layer_number(layer) <= highest for _, layer in settings),
                      f"routing layers set by the flow: {settings}, at most {top_layer}")

@@ -34,6 +34,7 @@ proc open_stage {stage} {
   uplevel #0 {
     read_sdc constraints/skate_pb.func.sdc
     source flow/common/rc.tcl
+    set_routing_layers -signal M2-M7 -clock M4-M7
   }
 }
 
