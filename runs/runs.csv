@@ -28,3 +28,6 @@ skate_pb_place_12,skate_pb,placement,-49.1,-636.5,20.9,,,,skate_pb_first_placeme
 skate_pb_route_4,skate_pb,global route trial,-116.2,-18516.5,,3007,,,skate_pb_first_placement.rst
 pb_slice_place_6,pb_slice,placement,39.6,0.0,20.2,,,,pb_slice_early_signoff.rst
 pb_slice_clock_4,pb_slice,clock tree,6.4,0.0,-1.1,,,,pb_slice_early_signoff.rst
+skate_pb_synth_3,skate_pb,synthesis,,,,,,,skate_pb_first_placement.rst
+skate_pb_place_13,skate_pb,placement,27.0,0.0,20.7,,,,skate_pb_first_placement.rst
+skate_pb_place_14,skate_pb,placement,28.5,0.0,19.6,,,,skate_pb_first_placement.rst

@@ -139,6 +139,38 @@ A trial that also boxed the write bus's near and far stages over the channels
 between their column pairs made it worse (-49 ps placed, -18.5 ns routed,
 3,007 edges over), because the stages then sat 362 um apart, and was dropped.
 
+Latest RTL and early sign-off
+-----------------------------
+
+On the RTL of "Choose the next slice for a head and for a tail side by side"
+(32,210 cells at synthesis) and with the routing layers set in every stage,
+the placed top has +28.5 ps of setup slack, no failing endpoint, +19.6 ps of
+hold with ideal clocks, and drops 0.86% on VDD and 1.74% on VSS.
+
+The early sign-off run with the project's configuration stopped at its first
+timing step, because the configuration names typical and fast views of the
+slice that no step writes yet::
+
+   ERROR sdc          0 of 1 items passed, 0 s
+           error run: corner TT: there is no file build/pb_slice/pb_slice_typical.lib
+
+A trial copy of the configuration outside the project, with the slice's slow
+view in all three corners, passed lock, placement, constrained (19 items) and
+exceptions (17 exceptions, each with its reason and a matching path). It
+failed only the derate item of sdc, because with one view the slices counted
+as typical-only and would need 10%::
+
+   PASS  exceptions   3 of 3 items passed, 183 s
+   PASS  constrained  19 of 19 items passed, 184 s
+           note: 16 scan pins have no driver yet, which only an early run allows
+           note: timed by set_max_delay alone, with no port budget: hresetn, rst_n
+   FAIL  sdc          19 of 21 items passed, 188 s
+           fail derate/func: u_slice0, u_slice1, u_slice2 and 5 more: derated 5%,
+           with a typical view only (at least 10% each way)
+
+The 16 scan pins are ``scan_out[0]`` to ``scan_out[15]``. The slice's view has
+no arc to its scan outputs, so a whole run would find them unconstrained.
+
 Not checked: the clock tree, hold at the fast corner, static drop under a real
 workload and with the slices' current, routing, and the early sign-off run,
 whose configuration does not exist yet. The global route above was on the
