@@ -128,7 +128,7 @@ module pb_desc
   end
 
   // The distributor admits at most DESC_CREDITS packets that are not yet taken.
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(push && (count == 4'(ENTRIES)) && !(load && (count != 4'd0))));
 
 endmodule

@@ -119,9 +119,9 @@ module pb_distributor
 
     // The slice holds one credit per queue entry, so a full queue never
     // receives a pointer.
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
       !(ptr_valid[s] && (queue_count[s] == 5'(POINTER_QUEUE_DEPTH))));
-    assert property (@(posedge clk) disable iff (reset) taken[s] != 2'd3);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) taken[s] != 2'd3);
   end
 
   // FREE COUNTS
@@ -415,7 +415,7 @@ module pb_distributor
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset) take_owed[s] != 2'd3);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) take_owed[s] != 2'd3);
   end
 
   // WRITE BUS HEAD

@@ -262,8 +262,8 @@ module pb_readout
 
     // A read never starts while its lane still has beats to send, and the
     // queue never holds more than two grants.
-    assert property (@(posedge clk) disable iff (!rst_n) read_grant[lane] |-> lane_free);
-    assert property (@(posedge clk) disable iff (!rst_n) count_next <= 2'd2);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_grant[lane] |-> lane_free);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next <= 2'd2);
 
   end
 
@@ -309,6 +309,6 @@ module pb_readout
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_grant[0] && read_grant[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_grant[0] && read_grant[1]));
 
 endmodule

@@ -124,8 +124,8 @@ module pb_return_fifo
     assign stored[s] = held;
 
     // Each slot takes one beat between its reservation and its turn to leave.
-    assert property (@(posedge clk) disable iff (!rst_n) !(written[0] && written[1]));
-    assert property (@(posedge clk) disable iff (!rst_n) |written |-> !filled[s]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(written[0] && written[1]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |written |-> !filled[s]);
 
   end
 
@@ -217,6 +217,6 @@ module pb_return_fifo
     gth_bytes <= leaving.bytes;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) reserved <= free_slots);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved <= free_slots);
 
 endmodule

@@ -234,7 +234,7 @@ module pb_walker
     assign giveback_slot[tag*SLOT_W +: SLOT_W] = slot_add(chunk_slot, SLOT_W'(beats - 3'd1));
     assign giveback_skip[tag*2 +: 2] = 2'(3'd4 - beats);
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(wanting && waiting));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wanting && waiting));
 
   end
 

@@ -75,7 +75,7 @@ module pb_xbar_arbiter
     assign slot[r] = held_slot;
 
     // A walker has one chunk request open per tag.
-    assert property (@(posedge clk) disable iff (reset) !(arrive[r] && pending[r] && !grant[r]));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(arrive[r] && pending[r] && !grant[r]));
   end
 
   // ROUND-ROBIN GRANT
