@@ -88,7 +88,7 @@ module pb_return_mux
   assign xr_link_valid = (link_hit != '0);
 
   // ONE BEAT AND ONE LINK ENTRY PER PORT AND TAG
-  assert property (@(posedge clk) disable iff (reset) $onehot0(hit));
-  assert property (@(posedge clk) disable iff (reset) $onehot0(link_hit));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(hit));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(link_hit));
 
 endmodule
