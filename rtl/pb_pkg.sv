@@ -4,7 +4,7 @@ package pb_pkg;
   // SIZES
   localparam int SLICES = 8;
   localparam int CHUNKS = 256;
-  localparam int RETURN_DEPTH = 12;          // gather return queue, beats
+  localparam int RETURN_DEPTH = 15;          // gather return queue, beats
   localparam int POINTER_QUEUE_DEPTH = 16;   // per slice, in the distributor
   localparam int DESC_QUEUE_DEPTH = 8;
   localparam int DESC_CREDITS = 2 * DESC_QUEUE_DEPTH;   // the queue and its 12-cycle credit loop

@@ -22,3 +22,23 @@ below 23,000 cells, so the rule picks 15 if it meets gather_solo_pct.
 
 All three met the clock by synthesis' own estimate (5, 3 and 0 ps to spare).
 Not checked: placement or timing of depths 8 and 15.
+
+Choice
+------
+
+We set RETURN_DEPTH to 15, the depth nearest 23,000 cells. It also meets
+gather_solo_pct. The testbench in the four-state simulator, on the RTL of
+"Hold the return multiplexers' assertions off while the reset is unknown too"
+with only the depth changed, gave:
+
+=========== =============== ========== ================
+Depth       gather_solo_pct gather_pct gather_short_pct
+=========== =============== ========== ================
+12          100.0           96.1       83.3
+15          100.0           97.2       87.6
+=========== =============== ========== ================
+
+The depth 12 figures are the Verilator runs of the same testbench on the RTL
+before the depth change. At 12 the short-packet rate (1- and 2-chunk packets
+to every port, ingress at full rate) misses the 85% of the plan review's first
+case. At 15 it meets it.
