@@ -113,12 +113,14 @@ c<i>_gth_credit        in    1      one credit returned per cycle that it is hig
 ====================== ===== ====== ===========================================
 
 A gather request names a whole packet by its head pointer. The port holds two
-contexts, one per tag, and a one-entry request register in front of them.
-``c<i>_gth_req_ready`` is high while that register is empty. An accepted
-request waits there until the context of its tag is idle, so requests start
-in the order they were accepted. A context is busy from the start of its
-packet until the link entry of the packet's end chunk has been read, so it
-can take a new packet while beats of the last one are still queued.
+contexts, one per tag. ``c<i>_gth_req_ready`` is high while the port can hold
+another request. Up to two accepted requests wait in front of the contexts
+and start in the order they were accepted, each once the context of its tag is
+idle. A context is busy from the start of its packet until the link entry of
+the packet's end chunk has been read, so it can take a new packet while beats
+of the last one are still queued. Because a waiting request holds up the one
+behind it, a cluster keeps its rate by sending each packet to the tag whose
+context will finish first (the one with fewer chunks left to request).
 
 A chunk of byte count b leaves as ceil(b/16) beats. Every beat carries 16
 bytes but the chunk's last, which carries b - 16 (ceil(b/16) - 1). Beats of
@@ -247,7 +249,8 @@ the 256th chunk, unless it is an EOP beat  this beat, with 63 bytes, so the
 with ``in_bytes`` of 1 to 63               length is 16,383
 ========================================= ====================================
 
-A beat without SOP while no packet is open is discarded, DISCARDS counts one,
+Where a beat matches more than one row, the 256th-chunk row wins. A beat
+without SOP while no packet is open is discarded, DISCARDS counts one,
 and no descriptor is sent. A dropped packet ends at the beat that would have
 closed an admitted one, and its framing errors are not counted.
 
@@ -308,6 +311,9 @@ still open                               of the packet has returned its last
                                          and the other read returns, and
                                          follows, another packet's data.
 Free of a chunk that is already free     Ignored, DOUBLE_FREES counts one.
+A second freeing gather before the       It walks the unchanged chain and
+chunks were reused                       DOUBLE_FREES counts one for each
+                                         chunk. Its data is undefined.
 A second freeing gather after the chunks Not detected. It frees chunks of the
 were reused                              new packet, which is then corrupted.
 Gather of a chunk that holds no packet   Undefined. It follows whatever link is
@@ -355,7 +361,8 @@ both            As each alone.
 
 No port accepts a transfer while the logic behind it is in reset: ``in_ready``,
 every ``c<i>_hdr_req_ready`` and ``c<i>_gth_req_ready`` are low during
-``rst_n`` and until the registers have arrived, and ``hreadyout`` is high with
+``rst_n`` and until the registers have arrived, which is at least 8 ``clk``
+cycles after ``rst_n`` rises, and ``hreadyout`` is high with
 no transfer taken during ``hresetn``. ``desc_valid``, every response and beat
 valid are low during ``rst_n``. A transfer accepted in the cycles before a
 reset takes effect is lost with the block's contents.
