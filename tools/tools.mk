@@ -18,3 +18,7 @@ PNR = $(PIN) $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
 # Versions go into every stage's content stamp, so a new tool reruns the flow.
 TOOL_VERSIONS := $(shell $(GATESYN) --version | head -1; $(LAYPNR) -version)
+
+# EQUIVALENCE
+# The placed netlist against the RTL, with the scan outputs taken off both.
+EQUIV = $(PIN) tools/equiv.sh
