@@ -121,3 +121,28 @@ model:
 
 lint:
 	$(LINT) --top skate_pb $(RTL)
+
+# CONTINUOUS INTEGRATION
+# The benches and mutants of both levels, the slice's flow through placement
+# with its equivalence and floorplan checks, and the early sign-off of both
+# levels. Each sign-off run has its own output folder, since a run empties it.
+SIGNOFF ?= signoff
+CI := $(BUILD)/signoff/ci
+.PHONY: test test-bench-slice test-bench-top test-flow
+
+test: test-bench-slice test-bench-top test-flow
+
+test-bench-slice:
+	$(SIGNOFF) run signoff/pb_slice.toml --only lock,design,bench,mutants -j 4 --out $(CI)/pb_slice
+
+test-bench-top:
+	$(SIGNOFF) run signoff/skate_pb.toml --only lock,design,bench,mutants -j 4 --out $(CI)/skate_pb
+
+test-flow: $(SLICE)/place.odb $(TOP)/synth.v
+	mkdir -p $(CI)
+	$(SIGNOFF) run signoff/pb_slice.toml --early $(SLICE)/place.def --out $(CI)/pb_slice.early
+	$(SIGNOFF) run signoff/skate_pb.toml --early $(TOP)/synth.v --out $(CI)/skate_pb.early
+	$(EQUIV) pb_slice place
+	python3 scripts/check_floorplan.py pb_slice $(SLICE)/place.def
+	python3 scripts/check_floorplan.py skate_pb tests/cases/floorplan_bad.def --lef tests/cases/floorplan_bad_slice.lef \
+	  > $(CI)/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(CI)/check_bad_case.log

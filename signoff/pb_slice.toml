@@ -32,3 +32,61 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# PORT BUDGETS
+# The slice's own budgets, derived from the top's in the floorplan notes
+# (Slice, port budgets). The cluster ports keep the top's budgets plus the
+# port strip's share, spine ports leave the spine its share of the period,
+# and the link entry crosses the spine unregistered.
+[[timing.port]]
+name = ["clk"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["hdr_*", "gth_*"]
+modes = ["func"]
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["xl_*", "xr_link*"]
+modes = ["func"]
+input_ns = [0.03, 0.785]
+output_ns = [0.0, 0.785]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.03, 0.610]
+output_ns = [0.0, 0.610]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["hdr_*", "gth_*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.3, 25.0]
+output_pct = [0.0, 25.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
