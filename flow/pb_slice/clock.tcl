@@ -4,7 +4,7 @@ load_stage place
 set_signoff_aim
 
 # TREE
-# Strong buffers only, which keeps the tree at six levels.
+# Strong buffers only, which keeps the tree at five or six levels.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -max_skew 30

@@ -10,10 +10,10 @@ read_sdc $sdc
 source flow/common/rc.tcl
 
 # OUTLINE
-# 360 rows of 0.27 um and 3229 sites of 0.054 um, with 1.08 um to the die on
+# 360 rows of 0.27 um and 3347 sites of 0.054 um, with 1.08 um to the die on
 # every side. The die is then 184 row pairs high, so the block keeps its rail
 # polarity when the top mirrors it.
-initialize_floorplan -site $site -rows 360 -sites 3229 -core_space 1.08
+initialize_floorplan -site $site -rows 360 -sites 3347 -core_space 1.08
 source $platform/openRoad/make_tracks.tcl
 
 set core [[ord::get_db_block] getCoreArea]
