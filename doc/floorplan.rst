@@ -14,33 +14,35 @@ the middle.
 Outline
 -------
 
-We size the core from the first full synthesis of the slice, at 50% starting
-utilization, counting the flops at their scan size because the swap follows
-the floorplan directly. Taps and end caps (0.03 um2 each, about 0.5% of the
-core) are not counted.
+We size the core from the synthesis of the slice at RETURN_DEPTH 15, at 50%
+starting utilization, counting the flops at their scan size because the swap
+follows the floorplan directly. The standard cell area is synthesis' total
+less the memories' Liberty area, and the memories count at their drawn size.
+Taps and end caps (0.03 um2 each, about 0.5% of the core) are not counted.
 
 ============================== ============================================
 Quantity                       Value
 ============================== ============================================
-Cells at synthesis             14,065, of which 4,839 flops
-Standard cell area             2,152.6 um2
-Scan swap                      4,839 x 0.0729 um2 = 352.8 um2
+Cells at synthesis             14,595, of which 5,253 flops
+Standard cell area             8,279.0 - 5,847.7 = 2,431.3 um2
+Scan swap                      5,253 x 0.0729 um2 = 382.9 um2
 Macros                         4 x 16.72 x 84 + 8.36 x 42 = 5,968.9 um2
-Cells and macros               8,474.3 um2
-Core at 50%                    16,948.6 um2
+Cells and macros               8,783.1 um2
+Core at 50%                    17,566.2 um2
 Core height                    84.0 + 13.2 = 97.2 um (360 rows)
-Core width                     16,948.6 / 97.2 = 174.37, taken as 3,229
-                               sites (174.366 um)
-Die                            176.526 x 99.36 um, 1.08 um round the core
+Core width                     17,566.2 / 97.2 = 180.72, taken as 3,347
+                               sites (180.738 um)
+Die                            182.898 x 99.36 um, 1.08 um round the core
 ============================== ============================================
 
 The die is 368 rows, a whole number of row pairs, so the mirrored copies keep
 their rail polarity. The 13.2 um below the macros hold the spine registers and
 the macro arbiter beside the memories' control pins.
 
-The plan estimated 184 x 100 um from 23,000 cells at 0.14 um2. The first
-synthesis has 14,065 cells at RETURN_DEPTH 12, so the slice comes out 7.4 um
-narrower. A change of RETURN_DEPTH moves the width by the same rule.
+The plan estimated 184 x 100 um from 23,000 cells at 0.14 um2. The slice has
+14,595 cells at 0.17 um2, about the same area, so it comes out 1.1 um
+narrower. The first trial outlines, at RETURN_DEPTH 12, are in the run
+records.
 
 Macros
 ------
@@ -56,9 +58,9 @@ Instance                         Master          x (um)      y (um)      Orient
 ================================ =============== =========== =========== ======
 ``g_data[0].u_sram.u_macro``     fakeram_256x128 1.080       14.280      R180
 ``g_data[1].u_sram.u_macro``     fakeram_256x128 47.800      14.280      MX
-``g_data[2].u_sram.u_macro``     fakeram_256x128 111.996     14.280      R180
-``g_data[3].u_sram.u_macro``     fakeram_256x128 158.726     14.280      MX
-``u_link_sram.u_macro``          fakeram7_256x32 84.078      56.280      MX
+``g_data[2].u_sram.u_macro``     fakeram_256x128 118.368     14.280      R180
+``g_data[3].u_sram.u_macro``     fakeram_256x128 165.098     14.280      MX
+``u_link_sram.u_macro``          fakeram7_256x32 87.264      56.280      MX
 ================================ =============== =========== =========== ======
 
 The outer macros stand flush with the core's edges, since rows narrower than
@@ -80,15 +82,15 @@ serves.
 Edge   Span (um)            Ports
 ====== ==================== ===================================================
 north  1.08 to 64.52        ``hdr_rsp_data[255:0]``
-north  64.52 to 112.00      ``hdr_req_*``, ``hdr_rsp_valid``, ``gth_*``
-north  112.00 to 175.45     ``hdr_rsp_data[511:256]``
+north  64.52 to 118.37      ``hdr_req_*``, ``hdr_rsp_valid``, ``gth_*``
+north  118.37 to 181.82     ``hdr_rsp_data[511:256]``
 south  1.08 to 64.52        ``wr_data[255:0]``, ``xd_data[127:0]`` (lane 0)
-south  49.52 to 127.00      ``clk`` (at 88.27), ``rst_n``, ``port_enable``,
+south  49.52 to 133.37      ``clk`` (at 91.44), ``rst_n``, ``port_enable``,
                             ``slice_id``, ``scan_*``, ``wr_valid``,
                             ``wr_index``, ``wr_link``, ``ptr_*``, ``xq_*``,
                             ``xg_*``, lane fields of ``xd_*``, ``xl_*``,
                             ``xr_*``
-south  112.00 to 175.45     ``wr_data[511:256]``, ``xd_data[255:128]`` (lane 1)
+south  118.37 to 181.82     ``wr_data[511:256]``, ``xd_data[255:128]`` (lane 1)
 ====== ==================== ===================================================
 
 The control span of the south edge reaches halfway into the channels. Held to
@@ -109,16 +111,16 @@ M5    across    0.12 um pairs, 5.4 um pitch    M2, and the macros' M4 bars
 M6    along     0.288 um pairs, 5.4 um pitch   M5, pins
 ===== ========= ============================== ==================================
 
-The M5 straps start 2.24 um into the core, which keeps every strap clear of
-the macros' edges and halos. A strap there loses its vias, and the power grid
-step warns of it (PDN-0195 and PDN-0110), so the offset is checked again
-whenever the macros move.
+A strap that ends on a macro's edge or on the edge of its halo loses its vias,
+and the power grid step warns of it (PDN-0195 and PDN-0110). The step
+therefore picks the M5 offset that keeps the straps farthest from those
+edges (1.45 um into the core for the present macros).
 
 The slice's share of the static drop is 1% of the supply, 6.3 mV. The memories
 draw 6 mW each and the link memory 2 mW. The clock tree stage solves the grid
-with those figures and the cells' power at the default activity (37.8 mW in
+with those figures and the cells' power at the default activity (37.4 mW in
 all at the slow corner), feeding the whole M6 grid as the top's M7 straps
-do every 10.8 um. It finds a worst drop of 0.49% on VDD and 0.55% on VSS.
+do every 10.8 um. It finds a worst drop of 0.42% on VDD and 0.46% on VSS.
 
 Port budgets
 ------------
@@ -177,8 +179,8 @@ Clock tree
 
 The clock enters at the middle of the spine edge. The tree is built of
 BUFx12f, BUFx16f and BUFx24 cells, with the memories among its sinks, and
-reaches every register in six levels. At the slow corner its latency is 194 to
-207 ps with 13 ps of skew, which is about 50 ps over the 150 ps that the plan
+reaches every register in five levels. At the slow corner its latency is 185 to
+204 ps with 19 ps of skew, which is about 50 ps over the 150 ps that the plan
 leaves the slice. The top's trunk then has about 390 ps of the 595 ps limit.
 
 Each memory input needs about five hold buffers at the fast corner, since the
