@@ -2,10 +2,13 @@ Slice, first synthesis and placement
 ====================================
 
 The first full synthesis of ``pb_slice`` (RTL of "Add the slice body",
-RETURN_DEPTH 12) gave 14,065 cells, 4,839 of them flops, and 2,152.6 um2 of
-standard cells beside 5,968.9 um2 of macros. The plan expected about 23,000
-cells per slice at 0.14 um2, so the slice has 39% fewer cells than planned
-and about 30% less standard cell area. Synthesis took 4 s of CPU.
+RETURN_DEPTH 12) gave 14,065 cells, 4,839 of them flops, and 2,273.7 um2 of
+standard cells (synthesis' total less the memories' Liberty area of
+5,847.7 um2). The plan expected about 23,000 cells per slice at 0.14 um2, so
+the slice has 39% fewer cells than planned and about 30% less standard cell
+area. The outline below was first sized from 2,152.6 um2, with the memories'
+drawn area subtracted in place of their Liberty area, so it came out 2.2 um
+too narrow. Synthesis took 4 s of CPU.
 
 ::
 

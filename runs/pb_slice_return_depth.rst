@@ -10,13 +10,15 @@ planned depth.
 =========== ======= ========= ==================== ===============
 Depth       Cells   Registers Standard cells (um2) Slice width (um)
 =========== ======= ========= ==================== ===============
-8           11,773  4,287     1,815.8              166.6
-12          13,539  4,839     2,108.6              173.5
-15          14,184  5,253     2,278.3              177.6
+8           11,773  4,287     1,936.9              169.1
+12          13,539  4,839     2,229.8              176.0
+15          14,184  5,253     2,399.4              180.1
 =========== ======= ========= ==================== ===============
 
-The width is the core width of the floorplan notes' rule (cells at scan size
-and macros at 50% of a 97.2 um core), before the 2.16 um of margins. Each
+The standard cell area is synthesis' total less the memories' Liberty area
+(5,847.7 um2). The width is the core width of the floorplan notes' rule
+(cells at scan size and macros at 50% of a 97.2 um core), before the 2.16 um
+of margins. Each
 beat of depth adds about 140 registers. Every depth in the range stays far
 below 23,000 cells, so the rule picks 15 if it meets gather_solo_pct.
 
