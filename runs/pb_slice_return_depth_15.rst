@@ -40,4 +40,15 @@ memories clock later than the grant registers.
 
 The early sign-off run on this placement passed lock, placement, exceptions
 and constrained, and failed sdc only for the missing port entries of the
-slice's configuration.
+slice's configuration. With those entries in the configuration it passed all
+five groups that it runs::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 3 s
+   PASS  exceptions   3 of 3 items passed, 44 s
+   PASS  constrained  19 of 19 items passed, 44 s
+   PASS  sdc          20 of 20 items passed, 45 s
+   SIGNOFF PARTIAL pb_slice (not signed off): 5 passed
+
+Not checked: routing, extraction, and the slack, clock and electrical checks
+of a whole sign-off run, which need a routed slice.
