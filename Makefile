@@ -89,7 +89,9 @@ $(SLICE)/views.stamp: $(SLICE)/clock.odb FORCE
 
 $(SLICE)/pb_slice_slow.lib: $(SLICE)/views.stamp
 	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE)/view.sdc
-	$(PNR) -log $(SLICE)/logs/views.log flow/pb_slice/views.tcl > /dev/null
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner $(PNR) -log $(SLICE)/logs/views_$$corner.log flow/pb_slice/views.tcl > /dev/null || exit 1; \
+	done
 
 image-slice: doc/images/pb_slice_place.png
 
