@@ -33,3 +33,4 @@ skate_pb_place_13,skate_pb,placement,27.0,0.0,20.7,,,,skate_pb_first_placement.r
 skate_pb_place_14,skate_pb,placement,28.5,0.0,19.6,,,,skate_pb_first_placement.rst
 pb_slice_place_7,pb_slice,placement,45.3,0.0,10.3,,,9002,pb_slice_return_depth_15.rst
 pb_slice_clock_5,pb_slice,clock tree,1.1,0.0,1.0,,,9391,pb_slice_return_depth_15.rst
+skate_pb_place_15,skate_pb,placement,34.1,0.0,20.7,,,,skate_pb_slice_outline.rst
