@@ -135,10 +135,10 @@ CI := $(BUILD)/signoff/ci
 test: test-bench-slice test-bench-top test-flow
 
 test-bench-slice:
-	$(SIGNOFF) run signoff/pb_slice.toml --only lock,design,bench,mutants -j 4 --out $(CI)/pb_slice
+	$(SIGNOFF) run signoff/pb_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/pb_slice
 
 test-bench-top:
-	$(SIGNOFF) run signoff/skate_pb.toml --only lock,design,bench,mutants -j 4 --out $(CI)/skate_pb
+	$(SIGNOFF) run signoff/skate_pb.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/skate_pb
 
 test-flow: $(SLICE)/place.odb $(TOP)/synth.v
 	mkdir -p $(CI)
