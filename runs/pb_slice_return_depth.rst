@@ -44,3 +44,19 @@ The depth 12 figures are the Verilator runs of the same testbench on the RTL
 before the depth change. At 12 the short-packet rate (1- and 2-chunk packets
 to every port, ingress at full rate) misses the 85% of the plan review's first
 case. At 15 it meets it.
+
+The plan review's fifth case asks for the rate at a depth of 8 as well.
+``scripts/return_depth.sh 8 15`` builds the testbench in Verilator on a copy
+of the RTL with only the depth changed and runs the solo and short runs:
+
+=========== ==================== ================
+Depth       gather_solo_min_pct  gather_short_pct
+=========== ==================== ================
+8           80.1                 68.0
+15          100.0                87.6
+=========== ==================== ================
+
+At 8 the slowest port alone streams 80% of a beat per cycle, as the review
+predicted, so depths below 12 are ruled out by gather_solo_pct. The
+testbench does not fail a run on a low rate, so both runs passed their
+checks at depth 8.
