@@ -8,7 +8,7 @@ RTL := rtl/pb_pkg.sv $(filter-out rtl/pb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 COMMON := $(sort $(wildcard flow/common/*.tcl))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth-slice floorplan-slice place-slice clock-slice abstract-slice views-slice image-slice synth-top model lint FORCE
+.PHONY: all synth-slice floorplan-slice place-slice clock-slice route-slice final-slice gds-slice abstract-slice views-slice image-slice signoff-slice synth-top model lint FORCE
 
 all: place-slice
 
@@ -55,7 +55,7 @@ $(SLICE)/pdn.stamp: $(SLICE)/floorplan.odb FORCE
 $(SLICE)/pdn.odb: $(SLICE)/pdn.stamp
 	$(PNR) -log $(SLICE)/logs/pdn.log flow/pb_slice/pdn.tcl > /dev/null
 
-$(SLICE)/abstract.stamp: $(SLICE)/pdn.odb FORCE
+$(SLICE)/abstract.stamp: $(SLICE)/final.odb FORCE
 	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/abstract.tcl,$(PNR))
 
 $(SLICE)/pb_slice.lef: $(SLICE)/abstract.stamp
@@ -83,15 +83,69 @@ $(SLICE)/clock.odb: $(SLICE)/clock.stamp
 	$(PNR) -log $(SLICE)/logs/clock.log flow/pb_slice/clock.tcl > /dev/null
 	@cat $(SLICE)/reports/clock_summary.txt
 
-# The timing view leaves out the input drivers, which the top gives itself.
-$(SLICE)/views.stamp: $(SLICE)/clock.odb FORCE
-	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/views.tcl,$(PNR))
+# SLICE ROUTING
+# Global route and its repair are judged before the detailed route starts:
+# that stage stops on overflow, and its summary gives the slack.
+route-slice: $(SLICE)/route.odb
+final-slice: $(SLICE)/final.odb
+gds-slice: $(SLICE)/final.gds
+
+$(SLICE)/grt.stamp: $(SLICE)/clock.odb FORCE
+	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/grt.tcl,$(PNR))
+
+$(SLICE)/grt.odb: $(SLICE)/grt.stamp
+	$(PNR) -log $(SLICE)/logs/grt.log flow/pb_slice/grt.tcl > /dev/null
+	@cat $(SLICE)/reports/grt_summary.txt
+
+$(SLICE)/route.stamp: $(SLICE)/grt.odb FORCE
+	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/route.tcl,$(PNR))
+
+$(SLICE)/route.odb: $(SLICE)/route.stamp
+	$(PNR) -log $(SLICE)/logs/route.log flow/pb_slice/route.tcl > /dev/null
+	@grep -h "Number of violations" $(SLICE)/logs/route.log | tail -1
+
+$(SLICE)/final.stamp: $(SLICE)/route.odb FORCE
+	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/final.tcl,$(PNR))
+
+$(SLICE)/final.odb: $(SLICE)/final.stamp
+	$(PNR) -log $(SLICE)/logs/final.log flow/pb_slice/final.tcl > /dev/null
+	@cat $(SLICE)/reports/final_summary.txt
+
+$(SLICE)/final.def $(SLICE)/final.v $(SLICE)/final.spef: $(SLICE)/final.odb
+
+# GDS
+# The memories have no layout in the kit, so they stay black boxes.
+PYTHON_EXE ?= python3
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram7_256x32.lef
+SLICE_CELL_GDS := $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds
+
+$(SLICE)/gds.stamp: $(SLICE)/final.def FORCE
+	@$(call stamp,$< scripts/gds_merge.py,)
+
+$(SLICE)/final.gds: $(SLICE)/gds.stamp
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(SLICE)/final.def --top pb_slice \
+	  --tech $(ASAP7)/KLayout/asap7.lyt --lef $(SLICE_LEFS) --gds $(SLICE_CELL_GDS) \
+	  --black-box 'fakeram.*' --out $@ > $(SLICE)/logs/gds.log 2>&1
+
+# TIMING VIEWS
+# The views leave out the input drivers, which the top gives itself, and the
+# case analysis on scan_en, so that the top's shift mode finds the arcs to
+# scan_out.
+$(SLICE)/views.stamp: $(SLICE)/final.odb FORCE
+	@$(call stamp,$< $(SLICE)/final.spef $(SLICE_SETUP) flow/pb_slice/views.tcl,$(PNR))
 
 $(SLICE)/pb_slice_slow.lib: $(SLICE)/views.stamp
-	grep -v set_driving_cell $(SLICE_SDC) > $(SLICE)/view.sdc
+	grep -v -e set_driving_cell -e "set_case_analysis 0 \[get_ports scan_en\]" $(SLICE_SDC) > $(SLICE)/view.sdc
 	for corner in slow typical fast; do \
 	  VIEW_CORNER=$$corner $(PNR) -log $(SLICE)/logs/views_$$corner.log flow/pb_slice/views.tcl > /dev/null || exit 1; \
 	done
+
+# SLICE SIGN-OFF
+# The whole run, on eight pinned cores. It empties its output folder first.
+signoff-slice: $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/synth.v
+	$(PIN) $(SIGNOFF) run signoff/pb_slice.toml -j $(THREADS) --out $(BUILD)/signoff/pb_slice
 
 image-slice: doc/images/pb_slice_place.png
 
