@@ -1,5 +1,5 @@
 source flow/pb_slice/setup.tcl
-load_stage pdn
+read_db $out/final.odb
 
 # The top routes over the slice on M7 only, so every layer that the slice
 # uses is closed in the abstract.
