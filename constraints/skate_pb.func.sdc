@@ -76,6 +76,11 @@ set_output_delay {*}$ahb_edge -min 0 [get_ports {scan_out[18]}]
 # case analysis would remove in a flat design, so it is cut here. Hold stays.
 set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_pins {u_slice*/scan_in[*]}]
 
+# Each slice gates its scan outputs with scan_en, so they are constant in this
+# mode, but the slice's timing view has an arc from clk to them. The setup
+# check from there across the spine to scan_out is cut. Hold stays.
+set_false_path -setup -through [get_pins {u_slice*/scan_out[*]}]
+
 # RESETS
 # Both resets are asynchronous at the pins and only feed the first stage of
 # their synchronizer. The bound of one period keeps the wire short, and hold
