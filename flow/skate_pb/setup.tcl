@@ -16,15 +16,26 @@ foreach {name variable} {TOP_BUILD build TOP_NETLIST netlist SLICE_LEF slice_lef
 file mkdir $build/reports
 
 # TIMING VIEWS
-foreach lib [cell_libraries slow] {
-  read_liberty $lib
+# The slow corner alone, where setup is judged, unless a stage names more.
+if {![info exists corners]} {
+  set corners slow
 }
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach lib [cell_libraries $corner] {
+    read_liberty {*}$corner_option $lib
+  }
 
-# The slice stays a black box until its slow-corner view is written.
-if {[file exists $slice_lib]} {
-  read_liberty $slice_lib
-} else {
-  puts "pb_slice has no timing view yet, paths into the slices are not timed"
+  # The slice stays a black box until its views are written.
+  set view [string map [list _slow. _$corner.] $slice_lib]
+  if {[file exists $view]} {
+    read_liberty {*}$corner_option $view
+  } else {
+    puts "pb_slice has no $corner view yet, paths into the slices are not timed"
+  }
 }
 
 # Opens the database of an earlier stage with its constraints.

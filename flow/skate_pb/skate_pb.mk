@@ -3,10 +3,11 @@
 TOP_SETUP := flow/skate_pb/setup.tcl $(COMMON) $(TOP_SDC)
 TOP_CPUS ?= 8-11
 
-.PHONY: floorplan-top place-top image-top check-top
+.PHONY: floorplan-top place-top clock-top image-top check-top
 
 floorplan-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb
+clock-top: $(TOP)/clock.odb
 
 $(TOP)/%.odb: private CPUS = $(TOP_CPUS)
 $(TOP)/%.odb: private THREADS = 4
@@ -43,6 +44,14 @@ $(TOP)/place.stamp: $(TOP)/scan.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(PNR) -log $(TOP)/logs/place.log flow/skate_pb/place.tcl > /dev/null
 	@cat $(TOP)/reports/place_summary.txt
+
+# The tree and its repair time the slices by their slow and fast views.
+$(TOP)/clock.stamp: $(TOP)/place.odb FORCE
+	@$(call stamp,$< $(wildcard $(SLICE)/pb_slice_fast.lib) $(TOP_SETUP) flow/skate_pb/clock.tcl flow/skate_pb/clock_report.tcl,$(PNR))
+
+$(TOP)/clock.odb: $(TOP)/clock.stamp
+	$(PNR) -log $(TOP)/logs/clock.log flow/skate_pb/clock.tcl > /dev/null
+	@cat $(TOP)/reports/clock_summary.txt
 
 # PICTURE
 image-top: doc/images/skate_pb_place.png
