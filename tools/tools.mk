@@ -22,3 +22,8 @@ TOOL_VERSIONS := $(shell $(GATESYN) --version | head -1; $(LAYPNR) -version)
 # EQUIVALENCE
 # The placed netlist against the RTL, with the scan outputs taken off both.
 EQUIV = $(PIN) tools/equiv.sh
+
+# CONSTRAINT MATCHES
+# The router's timer only warns when an SDC name matches nothing, so the
+# placement checks fail on these lines of its log.
+UNMATCHED_SDC = grep -E "not found\.|does nothing"
