@@ -104,7 +104,16 @@ $(SLICE)/route.odb: $(SLICE)/route.stamp
 	$(PNR) -log $(SLICE)/logs/route.log flow/pb_slice/route.tcl > /dev/null
 	@grep -h "Number of violations" $(SLICE)/logs/route.log | tail -1
 
-$(SLICE)/final.stamp: $(SLICE)/route.odb FORCE
+# The ECO works on the routed database, so that the earlier stages stay as
+# they are and their results repeat.
+$(SLICE)/eco.stamp: $(SLICE)/route.odb FORCE
+	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/eco.tcl,$(PNR))
+
+$(SLICE)/eco.odb: $(SLICE)/eco.stamp
+	$(PNR) -log $(SLICE)/logs/eco.log flow/pb_slice/eco.tcl > /dev/null
+	@grep -h -e "^buffered" -e "Number of violations" $(SLICE)/logs/eco.log | tail -2
+
+$(SLICE)/final.stamp: $(SLICE)/eco.odb FORCE
 	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/final.tcl,$(PNR))
 
 $(SLICE)/final.odb: $(SLICE)/final.stamp
@@ -147,11 +156,14 @@ $(SLICE)/pb_slice_slow.lib: $(SLICE)/views.stamp
 signoff-slice: $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/synth.v
 	$(PIN) $(SIGNOFF) run signoff/pb_slice.toml -j $(THREADS) --out $(BUILD)/signoff/pb_slice
 
-image-slice: doc/images/pb_slice_place.png
+image-slice: doc/images/pb_slice_place.png doc/images/pb_slice_route.png
 
 doc/images/pb_slice_place.png: $(SLICE)/place.odb flow/pb_slice/image.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -no_splash -exit flow/pb_slice/image.tcl > $(SLICE)/logs/image.log 2>&1
+
+doc/images/pb_slice_route.png: $(SLICE)/final.def flow/pb_slice/image_route.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -no_splash -exit flow/pb_slice/image_route.tcl > $(SLICE)/logs/image_route.log 2>&1
 
 # TOP SYNTHESIS
 # The slice is hardened, so the top reads it as a box with its timing view.
@@ -184,7 +196,13 @@ lint:
 # levels. Each sign-off run has its own output folder, since a run empties it.
 SIGNOFF ?= signoff
 CI := $(BUILD)/signoff/ci
-.PHONY: test test-bench-slice test-bench-top test-flow
+.PHONY: test test-bench-slice test-bench-top test-flow check-place-slice
+
+# The placed slice: constraints complete and every name matched, macros
+# inside the die and apart, cells legal, every supply pin on a joined grid.
+check-place-slice: $(SLICE)/place.odb
+	CHECK_STAGE=place $(PNR) -log $(SLICE)/logs/checks.log flow/pb_slice/checks.tcl > /dev/null
+	! $(UNMATCHED_SDC) $(SLICE)/logs/checks.log
 
 test: test-bench-slice test-bench-top test-flow
 
@@ -194,7 +212,7 @@ test-bench-slice:
 test-bench-top:
 	$(SIGNOFF) run signoff/skate_pb.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/skate_pb
 
-test-flow: $(SLICE)/place.odb $(TOP)/synth.v
+test-flow: check-place-slice $(TOP)/synth.v
 	mkdir -p $(CI)
 	$(SIGNOFF) run signoff/pb_slice.toml --early $(SLICE)/place.def --out $(CI)/pb_slice.early
 	$(SIGNOFF) run signoff/skate_pb.toml --early $(TOP)/synth.v --out $(CI)/skate_pb.early
