@@ -11,7 +11,8 @@ from netlist import Drivers, NetlistError, cell_kind, kit_lefs, read_pin_directi
 
 # PATTERN
 # Pairs of equal bits show a dropped or doubled flop, and the walking one and
-# zero fix the exact length.
+# zero fix the exact length. Chain k gets the pattern k cycles late, so that
+# two chains crossed over do not pass.
 PATTERN = [0, 0, 1, 1] * 8 + [1] + [0] * 15 + [0] + [1] * 15
 HALF_PERIOD_NS = 5                  # 100 MHz shift clock
 
@@ -122,6 +123,7 @@ module scan_flush_tb;
 {declarations}
   reg [{len(PATTERN) - 1}:0] pattern = {len(PATTERN)}'b{pattern};
   integer cycle;
+  integer chain;
 
   {module.name} dut (
 {connections}
@@ -138,7 +140,9 @@ module scan_flush_tb;
     scan_en = 1'b1;
     scan_in = {width}'b0;
     for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
-      scan_in = {{{width}{{cycle < {len(PATTERN)} ? pattern[cycle] : 1'b0}}}};
+      for (chain = 0; chain < {width}; chain = chain + 1) begin
+        scan_in[chain] = cycle >= chain && cycle - chain < {len(PATTERN)} ? pattern[cycle - chain] : 1'b0;
+      end
       @(negedge {clocks[0]});
       $display("SHIFT %0d %b", cycle, scan_out);
     end
@@ -168,12 +172,12 @@ def read_log(path, width):
 
 
 def measured_latency(outputs, chain, cycles):
-    """The cycle at which the walking one leaves, as length and inversion, or None."""
+    """The length and inversion at which the whole pattern leaves the chain, or None."""
     for inverted in (0, 1):
         for cycle in range(cycles - len(PATTERN) + 1):
             if all(outputs.get(cycle + offset, "")[chain:chain + 1] == str(PATTERN[offset] ^ inverted)
                    for offset in range(len(PATTERN))):
-                return cycle + 1, inverted
+                return cycle + 1 - chain, inverted
     return None
 
 
@@ -195,7 +199,7 @@ def check(design_name, netlists, out, timeout):
         except ChainBreak as fault:
             failures.append(str(fault))
             print(f"FAIL {fault}")
-    cycles = max([length for length, _ in expected.values()] + [0]) + len(PATTERN) + 4
+    cycles = max([length for length, _ in expected.values()] + [0]) + len(PATTERN) + width + 4
 
     # SIMULATION
     bench = os.path.join(out, "scan_flush_tb.v")
@@ -220,7 +224,7 @@ def check(design_name, netlists, out, timeout):
         length, inverted = expected[chain]
         wrong = 0
         for offset, bit in enumerate(PATTERN):
-            value = outputs.get(length - 1 + offset, "")[chain:chain + 1]
+            value = outputs.get(length - 1 + chain + offset, "")[chain:chain + 1]
             if value != str(bit ^ inverted):
                 wrong += 1
         text = (f"chain {chain}: {length} flops{', inverted' if inverted else ''}, "
