@@ -1,0 +1,100 @@
+# OWN CHECKS
+# Scan flush, reset from X, flat clock figures and timing, and the cell mix of
+# both levels. Each level is read from the final netlist and parasitics that
+# sign-off writes once they exist, and until then from a netlist and estimated
+# wires written from its newest layout (CHECK_PLACED=1 keeps to these). The
+# layouts are read as they stand and never rebuilt from here, so the checks
+# run beside the flow.
+CHECKS := $(BUILD)/checks
+CHECK_CPUS ?= 14
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: checks check-inputs check-scan check-reset check-clock check-clock-no-tree check-cells
+
+checks: check-scan check-reset check-clock check-clock-no-tree check-cells
+
+# INPUTS
+newest = $(firstword $(shell ls -t $(wildcard $(1)) 2>/dev/null) $(lastword $(1)))
+SLICE_LAYOUT := $(call newest,$(SLICE)/final.def $(SLICE)/clock.def $(SLICE)/place.def)
+TOP_LAYOUT := $(call newest,$(TOP)/final.def $(TOP)/clock.def $(TOP)/place.def)
+LAYOUT_pb_slice := $(SLICE_LAYOUT)
+LAYOUT_skate_pb := $(TOP_LAYOUT)
+
+final = $(if $(CHECK_PLACED),,$(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v))
+netlist = $(or $(call final,$(1)),$(CHECKS)/placed/$(1).v)
+spef = $(if $(call final,$(1)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(CHECKS)/placed/$(1).spef)
+source = $(if $(call final,$(1)),$(1) from its final netlist and extracted parasitics,$(1) from $(LAYOUT_$(1)) with estimated parasitics)
+SLICE_NETLIST := $(call netlist,pb_slice)
+TOP_NETLIST := $(call netlist,skate_pb)
+
+check-inputs check-clock check-clock-no-tree: private CPUS = $(CHECK_CPUS)
+check-inputs check-clock check-clock-no-tree: private THREADS = 2
+
+check-inputs:
+	mkdir -p $(CHECKS)/placed
+	test -f $(SLICE)/pb_slice.lef
+	$(foreach level,pb_slice skate_pb,$(if $(call final,$(level)), \
+	  test -f $(call spef,$(level),SS) && test -f $(call spef,$(level),FF), \
+	  test -f $(LAYOUT_$(level)) && CHECK_DESIGN=$(level) CHECK_DEF=$(LAYOUT_$(level)) CHECK_OUT=$(CHECKS)/placed \
+	  $(PNR) scripts/export_placed.tcl > $(CHECKS)/placed/$(level).log 2>&1) &&) true
+
+# SCAN FLUSH AND RESET FROM X
+# Each also runs on copies that it breaks itself, and fails unless those
+# copies fail.
+check-scan: check-inputs
+	CHECK_CPUS=$(CHECK_CPUS) python3 scripts/scan_flush.py pb_slice $(SLICE_NETLIST) \
+	  --out $(CHECKS)/scan/pb_slice --self-test
+	CHECK_CPUS=$(CHECK_CPUS) python3 scripts/scan_flush.py skate_pb $(TOP_NETLIST) $(SLICE_NETLIST) \
+	  --out $(CHECKS)/scan/skate_pb --self-test
+
+check-reset: check-inputs
+	CHECK_CPUS=$(CHECK_CPUS) python3 scripts/reset_x.py pb_slice $(SLICE_NETLIST) \
+	  --out $(CHECKS)/reset/pb_slice --self-test
+	CHECK_CPUS=$(CHECK_CPUS) python3 scripts/reset_x.py skate_pb $(TOP_NETLIST) $(SLICE_NETLIST) \
+	  --out $(CHECKS)/reset/skate_pb --self-test
+
+# FLAT CLOCK FIGURES AND TIMING
+# One timer session for each mode and corner, with the slices read as
+# netlists, then the figures from all four.
+check-clock: check-inputs
+	mkdir -p $(CHECKS)/flat
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    FLAT_DESIGN=skate_pb FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(CHECKS)/flat/$${mode}_$$corner.txt \
+	    FLAT_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST) \
+	    FLAT_SPEF=$$(test $$corner = slow && echo $(call spef,skate_pb,SS) || echo $(call spef,skate_pb,FF)) \
+	    FLAT_SLICE_SPEF=$$(test $$corner = slow && echo $(call spef,pb_slice,SS) || echo $(call spef,pb_slice,FF)) \
+	    $(PNR) scripts/flat_timing.tcl > $(CHECKS)/flat/$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	python3 scripts/clock_figures.py skate_pb $(CHECKS)/flat $(TOP_NETLIST) $(SLICE_NETLIST) \
+	  --source "$(call source,pb_slice) and $(call source,skate_pb)"
+
+# The placed top from before its clock tree must fail on the missing tree.
+NO_TREE := $(CHECKS)/no_tree
+
+check-clock-no-tree:
+	mkdir -p $(NO_TREE)
+	test -f $(TOP)/place.def && test -f $(SLICE_LAYOUT)
+	CHECK_DESIGN=pb_slice CHECK_DEF=$(SLICE_LAYOUT) CHECK_OUT=$(NO_TREE) \
+	  $(PNR) scripts/export_placed.tcl > $(NO_TREE)/pb_slice.log 2>&1
+	CHECK_DESIGN=skate_pb CHECK_DEF=$(TOP)/place.def CHECK_OUT=$(NO_TREE) \
+	  $(PNR) scripts/export_placed.tcl > $(NO_TREE)/skate_pb.log 2>&1
+	FLAT_DESIGN=skate_pb FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT=$(NO_TREE)/func_slow.txt \
+	FLAT_NETLIST=$(NO_TREE)/skate_pb.v FLAT_SLICE_NETLIST=$(NO_TREE)/pb_slice.v \
+	FLAT_SPEF=$(NO_TREE)/skate_pb.spef FLAT_SLICE_SPEF=$(NO_TREE)/pb_slice.spef \
+	  $(PNR) scripts/flat_timing.tcl > $(NO_TREE)/func_slow.log 2>&1
+	python3 scripts/clock_figures.py skate_pb $(NO_TREE) $(NO_TREE)/skate_pb.v $(NO_TREE)/pb_slice.v \
+	  --runs func_slow --source "the placed top before its clock tree" > $(NO_TREE)/figures.log; \
+	  test $$? -eq 1 && grep -q "^FAIL clk slow: the port's net reaches" $(NO_TREE)/figures.log
+	@echo "clock figures fail on the top without a tree, as they should"
+
+# CELL MIX
+check-cells:
+	mkdir -p $(CHECKS)
+	test -f $(SLICE_LAYOUT) && test -f $(TOP_LAYOUT) && test -f $(SLICE)/pb_slice.lef
+	python3 scripts/cell_mix.py --slice $(SLICE_LAYOUT) --top $(TOP_LAYOUT) --lef $(SLICE)/pb_slice.lef
+	python3 scripts/cell_mix.py --slice tests/cases/cell_mix_bad.def > $(CHECKS)/cell_mix_bad.log; \
+	  test $$? -eq 1 && grep -q "^FAIL pb_slice: SLVT" $(CHECKS)/cell_mix_bad.log && \
+	  grep -q "^FAIL pb_slice: utilization" $(CHECKS)/cell_mix_bad.log
+	@echo "cell mix fails on tests/cases/cell_mix_bad.def, as it should"
