@@ -36,6 +36,21 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 
+# The top's constraints cut setup from scan_in to the slices' scan_in pins,
+# which are no endpoints once the slices are read flat. The same cut is made
+# through those pins, because with scan_en at 0 the first flop of each slice
+# chain ignores its scan input. Hold stays.
+if {$design eq "skate_pb" && $mode eq "func"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}] -through [get_pins {u_slice*/scan_in[*]}]
+}
+
+# WORST PATHS
+set paths [file rootname $report]_paths.txt
+report_checks -path_delay max -group_path_count 5 -format end > $paths
+report_checks -path_delay min -group_path_count 5 -format end >> $paths
+report_checks -path_delay max -format full_clock_expanded -digits 1 >> $paths
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $paths
+
 set out [open $report w]
 puts $out "design $design"
 puts $out "mode $mode"
