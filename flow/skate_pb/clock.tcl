@@ -124,6 +124,21 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
   -max_skew 30
 
+# SLICE CLOCK OFFSET
+# The tree is balanced at the slow corner. At the fast corner the slice's own
+# tree is 39% shorter and the top's about 33%, so the slices' registers lead
+# the top's by some 50 ps there, and the cluster outputs, one register and one
+# port buffer from the pin, miss hold against the mean arrival. Two buffers
+# in front of each slice's clock pin put the slices about 30 ps behind at the
+# slow corner, where those outputs have over 80 ps of setup slack.
+foreach pin [get_pins u_slice*/clk] {
+  set slice [get_full_name [get_cells -of_objects $pin]]
+  foreach stage {1 2} {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin \
+      -buffer_name ${slice}_clock_offset -net_name ${slice}_clock
+  }
+}
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from the registers' mean arrival.
 set ::clock_tree_built 1
@@ -139,8 +154,11 @@ repair_timing -hold -hold_margin 8
 
 # The shift paths from each flop to the next one's scan input get their hold
 # repair with scan_en held high. Left free instead, scan_en itself would be
-# timed as data into every flop, against a tree of about 600 ps.
+# timed as data into every flop, against a tree of about 600 ps. The gates of
+# chains 16 to 18 and their wires to the west edge are constant in functional
+# mode, so they get their buffers here too.
 set_case_analysis 1 [get_ports scan_en]
+repair_design
 repair_timing -hold -hold_margin 8
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

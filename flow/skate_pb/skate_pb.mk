@@ -3,11 +3,12 @@
 TOP_SETUP := flow/skate_pb/setup.tcl $(COMMON) $(TOP_SDC)
 TOP_CPUS ?= 8-11
 
-.PHONY: floorplan-top place-top clock-top image-top check-top
+.PHONY: floorplan-top place-top clock-top route-top image-top check-top
 
 floorplan-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb
 clock-top: $(TOP)/clock.odb
+route-top: $(TOP)/route.odb
 
 $(TOP)/%.odb: private CPUS = $(TOP_CPUS)
 $(TOP)/%.odb: private THREADS = 4
@@ -52,6 +53,21 @@ $(TOP)/clock.stamp: $(TOP)/place.odb FORCE
 $(TOP)/clock.odb: $(TOP)/clock.stamp
 	$(PNR) -log $(TOP)/logs/clock.log flow/skate_pb/clock.tcl > /dev/null
 	@cat $(TOP)/reports/clock_summary.txt
+
+# Global route and its repair are judged before the detailed route starts.
+$(TOP)/grt.stamp: $(TOP)/clock.odb FORCE
+	@$(call stamp,$< $(TOP_SETUP) flow/skate_pb/grt.tcl flow/skate_pb/clock_report.tcl,$(PNR))
+
+$(TOP)/grt.odb: $(TOP)/grt.stamp
+	$(PNR) -log $(TOP)/logs/grt.log flow/skate_pb/grt.tcl > /dev/null
+	@cat $(TOP)/reports/grt_summary.txt
+
+$(TOP)/route.stamp: $(TOP)/grt.odb FORCE
+	@$(call stamp,$< $(TOP_SETUP) flow/skate_pb/route.tcl,$(PNR))
+
+$(TOP)/route.odb: $(TOP)/route.stamp
+	$(PNR) -log $(TOP)/logs/route.log flow/skate_pb/route.tcl > /dev/null
+	@grep -h "Number of violations" $(TOP)/logs/route.log | tail -1
 
 # PICTURE
 image-top: doc/images/skate_pb_place.png
