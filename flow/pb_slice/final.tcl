@@ -1,7 +1,7 @@
 set corners {slow fast}
 source flow/pb_slice/setup.tcl
 set ::clock_tree_built 1
-load_stage route
+load_stage eco
 set_propagated_clock [all_clocks]
 
 # FILL
