@@ -26,6 +26,12 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# UNREAD PORTS
+[[allow]]
+what = "unread_input"
+names = ["slice_id"]
+reason = "the slice number is tied at the top for each copy, and no slice logic reads it yet"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
