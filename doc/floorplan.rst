@@ -187,18 +187,68 @@ Each memory input needs about five hold buffers at the fast corner, since the
 memories ask 50 ps of hold. From the clock tree on, scan_en is left free, so
 that the shift paths of the chains get hold repair in the same pass.
 
-Status
-------
+Routing
+-------
 
-The floorplan, grid, scan swap, stitch and timing-driven placement run from
-``make place-slice``, and the clock tree from ``make clock-slice``. The
-abstract (``make abstract-slice``) is written from the power grid database,
-with its pins and supply straps, and the slow-corner timing view (``make
-views-slice``) from the clock tree database, so that the top sees the
-slice's own latency and a clock pin of one buffer. The timing
-figures come from placed wires at the slow and fast corners, with the
-memories' typical-only views derated by 10%, so they are estimates, as is the
-static drop at the default activity. Routing has not been run on the slice.
+The slice routes its signals on M2 to M6 and its clock on M4 to M6, with
+every layer's capacity derated by 25% for global routing. Global route is
+judged before the detailed route starts. It must end with no overflow, and
+its repair runs on routed estimates with the slow and fast corners loaded,
+with ``scan_en`` free and the 8 ps hold margin of the clock tree.
+
+.. image:: images/pb_slice_route.png
+
+The picture shows the routed slice without its fill and supply grid.
+
+============================== ================ ================
+Figure                         Slow             Fast
+============================== ================ ================
+Setup WNS, global route before  -46.0 ps         +52.7 ps
+repair
+Setup WNS, global route         +1.8 ps          +53.7 ps
+Hold WNS, global route          +10.5 ps         +6.7 ps
+Setup WNS, routed and ECO       +0.9 ps          +62.6 ps
+Hold WNS, routed and ECO        +21.3 ps         +7.0 ps
+============================== ================ ================
+
+The routed figures are on extracted wires. Global route leaves no overflow,
+and the detailed route ends with no violation after five passes, with
+224,560 um of signal wire (none on M1).
+
+Every switching input must reach the slice's logic through a buffer.
+Placement buffers most inputs, but twelve of them met gates directly: the
+valid flags (``wr_valid``, ``xg_valid``, ``xr_valid``, ``xr_link_valid``,
+``hdr_req_valid``, ``gth_req_valid``, ``gth_credit``), ``port_enable``,
+``ptr_take`` and ``rst_n``, which also drives inverters. An ECO stage on the
+routed database puts a buffer at each such pin for the gates alone, repairs
+setup, and routes the changed nets again. A buffer before all the loads of
+each port cost 30.6 ps at ``rst_n``. With the buffer before the gates only,
+``xr_link_valid[0]`` still missed by 4.5 ps, because its register clocks 35
+ps before the mean arrival and keeps 130 ps. Its flop now uses the LVT cell
+of the same footprint.
+
+Fill is plain fillers and decaps of both flavors, placed after the route.
+Signals start on M2, so the decaps' M1 shapes meet no wire. The GDS is
+streamed with the platform's layer map and the cells' own layout. The
+memories have no layout in the kit and stay black boxes.
+
+Views
+-----
+
+The abstract (``make abstract-slice``) and the three timing views (``make
+views-slice``) are written from the routed database, the views on its
+extracted wires, each corner in a session of its own. Their SDC leaves out
+the input drivers, which the top gives itself, and the case analysis of
+``scan_en``. The views therefore hold the shift paths and the arcs from
+``clk`` and ``scan_en`` to ``scan_out`` beside the functional arcs, and the
+top's own case analysis chooses the mode. With ``scan_en`` held at 0 in the
+view, ``scan_out`` would be a constant and the top's shift mode would find
+its scan outputs unconstrained. A free ``scan_en`` only adds paths, which
+can lengthen the latest arcs and shorten the earliest, so the view stays
+conservative in both modes.
+
+The timing figures rest on the memories' typical-only views, derated by 10%,
+so they are estimates, as is the static drop at the default activity.
 
 Top floorplan
 =============
