@@ -75,6 +75,10 @@ The timer reads each slice netlist into its instance with the slice's SPEF
 on that path, and the top's SPEF, in one session for each mode and corner.
 It takes the top's constraints of the mode with clocks through the built
 trees, and the 10% derate of the memories, which have a typical view alone.
+The top's constraints cut setup from ``scan_in`` at the slices' ``scan_in``
+pins, which are no endpoints in a flat design, so the functional run makes
+the same cut through those pins. Without it the first flop of each slice
+chain showed -606 ps of setup slack on a path that ``scan_en`` at 0 blocks.
 
 - Insertion delay is the latest arrival, late derate included, at the clock
   pin of any flop of the clock.
