@@ -34,3 +34,4 @@ skate_pb_place_14,skate_pb,placement,28.5,0.0,19.6,,,,skate_pb_first_placement.r
 pb_slice_place_7,pb_slice,placement,45.3,0.0,10.3,,,9002,pb_slice_return_depth_15.rst
 pb_slice_clock_5,pb_slice,clock tree,1.1,0.0,1.0,,,9391,pb_slice_return_depth_15.rst
 skate_pb_place_15,skate_pb,placement,34.1,0.0,20.7,,,,skate_pb_slice_outline.rst
+skate_pb_flat_1,skate_pb,flat clock tree,-31.0,-112.2,6.3,,,,own_checks_placed.rst
