@@ -53,7 +53,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=solo +seed=2",
+      "+test=short +seed=3",
+      "+test=single +seed=4",
+      "+test=framing +seed=5",
+      "+test=admission +seed=6",
+      "+test=registers +seed=7",
+      "+test=reset_core +seed=8",
+      "+test=reset_ahb +seed=9",
+      "+test=reset_both +seed=10",
+      "+test=directed +seed=11",
+      "+test=random +seed=12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"
