@@ -47,6 +47,7 @@ module pb_cluster_agent #(
   int low_edges = 0;
   int high_edges = 0;
   bit armed = 0;
+  bit settling = 0;                    // within 8 cycles of the end of a full-length reset
   int credit = 0;                      // credits the port holds, as counted here
   int owed = 0;                        // credits still to return
   bit credit_started = 0;
@@ -298,10 +299,12 @@ module pb_cluster_agent #(
       end
     end else begin
       high_edges++;
-      if (high_edges <= 2 && low_edges >= 5)
-        check_quiet("as reset ends");
-      if (high_edges == 1)
+      if (high_edges == 1) begin
+        settling = low_edges >= 5;
         low_edges = 0;
+      end
+      if (high_edges <= 8 && settling)
+        check_quiet($sformatf("%0d cycles after rst_n rose", high_edges));
       if (armed && $isunknown({hdr_req_ready, gth_req_ready, hdr_rsp_valid, gth_valid}))
         fail($sformatf("%s has an unknown control output", who));
 

@@ -309,6 +309,7 @@ module skate_pb_tb;
   int in_low_edges = 0;
   int in_high_edges = 0;
   bit in_armed = 0;
+  bit in_settling = 0;           // within 8 cycles of the end of a full-length reset
 
   // write-rate window
   bit write_window = 0;
@@ -489,10 +490,12 @@ module skate_pb_tb;
       end
     end else begin
       in_high_edges++;
-      if (in_high_edges <= 2 && in_low_edges >= 5 && (in_ready !== 1'b0 || desc_valid !== 1'b0))
-        fail("ingress or descriptor port active as reset ends");
-      if (in_high_edges == 1)
+      if (in_high_edges == 1) begin
+        in_settling = in_low_edges >= 5;
         in_low_edges = 0;
+      end
+      if (in_high_edges <= 8 && in_settling && (in_ready !== 1'b0 || desc_valid !== 1'b0))
+        fail($sformatf("ingress or descriptor port active %0d cycles after rst_n rose", in_high_edges));
       if (in_armed && $isunknown({in_ready, desc_valid}))
         fail("in_ready or desc_valid is unknown");
       if (in_valid && in_ready) begin
