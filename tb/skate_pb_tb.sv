@@ -1052,6 +1052,16 @@ module skate_pb_tb;
     $display("FIGURE gather_pct %0.1f", gather_pct);
     $display("FIGURE gather_solo_pct %0.1f", solo_pct);
     $display("FIGURE cycles %0d", cycle);
+    check_rates(write_pct, gather_pct);
+    if (solo_pct < 99.0)
+      fail($sformatf("port 5 alone streamed %0.1f%% of a beat per cycle", solo_pct));
+  endtask
+
+  task automatic check_rates(real write, real gather);
+    if (write < 100.0)
+      fail($sformatf("back-to-back ingress taken in %0.1f%% of cycles", write));
+    if (gather < 85.0)
+      fail($sformatf("the slowest port streamed %0.1f%% under full load", gather));
   endtask
 
   task automatic run_short();
@@ -1067,6 +1077,7 @@ module skate_pb_tb;
     drain("short");
     $display("FIGURE write_short_pct %0.1f", fill_pct);
     $display("FIGURE gather_short_pct %0.1f", pct);
+    check_rates(fill_pct, pct);
   endtask
 
   task automatic run_solo();
