@@ -64,7 +64,8 @@ cycles and ``hresetn`` for 4 ``hclk`` cycles from the start, ``scan_en`` is 0
 and every other input is idle (``hready`` high, all else low). The slice alone
 gets ``port_enable`` 16 cycles after its reset ends, as the top gives it once
 the settings arrive. The control outputs are every ``*_valid`` and
-``*_ready`` output, ``hreadyout``, ``hresp`` and ``scan_out``. Each is read at
+``*_ready`` output, ``hreadyout``, ``hresp``, ``scan_out`` and the slice's
+free flags (``ptr_freed``, ``ptr_double_free``), which no valid qualifies. Each is read at
 every falling edge of its clock from the last edge of the minimum reset to 300
 cycles after it, which covers the settings request after ``rst_n``.
 

@@ -19,7 +19,8 @@ traced length, and no control output was unknown after either reset.
 Level     Scan chains                                   Reset from X
 ========= ============================================= ==========================
 pb_slice  chain 0 2,627 flops (inverting), chain 1      14 control bits known from
-          2,626                                         the 8th edge of rst_n
+          2,626                                         the 8th edge of rst_n (16
+                                                        with the free flags)
 skate_pb  chains 0 to 15 as the slices', chain 16       53 bits known from the 8th
           4,339 (inverting), 17 4,340, 18 244 (hclk)    ``clk`` edge, 2 from the 4th
                                                         ``hclk`` edge

@@ -16,7 +16,7 @@ CLOCKS = {"clk": (943, "rst_n", 8), "hclk": (2500, "hresetn", 4)}
 AFTER_CYCLES = 300                  # covers the settings request after rst_n
 PORT_ENABLE_DELAY = 16              # slice alone: cycles from rst_n to port_enable
 
-CONTROL = re.compile(r"(_valid|_ready)$|^(hreadyout|hresp|scan_out)$")
+CONTROL = re.compile(r"(_valid|_ready)$|^(hreadyout|hresp|scan_out|ptr_freed|ptr_double_free)$")
 IDLE_HIGH = {"hready"}
 
 
