@@ -1097,6 +1097,47 @@ module skate_pb_tb;
     end
     check_counts("solo");
     $display("FIGURE gather_solo_min_pct %0.1f", least);
+    if (least < 99.0)
+      fail($sformatf("a port alone streamed %0.1f%% of a beat per cycle", least));
+
+    // packets held by one slice, read by one port on each of its lanes
+    least = 100.0;
+    model.route = 0;
+    for (int s = 0; s < N; s++) begin
+      configure(8'(1 << s), DEFAULT_TAIL, 1);
+      for (int lane = 0; lane < 2; lane++) begin
+        one_slice_run(s, 4 * (s / 4) + 2 * lane + s % 2, pct);
+        if (pct < least)
+          least = pct;
+      end
+    end
+    model.route = 1;
+    configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
+    check_counts("one slice");
+    $display("FIGURE gather_one_slice_min_pct %0.1f", least);
+  endtask
+
+  // Eight 512-byte packets stored in one slice and gathered by one port,
+  // two in flight. The rate counts from the first beat to the last.
+  task automatic one_slice_run(int slice, int port, output real pct);
+    pb_packet p[$];
+    int count;
+    for (int i = 0; i < 8; i++)
+      send_packet(slice, 512);
+    wait_quiet("one slice store");
+    p = model.stored;
+    model.stored.delete();
+    beat_cycles[port].delete();
+    record_beats[port] = 1;
+    foreach (p[i])
+      gather_now(port, p[i], 1, -1);
+    wait_quiet("one slice gather");
+    record_beats[port] = 0;
+    count = beat_cycles[port].size();
+    pct = 100.0 * count / (beat_cycles[port][count - 1] - beat_cycles[port][0] + 1);
+    $display("slice %0d to port %0d: %0.1f%%", slice, port, pct);
+    if (pct < 95.0)
+      fail($sformatf("port %0d alone streamed %0.1f%% from packets held in slice %0d", port, pct, slice));
   endtask
 
   // Bursts of 64-byte packets for one cluster must be taken at one beat per
