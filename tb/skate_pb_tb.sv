@@ -765,7 +765,7 @@ module skate_pb_tb;
     return 0;
   endfunction
 
-  task automatic wait_quiet(string what, int limit = 20000);
+  task automatic wait_quiet(string what, int limit = 20000, int quiet = 40);
     int still = 0;
     note($sformatf("waiting: %s", what));
     for (int i = 0; i < limit; i++) begin
@@ -774,7 +774,7 @@ module skate_pb_tb;
         still++;
       else
         still = 0;
-      if (still >= 40) begin
+      if (still >= quiet) begin
         model.settle();
         return;
       end
@@ -1145,7 +1145,7 @@ module skate_pb_tb;
   task automatic run_single();
     real pct;
     real least = 100.0;
-    limit_cycles = 30000;
+    limit_cycles = 160000;
     foreach (gather_on[c])
       gather_on[c] = 0;
     write_window_start();
@@ -1157,20 +1157,167 @@ module skate_pb_tb;
     check_counts("burst for cluster 7");
     drain("burst for cluster 7");
 
+    // Header reads queue up behind the writes of their own slice. In the
+    // second half of each burst a write is left out now and then, so that
+    // one read leaves and the next joins the queue behind the other.
     gathers(1);
-    header_pct = 50;
-    write_window_start();
-    for (int i = 0; i < 200; i++)
-      send_packet(0, 64);
-    while (!ingress_idle())
-      @(posedge clk);
-    pct = write_window_stop();
-    if (pct < least)
-      least = pct;
-    drain("burst for cluster 0");
+    for (int c = 0; c < N; c++) begin
+      header_pct = c == 0 ? 50 : 100;
+      write_window_start();
+      for (int i = 0; i < (c == 0 ? 200 : 100); i++)
+        send_packet(c, 64);
+      while (!ingress_idle())
+        @(posedge clk);
+      pct = write_window_stop();
+      if (pct < least)
+        least = pct;
+      for (int i = 0; i < 60; i++)
+        send_packet(c, 64, i % 3 == 2);
+      drain($sformatf("burst for cluster %0d", c));
+    end
+    header_pct = 0;
     $display("FIGURE write_single_pct %0.1f", least);
     if (least < 100.0)
       fail($sformatf("single-cluster bursts written at %0.1f%% of cycles", least));
+
+    fill_to_brim();
+    free_one_at_a_time();
+    free_in_patterns();
+    stall_in_packet();
+
+    // everything back
+    for (int c = 0; c < N; c++)
+      for (int i = 0; i < SLICE_CHUNKS; i++)
+        release_chunk(c, i);
+    wait_quiet("buffer emptied");
+    model.route = 1;
+    configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
+    model.resync();
+    check_counts("buffer emptied");
+  endtask
+
+  // CHUNK ALLOCATION
+  // A single-chunk packet names its chunk by its head, so these phases keep
+  // each slice's packets by chunk index and free chosen chunks.
+  localparam int SLICE_CHUNKS = pb_pkg::CHUNKS;
+
+  pb_packet holder[N][SLICE_CHUNKS];
+
+  function automatic void collect();
+    foreach (model.stored[i]) begin
+      pb_packet p = model.stored[i];
+      holder[p.head[10:8]][p.head[7:0]] = p;
+    end
+    model.stored.delete();
+  endfunction
+
+  task automatic release_chunk(int slice, int index);
+    if (holder[slice][index] == null)
+      return;
+    gather_now(slice, holder[slice][index], 1, -1);
+    holder[slice][index] = null;
+  endtask
+
+  // Refill every slice with as many packets as it was given back.
+  task automatic refill(int count[N], string what);
+    int most = 0;
+    wait_quiet(what, 20000, 2);
+    for (int c = 0; c < N; c++)
+      if (count[c] > most)
+        most = count[c];
+    for (int k = 0; k < most; k++)
+      for (int c = 0; c < N; c++)
+        if (k < count[c])
+          send_packet(c, ingress_rng.range(1, 64));
+    wait_quiet(what, 20000, 2);
+    collect();
+  endtask
+
+  // Every slice is filled from empty to its last chunk, and one more packet
+  // for each cluster is dropped.
+  task automatic fill_to_brim();
+    gathers(0);
+    model.route = 0;
+    configure(DEFAULT_ENABLE, DEFAULT_TAIL, 1);
+    for (int k = 0; k <= SLICE_CHUNKS; k++)
+      for (int c = 0; c < N; c++)
+        send_packet(c, ingress_rng.range(1, 64));
+    wait_quiet("buffer full");
+    collect();
+    check_counts("buffer full");
+  endtask
+
+  // With every slice full, each freed chunk is the only free one of its
+  // slice until the next packet takes it. Every chunk index gets its turn.
+  task automatic free_one_at_a_time();
+    int order[SLICE_CHUNKS];
+    int count[N];
+    foreach (order[i])
+      order[i] = i;
+    for (int i = SLICE_CHUNKS - 1; i > 0; i--) begin
+      int j = ingress_rng.below(i + 1);
+      int t = order[i];
+      order[i] = order[j];
+      order[j] = t;
+    end
+    for (int batch = 0; batch < SLICE_CHUNKS / 16; batch++) begin
+      for (int c = 0; c < N; c++) begin
+        count[c] = 0;
+        for (int i = 0; i < 16; i++) begin
+          count[c] += holder[c][order[(16 * batch + i + 32 * c) % SLICE_CHUNKS]] != null;
+          release_chunk(c, order[(16 * batch + i + 32 * c) % SLICE_CHUNKS]);
+        end
+      end
+      refill(count, "single frees");
+    end
+    check_counts("single frees");
+  endtask
+
+  // Sixteen free chunks per slice first, so that later frees gather before
+  // the next packets take them. Each pattern then frees every chunk whose
+  // index is r modulo a power of two, or one pair 129 apart.
+  task automatic free_in_patterns();
+    int count[N];
+    for (int c = 0; c < N; c++) begin
+      count[c] = 0;
+      for (int i = 0; i < 16; i++)
+        release_chunk(c, 16 * i + c);
+    end
+    wait_quiet("sixteen free", 20000, 2);
+    for (int gap = 2; gap <= 256; gap *= 2) begin
+      for (int r = 0; r < (gap == 256 ? 127 : gap); r++) begin
+        for (int c = 0; c < N; c++) begin
+          count[c] = 0;
+          for (int i = r; i < SLICE_CHUNKS; i += gap == 256 ? 129 : gap) begin
+            count[c] += holder[c][i] != null;
+            release_chunk(c, i);
+          end
+        end
+        refill(count, $sformatf("free pattern %0d modulo %0d", r, gap));
+      end
+    end
+    check_counts("free patterns");
+  endtask
+
+  // A packet larger than the free chunks stops ingress inside it until
+  // gathers free more.
+  task automatic stall_in_packet();
+    int count[N] = '{default: 16};
+    longint taken_before;
+    refill(count, "full again");
+    release_chunk(2, 7);
+    release_chunk(2, 77);
+    release_chunk(2, 177);
+    wait_quiet("three chunks free", 20000, 2);
+    taken_before = accepted;
+    send_packet(2, 640);
+    wait_cycles(300);
+    if (accepted - taken_before >= 10)
+      fail($sformatf("a 10-chunk packet was taken whole with 3 chunks free"));
+    for (int i = 0; i < 8; i++)
+      release_chunk(5, 30 * i);
+    wait_quiet("packet completed");
+    collect();
   endtask
 
   // FRAMING
