@@ -1375,6 +1375,9 @@ module skate_pb_tb;
     for (int k = 0; k < 255; k++)
       send_beat(k == 0, 0, 64, 6);
     send_beat(0, 1, 63, 6);
+    for (int k = 0; k < 255; k++)
+      send_beat(k == 0, 0, 64, 7);
+    send_beat(0, 1, 100, 7);
     wait_quiet("long framing cases");
     check_counts("long framing cases");
 
