@@ -1890,6 +1890,8 @@ module skate_pb_tb;
     pb_packet filler[$];
     pb_packet reused;
     int heads[$];
+    longint taken_before;
+    int expected_beats;
     limit_cycles = 60000;
     gathers(0);
     model.route = 0;
