@@ -1916,6 +1916,13 @@ module skate_pb_tb;
     end
     wait_quiet("eight ports on slice 5");
 
+    // three requests on one tag wait and start in order
+    gather_now(3, p[2], 0, 1);
+    gather_now(3, p[0], 0, 1);
+    gather_now(3, p[1], 0, 1);
+    gather_now(3, p[2], 0, 0);
+    wait_quiet("three requests on one tag");
+
     // two gathers of one packet, then the freeing one after both have ended
     gather_now(6, p[0], 0, 1);
     gather_now(0, p[0], 0, 0);
@@ -1994,14 +2001,23 @@ module skate_pb_tb;
     model.resync();
     check_counts("directed");
 
-    // a full descriptor queue stops ingress at a SOP, and loses nothing
+    // Sixteen packets without a taken descriptor stop ingress at the next
+    // SOP. That beat and the one behind it are still taken, because in_ready
+    // falls a cycle late, and nothing is lost.
     queue_ready_pct = 0;
     gathers(1);
-    for (int i = 0; i < 40; i++)
-      send_packet(i % N, 64);
+    taken_before = accepted;
+    expected_beats = 2;
+    for (int i = 0; i < 40; i++) begin
+      int length = ingress_rng.range(1, 300);
+      send_packet(i % N, length);
+      if (i < 16)
+        expected_beats += (length + 63) / 64;
+    end
     wait_cycles(300);
-    if (beat_queue.size() == 0)
-      fail("ingress took 40 packets with no descriptor taken");
+    if (accepted - taken_before != expected_beats)
+      fail($sformatf("ingress took %0d beats with no descriptor taken, expected %0d", accepted - taken_before,
+                     expected_beats));
     if (desc_valid !== 1'b1)
       fail("no descriptor offered while the queue manager waits");
     queue_ready_pct = 100;
