@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
+import io
 import os
 import re
 import shutil
@@ -223,7 +225,12 @@ def self_test(design_name, netlists, out, timeout):
     copy = os.path.join(folder, os.path.basename(netlists[0]))
     port, flop, _ = unreset_copy(netlists[0], copy, design_name, netlists)
     print(f"self-test: {flop}, which drives {port}, takes its own output in place of its reset")
-    found = check(design_name, [copy] + netlists[1:], folder, timeout)
+    # The broken copy's own lines are indented, so that its expected failures
+    # do not read as the check's.
+    with contextlib.redirect_stdout(io.StringIO()) as inner:
+        found = check(design_name, [copy] + netlists[1:], folder, timeout)
+    for line in inner.getvalue().splitlines():
+        print(f"    {line}")
     shutil.rmtree(os.path.join(folder, "models"), ignore_errors=True)
     if any(re.search(rf"\b{re.escape(port)}\b", text) for text in found):
         print(f"self-test: failed as it should on {port}")

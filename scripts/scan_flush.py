@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
+import io
 import os
 import re
 import shutil
@@ -273,7 +275,12 @@ def self_test(design_name, netlists, out, timeout):
         victim = cut_copy(netlists[0], copy, design_name, netlists, chain, fault)
         what = "scan input tied low" if fault == "cut" else "scan enable tied low"
         print(f"self-test: chain {chain}, {victim} with its {what}")
-        found = check(design_name, [copy] + netlists[1:], folder, timeout)
+        # The broken copy's own lines are indented, so that its expected failures
+        # do not read as the check's.
+        with contextlib.redirect_stdout(io.StringIO()) as inner:
+            found = check(design_name, [copy] + netlists[1:], folder, timeout)
+        for line in inner.getvalue().splitlines():
+            print(f"    {line}")
         spoiled = [text for text in found if re.search(rf"\bchain {chain}\b", text)]
         others = [text for text in found if text not in spoiled]
         if not spoiled or others:
