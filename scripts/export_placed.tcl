@@ -1,6 +1,3 @@
-# Netlist and estimated wires of a placed level, for the checks that run
-# before the final layout exists. The kit has one set of RC rules, so one
-# estimate serves the slow and the fast corner.
 source flow/common/libraries.tcl
 
 set design $::env(CHECK_DESIGN)
@@ -31,6 +28,8 @@ if {$design eq "skate_pb"} {
 }
 
 # WIRES
+# The kit has one set of RC rules, so one estimate serves the slow and the
+# fast corner.
 source flow/common/rc.tcl
 if {$design eq "skate_pb"} {
   set_routing_layers -signal M2-M7 -clock M4-M7

@@ -1,5 +1,3 @@
-# Flat timing of the top with every slice read as its netlist, one mode and
-# corner a session, for scripts/clock_figures.py.
 source flow/common/libraries.tcl
 
 set design $::env(FLAT_DESIGN)
