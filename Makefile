@@ -111,7 +111,8 @@ $(SLICE)/eco.stamp: $(SLICE)/route.odb FORCE
 
 $(SLICE)/eco.odb: $(SLICE)/eco.stamp
 	$(PNR) -log $(SLICE)/logs/eco.log flow/pb_slice/eco.tcl > /dev/null
-	@grep -h -e "^buffered" -e "Number of violations" $(SLICE)/logs/eco.log | tail -2
+	@grep -h "^buffered" $(SLICE)/logs/eco.log
+	@grep -h "Number of violations" $(SLICE)/logs/eco.log | tail -1
 
 $(SLICE)/final.stamp: $(SLICE)/eco.odb FORCE
 	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/final.tcl,$(PNR))

@@ -44,13 +44,44 @@ foreach term [$block getBTerms] {
     -buffer_name input_buffer -net_name input_net
   lappend buffered [$term getName]
 }
-puts "buffered [llength $buffered] inputs: $buffered"
+
+# OUTPUT BUFFERS
+# Outputs come from flops or their inverters, but scan_out[0] leaves its
+# scan_en gate directly, so a gate that drives a port gets a buffer too.
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "OUTPUT" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set gate 0
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      set cell [get_lib_cells -of_objects [get_cells [[$driver getInst] getName]]]
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter] && ![get_property $cell is_sequential]} {
+        set gate 1
+      }
+    }
+  }
+  if {!$gate} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set box [$term getBBox]
+  set place [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L -location $place \
+    -buffer_name output_buffer -net_name output_net
+  lappend buffered [$term getName]
+}
+puts "buffered [llength $buffered] ports: $buffered"
 
 # REPAIR
 # The new buffer costs about 25 ps on paths that had little more, so setup
-# is repaired on the edited netlist before the route.
+# is repaired on the edited netlist before the route. Buffers stay, since
+# removing one can leave a port on logic again (scan_out[0] lost its own).
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 
 # A flop that still misses takes the LVT twin of its cell, which sets up
 # sooner on the same footprint. Repair leaves flops at their first flavor.
