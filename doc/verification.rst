@@ -52,8 +52,13 @@ Checked at the ports:
 - beats never exceed the credits returned, and never more than 63 credits;
 - ``desc_valid`` held with its fields until taken;
 - readies low and valids low from the fourth edge after a reset falls to the
-  second edge after it rises, every ready back within 64 ``clk`` plus 8
+  eighth edge after it rises, every ready back within 64 ``clk`` plus 8
   ``hclk`` cycles, and none while the core waits for its settings;
+- with the queue manager stopped, ingress takes the beats of exactly 16
+  packets, the next SOP beat and the beat behind it;
+- the rates that Skate-PB interface states: every back-to-back write window
+  at 100%, the slowest port under full load at 85% or more, a port alone at
+  99% or more, and at 95% or more when one slice holds every chunk;
 - ``hreadyout`` high during ``hresetn``, no control output unknown after
   reset, ``scan_out`` at 0.
 
@@ -75,9 +80,14 @@ gather_pct                   beats per cycle of the slowest port while every
 gather_solo_pct              beats per cycle of port 5 alone over twelve
                              2,048-byte packets, two in flight, credits never
                              short, leaving out the first and last 64 beats
-write_single_pct             beats taken per cycle in bursts of 200 64-byte
-                             packets for cluster 7 and for cluster 0
+write_single_pct             beats taken per cycle in bursts of 64-byte
+                             packets for one cluster, 200 for clusters 7 and
+                             0 and 100 for each other cluster, least of all
 gather_short_pct             as gather_pct, with 1- and 2-chunk packets
+gather_one_slice_min_pct     beats per cycle of one port alone over eight
+                             512-byte packets held by one slice, from the
+                             first beat to the last, least over both lanes of
+                             every slice
 ============================ ================================================
 
 The workload run prints the first three and ``FIGURE cycles``. Every other
@@ -94,17 +104,22 @@ Run                             Checks                                     Cover
                                 then mixed traffic with header reads and
                                 plain gathers; write_pct, gather_pct,
                                 gather_solo_pct
-``+test=solo +seed=2``          each port alone in turn, every beat of     R2, R5
-                                both tags scored
+``+test=solo +seed=2``          each port alone in turn, every beat of     R2, R3, R5
+                                both tags scored, then each slice alone
+                                read on both lanes
 ``+test=short +seed=3``         1- and 2-chunk packets to all clusters,    R1
                                 every port loaded at full ingress
-``+test=single +seed=4``        bursts of 64-byte packets for cluster 7    R4
-                                and cluster 0 written at one per cycle,
-                                placement by free counts, reads after the
-                                burst
+``+test=single +seed=4``        bursts of 64-byte packets for clusters 0   R4, R12, R17
+                                to 7 written at one per cycle, header
+                                reads waiting behind them, every slice
+                                filled to its last chunk, each chunk freed
+                                alone and taken again, chunks freed in
+                                patterns, a packet that stalls for
+                                chunks
 ``+test=framing +seed=5``       every row of the Framing table, SOP        R8, R18
                                 inside a packet, beats outside one, 16,383
                                 and 16,384 bytes, 256 chunks without EOP,
+                                a 256th chunk with EOP and 100 bytes,
                                 errors inside a dropped packet
 ``+test=admission +seed=6``     head slice disabled and full, enabled      R9, R17
                                 total below ADMIT_THRESHOLD, slices
@@ -126,7 +141,8 @@ Run                             Checks                                     Cover
                                 in each of 8 ``hclk`` cycles, both in
                                 traffic, core held while the AHB side
                                 stays in reset
-``+test=directed +seed=11``     three and eight ports on one slice, two    R3, R12, R13, R16
+``+test=directed +seed=11``     three and eight ports on one slice,        R3, R12, R13, R16
+                                three requests waiting on one tag, two
                                 gathers of one packet then the freeing
                                 one, double free, rewrite of freed chunks,
                                 second free after reuse, a full
@@ -144,14 +160,9 @@ below.
 
 - A beat that closes its packet chooses no next chunk, so an idle and empty
   buffer shows 256 in every FREE_COUNT.
-- At the 256th chunk the 63-byte rule applies even to an EOP beat with a byte
-  count of 0 or above 64.
 - A dropped packet is not open, so a SOP beat inside it ends the drop without
   an error chunk or a count.
 - Chunk 1 is chosen with the head chunk already counted.
-- A second freeing gather before reuse walks the unchanged chain, and
-  DOUBLE_FREES counts one for each chunk. Its beats are not compared, since
-  the chunks hold no packet.
 - A new ENABLE applies to the first SOP after STATUS reads 0 with no packet
   open.
 - The first access after ``hresetn`` is made at the fifth ``hclk`` edge after
@@ -159,6 +170,14 @@ below.
 - After ``rst_n`` no gather can be named in the first ready cycle, because
   the buffer is empty. The cluster returns its first credit in that cycle
   instead, and the ingress beat and a header read wait there.
+- The 8 cycles after ``rst_n`` rises are the first 8 ``clk`` edges after
+  the pin rises. No ready may be sampled high at any of them.
+- When the descriptor credit runs out, the SOP beat that waits is taken at
+  the port, and so is the beat behind it, since ``in_ready`` falls a cycle
+  later.
+- A port alone streams one beat per cycle wherever its packets are held,
+  one slice included. The bench asks 95% there because the window holds
+  the start and end of the stream.
 
 Limits of the bench
 -------------------
@@ -169,6 +188,67 @@ Limits of the bench
   the buffer empties. Descriptors, data and counters stay checked.
 - Header reads target head chunks only, and bytes beyond a chunk's byte count
   are not compared.
+- The free patterns step through every power-of-two stride and every pair
+  129 apart, each once. An input of the find-first network that is lost
+  shows only when the lowest free chunk lies in its span and the next free
+  chunk just past its node, so a pattern that the pointer queue happens to
+  hold at that moment leaves that case out.
+- The order in which a slice serves its header port and its two lanes is
+  free, so nothing checks the turn order between reads.
 - Not checked: the one-cycle ``in_ready`` drop on SOP inside a packet, the
   header latency of at least 3 cycles, the snapshot refresh period, counter
   wrap at 65,536, and scan shift.
+
+Mutants
+-------
+
+Sign-off draws mutants at the top and in the slice. The slice's draw uses
+this bench with the mutated slice as ``u_slice0``, so every run named below
+also reaches slice 0. The first table gives the counts before and after the
+runs below were added.
+
+========== ================== ================== ================== ==================
+Level      All, before        All, after         Control, before    Control, after
+========== ================== ================== ================== ==================
+slice      19 of 30           28 of 30           17 of 20           19 of 20
+top        29 of 30           30 of 30           16 of 20           18 of 20
+========== ================== ================== ================== ==================
+
+The slice's count before is its workload run alone. All twelve runs, as
+first written, caught 24 of 30 there.
+
+=============================================== ===================================
+Survivor                                        Run that catches it
+=============================================== ===================================
+find-first prefix network, a node inverted or   ``test=single``: each slice filled
+stuck at 1 (a chunk handed out twice, or one    from empty to its last chunk,
+lost)                                           then emptied to 256
+find-first prefix network, one OR input stuck   ``test=single``: the free patterns
+at 0 (a chunk lost)                             and the stall when the slice runs
+                                                short
+find-first index tree, a leaf or inner node     ``test=single``: each chunk freed
+bit (a chunk in use handed out, or one lost)    alone in a full slice
+``port_enable_q`` stuck at 1 in the slice       every run: no ready in the first
+                                                8 edges after ``rst_n``
+read-out lane held one cycle after its last     ``test=short`` and
+beat                                            ``test=solo``: the stated rates
+return-queue credit decrement                   ``test=reset_core``,
+                                                ``test=admission``,
+                                                ``test=random``
+tail beat taken with no chunk for the next one  ``test=single``: the packet that
+                                                stalls for chunks
+second waiting header read lost in slice 6      ``test=single``: gapped bursts
+                                                under header reads
+=============================================== ===================================
+
+These survive, and no test can catch them:
+
+- A walker context that takes a link entry while it waits for none (the
+  ``linked`` term of ``busy``, or ``waiting`` never cleared). A port's link
+  entries come only for chunks that its contexts requested, and each
+  context has one chunk open at a time, so no input reaches the difference.
+- The beat count of a link entry with a byte count of 0. Every written
+  chunk holds 1 to 64 bytes, and a gather of a chunk that holds no packet is
+  undefined.
+- The macro arbiter's turn after a lane 0 read. The order between reads is
+  free, and the rates hold either way.
