@@ -35,3 +35,12 @@ pb_slice_place_7,pb_slice,placement,45.3,0.0,10.3,,,9002,pb_slice_return_depth_1
 pb_slice_clock_5,pb_slice,clock tree,1.1,0.0,1.0,,,9391,pb_slice_return_depth_15.rst
 skate_pb_place_15,skate_pb,placement,34.1,0.0,20.7,,,,skate_pb_slice_outline.rst
 skate_pb_flat_1,skate_pb,flat clock tree,-31.0,-112.2,6.3,,,,own_checks_placed.rst
+pb_slice_route_1,pb_slice,global route,1.8,0.0,6.7,0,,9498,pb_slice_first_signoff.rst
+pb_slice_route_2,pb_slice,detailed route,4.0,0.0,7.0,0,0,9500,pb_slice_first_signoff.rst
+pb_slice_signoff_1,pb_slice,sign-off,10.4,0.0,12.7,0,0,9500,pb_slice_first_signoff.rst
+pb_slice_eco_1,pb_slice,ECO,-30.6,-114.1,7.0,0,0,,pb_slice_first_signoff.rst
+pb_slice_eco_2,pb_slice,ECO,-4.5,-4.5,7.0,0,0,,pb_slice_first_signoff.rst
+pb_slice_eco_3,pb_slice,ECO,0.9,0.0,7.0,0,0,9500,pb_slice_first_signoff.rst
+pb_slice_signoff_2,pb_slice,sign-off,8.7,0.0,12.7,0,0,9500,pb_slice_first_signoff.rst
+pb_slice_eco_4,pb_slice,ECO,1.0,0.0,7.0,0,0,9500,pb_slice_first_signoff.rst
+pb_slice_signoff_3,pb_slice,sign-off,8.5,0.0,12.7,0,0,9500,pb_slice_first_signoff.rst
