@@ -207,11 +207,14 @@ Setup WNS, global route before  -46.0 ps         +52.7 ps
 repair
 Setup WNS, global route         +1.8 ps          +53.7 ps
 Hold WNS, global route          +10.5 ps         +6.7 ps
-Setup WNS, routed and ECO       +0.9 ps          +62.6 ps
-Hold WNS, routed and ECO        +21.3 ps         +7.0 ps
+Setup WNS, routed and ECO       +1.0 ps          +62.5 ps
+Hold WNS, routed and ECO        +21.4 ps         +7.0 ps
+Setup, sign-off                 +8.5 ps          +65.6 ps
+Hold, sign-off                  +27.3 ps         +12.7 ps
 ============================== ================ ================
 
-The routed figures are on extracted wires. Global route leaves no overflow,
+The routed figures are on extracted wires, and sign-off's are over both
+modes. Global route leaves no overflow,
 and the detailed route ends with no violation after five passes, with
 224,560 um of signal wire (none on M1).
 
@@ -225,7 +228,9 @@ setup, and routes the changed nets again. A buffer before all the loads of
 each port cost 30.6 ps at ``rst_n``. With the buffer before the gates only,
 ``xr_link_valid[0]`` still missed by 4.5 ps, because its register clocks 35
 ps before the mean arrival and keeps 130 ps. Its flop now uses the LVT cell
-of the same footprint.
+of the same footprint. The repair keeps every buffer, since removing one can
+leave a port on a gate again, and ``scan_out[0]``, which its ``scan_en`` gate
+drove directly, gets a buffer at its pin as well.
 
 Fill is plain fillers and decaps of both flavors, placed after the route.
 Signals start on M2, so the decaps' M1 shapes meet no wire. The GDS is
