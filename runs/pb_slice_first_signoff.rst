@@ -87,6 +87,11 @@ The third run ends with only the stale pending row failing::
    FAIL  mutants      2 of 3 items passed
    SIGNOFF FAIL pb_slice (not signed off): 25 passed; failed: mutants; open: gatesim
 
+The GDS merge stops when a used master has no layout and is not a listed
+black box. Streamed without the LVT cells' GDS, it failed as it should::
+
+   75 masters have no layout: AND2x2_ASAP7_75t_L AND2x4_ASAP7_75t_L ...
+
 Not checked
 -----------
 
