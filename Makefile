@@ -68,7 +68,7 @@ $(SLICE)/scan.odb: $(SLICE)/scan.stamp
 	$(PNR) -log $(SLICE)/logs/scan.log flow/pb_slice/scan.tcl > /dev/null
 
 $(SLICE)/place.stamp: $(SLICE)/scan.odb FORCE
-	@$(call stamp,$< $(SLICE_SETUP) flow/scan/stitch.tcl flow/pb_slice/place.tcl,$(PNR))
+	@$(call stamp,$< $(SLICE_SETUP) flow/scan/stitch.tcl flow/pb_slice/place.tcl tools/hooks/timing_aim.tcl,$(PNR))
 
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(PNR) -log $(SLICE)/logs/place.log flow/pb_slice/place.tcl > /dev/null
@@ -77,7 +77,7 @@ $(SLICE)/place.odb: $(SLICE)/place.stamp
 clock-slice: $(SLICE)/clock.odb
 
 $(SLICE)/clock.stamp: $(SLICE)/place.odb FORCE
-	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/clock.tcl,$(PNR))
+	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/clock.tcl tools/hooks/timing_aim.tcl,$(PNR))
 
 $(SLICE)/clock.odb: $(SLICE)/clock.stamp
 	$(PNR) -log $(SLICE)/logs/clock.log flow/pb_slice/clock.tcl > /dev/null

@@ -1,7 +1,7 @@
 set corners {slow fast}
 source flow/pb_slice/setup.tcl
 load_stage place
-set_signoff_aim
+source tools/hooks/timing_aim.tcl
 
 # TREE
 # Strong buffers only, which keeps the tree at five or six levels.

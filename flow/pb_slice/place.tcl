@@ -1,6 +1,6 @@
 source flow/pb_slice/setup.tcl
 load_stage scan
-set_signoff_aim
+source tools/hooks/timing_aim.tcl
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.65
