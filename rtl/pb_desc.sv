@@ -4,6 +4,7 @@ module pb_desc
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  rst_n_pin, // assertions only
   input  logic                  scan_en,
 
   input  logic                  in_valid,
@@ -128,7 +129,7 @@ module pb_desc
   end
 
   // The distributor admits at most DESC_CREDITS packets that are not yet taken.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1)
     !(push && (count == 4'(ENTRIES)) && !(load && (count != 4'd0))));
 
 endmodule

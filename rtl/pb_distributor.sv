@@ -4,6 +4,7 @@ module pb_distributor
 (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        rst_n_pin, // assertions only
   input  logic                        scan_en,
 
   // CONFIGURATION
@@ -118,10 +119,12 @@ module pb_distributor
     assign queue_second[s] = queue_entry[s][queue_read[s] + 4'd1];
 
     // The slice holds one credit per queue entry, so a full queue never
-    // receives a pointer.
-    assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    // receives a pointer. The assertions here also wait for the reset pin,
+    // because from a random start the synchronized reset is not yet asserted
+    // at the first edges.
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1)
       !(ptr_valid[s] && (queue_count[s] == 5'(POINTER_QUEUE_DEPTH))));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) taken[s] != 2'd3);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1) taken[s] != 2'd3);
   end
 
   // FREE COUNTS
@@ -415,7 +418,7 @@ module pb_distributor
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) take_owed[s] != 2'd3);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1) take_owed[s] != 2'd3);
   end
 
   // WRITE BUS HEAD

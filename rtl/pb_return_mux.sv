@@ -7,6 +7,7 @@ module pb_return_mux
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                rst_n_pin, // assertions only
 
   // BEATS ON EVERY SLICE'S LANE TOWARD THIS PORT
   input  logic [SLICES-1:0]   lane_valid,
@@ -88,7 +89,7 @@ module pb_return_mux
   assign xr_link_valid = (link_hit != '0);
 
   // ONE BEAT AND ONE LINK ENTRY PER PORT AND TAG
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(hit));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(link_hit));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1) $onehot0(hit));
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1) $onehot0(link_hit));
 
 endmodule

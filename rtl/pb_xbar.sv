@@ -3,6 +3,7 @@ module pb_xbar
   import pb_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 rst_n_pin,     // assertions only
   input  logic [SLICES-1:0]    reset_region,
   input  logic                 scan_en,
 
@@ -52,6 +53,7 @@ module pb_xbar
     ) u_arbiter (
       .clk      (clk),
       .reset    (reset_region[s]),
+      .rst_n_pin (rst_n_pin),
       .scan_en  (scan_en),
       .xq_valid (xq_valid),
       .xq_slice (xq_slice),
@@ -104,6 +106,7 @@ module pb_xbar
       ) u_return (
         .clk           (clk),
         .reset         (reset_region[p]),
+        .rst_n_pin     (rst_n_pin),
         .lane_valid    (lane_valid[LANE]),
         .lane_port     (lane_port[LANE]),
         .lane_tag      (lane_tag[LANE]),

@@ -6,6 +6,7 @@ module pb_xbar_arbiter
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 rst_n_pin, // assertions only
   input  logic                 scan_en,
 
   // REQUESTS OF EVERY PORT, ONE LANE PER TAG
@@ -75,7 +76,7 @@ module pb_xbar_arbiter
     assign slot[r] = held_slot;
 
     // A walker has one chunk request open per tag.
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(arrive[r] && pending[r] && !grant[r]));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1) !(arrive[r] && pending[r] && !grant[r]));
   end
 
   // ROUND-ROBIN GRANT

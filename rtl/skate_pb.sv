@@ -390,6 +390,7 @@ module skate_pb
   pb_distributor u_distributor (
     .clk                 (clk),
     .reset               (reset),
+    .rst_n_pin           (rst_n),
     .scan_en             (scan_en),
     .cfg_enable          (cfg_enable),
     .cfg_tail_threshold  (cfg_tail_threshold),
@@ -472,6 +473,7 @@ module skate_pb
   pb_desc u_desc (
     .clk            (clk),
     .reset          (reset_region[3]),
+    .rst_n_pin      (rst_n),
     .scan_en        (scan_en),
     .in_valid       (east_desc_valid),
     .in_desc        (east_desc),
@@ -529,6 +531,7 @@ module skate_pb
 
   pb_xbar u_xbar (
     .clk           (clk),
+    .rst_n_pin     (rst_n),
     .reset_region  (reset_region),
     .scan_en       (scan_en),
     .xq_valid      (xq_valid),
