@@ -29,14 +29,17 @@ set spine_y [expr {([tcl::mathfunc::min {*}$north_edge] + [tcl::mathfunc::max {*
 set tap_x [lmap column {0 1 2 3} { lindex [dict get $column_pins $column] 0 }]
 
 # TRUNK
-# Strong buffers every 130 to 200 um from the southwest pin to the middle of
+# Large inverters about 100 um apart from the southwest pin to the middle of
 # the spine, then a balanced split to the column taps, so that every tap is
-# reached through the same number of buffers and about the same wire.
-set trunk_master [$db findMaster BUFx24_ASAP7_75t_L]
+# reached through the same number of stages and about the same wire. On the
+# routed trunk a BUFx24 every 130 um took 55 ps a stage, 40 of them in the
+# cell, while an inverter stage takes about half of that. Every path has an
+# even number of stages, so the taps keep the pin's polarity.
+set trunk_master [$db findMaster INVx13_ASAP7_75t_L]
 set trunk_nets {}
 set trunk_insts {}
 
-proc trunk_buffer {name x y input} {
+proc trunk_stage {name x y input} {
   global block trunk_master trunk_nets trunk_insts
   set inst [odb::dbInst_create $block $trunk_master $name]
   set output [odb::dbNet_create $block ${name}_net]
@@ -55,29 +58,39 @@ proc trunk_buffer {name x y input} {
 set core [$block getCoreArea]
 set pin_box [[$block findBTerm clk] getBBox]
 set west_x [expr {[$core xMin] + round(2 * $dbu)}]
+set corner_x [expr {$west_x + round(18 * $dbu)}]
 set root_x [expr {([lindex $tap_x 0] + [lindex $tap_x 3]) / 2}]
 set left_x [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}]
 set right_x [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]
 
-# The pin net is cut loose from its sinks, which go to the taps below.
+# The pin net is cut loose from its sinks, which go to the taps below. The
+# pin, corner, root, half and tap stages make five, so the run along the
+# spine gets an odd number of stages of its own.
 set sinks [$clock_net getITerms]
 foreach iterm $sinks {
   $iterm disconnect
 }
-set net [trunk_buffer clock_trunk_pin $west_x [$pin_box yMax] $clock_net]
-set net [trunk_buffer clock_trunk_corner [expr {$west_x + round(18 * $dbu)}] $spine_y $net]
-set span [expr {$root_x - $west_x - round(18 * $dbu)}]
-set steps [expr {int(ceil($span / (150.0 * $dbu)))}]
-for {set step 1} {$step < $steps} {incr step} {
-  set x [expr {$west_x + round(18 * $dbu) + $step * $span / $steps}]
-  set net [trunk_buffer clock_trunk_$step $x $spine_y $net]
+set net [trunk_stage clock_trunk_pin $west_x [$pin_box yMax] $clock_net]
+set net [trunk_stage clock_trunk_corner $corner_x $spine_y $net]
+set span [expr {$root_x - $corner_x}]
+set steps [expr {int(ceil($span / (100.0 * $dbu)))}]
+if {$steps % 2 == 1} {
+  incr steps
 }
-set root [trunk_buffer clock_trunk_root $root_x $spine_y $net]
-set left [trunk_buffer clock_trunk_west $left_x $spine_y $root]
-set right [trunk_buffer clock_trunk_east $right_x $spine_y $root]
+for {set step 1} {$step < $steps} {incr step} {
+  set x [expr {$corner_x + $step * $span / $steps}]
+  set net [trunk_stage clock_trunk_$step $x $spine_y $net]
+}
+
+# Each half of the spine gets its own root stage, since one inverter driving
+# both halves' 190 um had a 106 ps edge.
+set left [trunk_stage clock_trunk_root_west $root_x $spine_y $net]
+set left [trunk_stage clock_trunk_west $left_x $spine_y $left]
+set right [trunk_stage clock_trunk_root_east $root_x $spine_y $net]
+set right [trunk_stage clock_trunk_east $right_x $spine_y $right]
 set tap_nets {}
 foreach column {0 1 2 3} x $tap_x half [list $left $left $right $right] {
-  lappend tap_nets [trunk_buffer clock_tap_$column $x $spine_y $half]
+  lappend tap_nets [trunk_stage clock_tap_$column $x $spine_y $half]
 }
 lappend trunk_nets {*}$tap_nets
 
@@ -126,17 +139,15 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
 
 # SLICE CLOCK OFFSET
 # The tree is balanced at the slow corner. At the fast corner the slice's own
-# tree is 39% shorter and the top's about 33%, so the slices' registers lead
-# the top's by some 50 ps there, and the cluster outputs, one register and one
-# port buffer from the pin, miss hold against the mean arrival. Two buffers
-# in front of each slice's clock pin put the slices about 30 ps behind at the
-# slow corner, where those outputs have over 80 ps of setup slack.
+# tree is 39% shorter and the top's about 33%, so the slices' registers would
+# lead the top's there, and the cluster outputs, one register and one port
+# buffer from the pin, would miss hold against the mean arrival. One buffer in
+# front of each slice's clock pin puts the slices about 20 ps later, which
+# still leaves them ahead of the top's latest registers at the slow corner.
 foreach pin [get_pins u_slice*/clk] {
   set slice [get_full_name [get_cells -of_objects $pin]]
-  foreach stage {1 2} {
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin \
-      -buffer_name ${slice}_clock_offset -net_name ${slice}_clock
-  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin \
+    -buffer_name ${slice}_clock_offset -net_name ${slice}_clock
 }
 
 # CONSTRAINTS BEHIND THE TREE
@@ -152,13 +163,48 @@ estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin 8
 
+# SCAN WIRES
+# scan_en reaches the output gates of chains 16 to 18 straight from its port
+# buffer, and the gates drive their scan_out buffers on the west edge, up to
+# 800 um away. The repair leaves these nets alone, as their port is held by
+# case analysis, and the routed edges reached 3 ns. Each far load gets a
+# buffer every 100 um back toward its driver.
+proc repeat_to {pin_name} {
+  global dbu
+  set load [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net [$load getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x0 y0
+    }
+  }
+  lassign [$load getAvgXY] found x1 y1
+  set step [expr {100 * $dbu}]
+  set target [get_pins $pin_name]
+  set count [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / $step}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set way [expr {$index * $step}]
+    set dx [expr {min($way, abs($x1 - $x0))}]
+    set dy [expr {$way - $dx}]
+    set x [expr {$x1 + ($x0 > $x1 ? $dx : -$dx)}]
+    set y [expr {$y1 + ($y0 > $y1 ? $dy : -$dy)}]
+    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $target \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name scan_repeater -net_name scan_repeater]
+    set target [get_pins [get_full_name $buffer]/A]
+  }
+}
+foreach chain {16 17 18} {
+  repeat_to scan_out_gate_$chain/B
+  set port_net [get_nets -of_objects [get_ports "scan_out\[$chain\]"]]
+  set port_buffer [get_cells -of_objects [get_pins -of_objects $port_net -filter "direction == output"]]
+  repeat_to [get_full_name $port_buffer]/A
+}
+
 # The shift paths from each flop to the next one's scan input get their hold
-# repair with scan_en held high. Left free instead, scan_en itself would be
-# timed as data into every flop, against a tree of about 600 ps. The gates of
-# chains 16 to 18 and their wires to the west edge are constant in functional
-# mode, so they get their buffers here too.
+# repair with scan_en held high. Left free there, scan_en itself would be
+# timed as data into every flop, against a tree of about 600 ps.
 set_case_analysis 1 [get_ports scan_en]
-repair_design
 repair_timing -hold -hold_margin 8
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

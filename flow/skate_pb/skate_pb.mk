@@ -3,12 +3,14 @@
 TOP_SETUP := flow/skate_pb/setup.tcl $(COMMON) $(TOP_SDC)
 TOP_CPUS ?= 8-11
 
-.PHONY: floorplan-top place-top clock-top route-top image-top check-top
+.PHONY: floorplan-top place-top clock-top route-top final-top gds-top image-top check-top
 
 floorplan-top: $(TOP)/pdn.odb
 place-top: $(TOP)/place.odb
 clock-top: $(TOP)/clock.odb
 route-top: $(TOP)/route.odb
+final-top: $(TOP)/final.odb
+gds-top: $(TOP)/final.gds
 
 $(TOP)/%.odb: private CPUS = $(TOP_CPUS)
 $(TOP)/%.odb: private THREADS = 4
@@ -68,6 +70,38 @@ $(TOP)/route.stamp: $(TOP)/grt.odb FORCE
 $(TOP)/route.odb: $(TOP)/route.stamp
 	$(PNR) -log $(TOP)/logs/route.log flow/skate_pb/route.tcl > /dev/null
 	@grep -h "Number of violations" $(TOP)/logs/route.log | tail -1
+
+# The ECO works on the routed database, so that the earlier stages stay as
+# they are and their results repeat.
+$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
+	@$(call stamp,$< $(TOP_SETUP) flow/skate_pb/eco.tcl,$(PNR))
+
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(PNR) -log $(TOP)/logs/eco.log flow/skate_pb/eco.tcl > /dev/null
+	@cat $(TOP)/reports/eco_summary.txt
+	@grep -h "Number of violations" $(TOP)/logs/eco.log | tail -1
+
+$(TOP)/final.stamp: $(TOP)/eco.odb FORCE
+	@$(call stamp,$< $(TOP_SETUP) flow/skate_pb/final.tcl flow/skate_pb/clock_report.tcl,$(PNR))
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(PNR) -log $(TOP)/logs/final.log flow/skate_pb/final.tcl > /dev/null
+	@cat $(TOP)/reports/final_summary.txt
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
+
+# GDS
+# The slices come in as their own routed GDS, and their memories stay black
+# boxes as in the slice.
+TOP_LEFS := $(SLICE_LEFS) $(SLICE)/pb_slice.lef
+
+$(TOP)/gds.stamp: $(TOP)/final.def $(SLICE)/final.gds FORCE
+	@$(call stamp,$< $(SLICE)/final.gds scripts/gds_merge.py,)
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(TOP)/final.def --top skate_pb \
+	  --tech $(ASAP7)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(SLICE_CELL_GDS) $(SLICE)/final.gds \
+	  --black-box 'fakeram.*' --out $@ > $(TOP)/logs/gds.log 2>&1
 
 # PICTURE
 image-top: doc/images/skate_pb_place.png
