@@ -64,7 +64,14 @@ foreach corner $corners {
   lassign [dict get $before $corner] setup hold
   puts $summary "$corner before eco wns [format %.1f $setup] hold [format %.1f $hold]"
 }
-puts $summary "changed cells [expr {[llength [$block getInsts]] - [llength $held]}]"
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+puts $summary "new or resized cells $changed"
 close $summary
 
 save_stage eco

@@ -92,8 +92,10 @@ $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb
 
 # GDS
 # The slices come in as their own routed GDS, and their memories stay black
-# boxes as in the slice.
-TOP_LEFS := $(SLICE_LEFS) $(SLICE)/pb_slice.lef
+# boxes as in the slice. The slice's LEF is given by its whole path, since
+# the reader looks for relative ones beside the DEF, and without the macro's
+# size the mirrored row would land below the die.
+TOP_LEFS := $(SLICE_LEFS) $(abspath $(SLICE)/pb_slice.lef)
 
 $(TOP)/gds.stamp: $(TOP)/final.def $(SLICE)/final.gds FORCE
 	@$(call stamp,$< $(SLICE)/final.gds scripts/gds_merge.py,)
@@ -104,10 +106,13 @@ $(TOP)/final.gds: $(TOP)/gds.stamp
 	  --black-box 'fakeram.*' --out $@ > $(TOP)/logs/gds.log 2>&1
 
 # PICTURE
-image-top: doc/images/skate_pb_place.png
+image-top: doc/images/skate_pb_place.png doc/images/skate_pb_route.png
 
 doc/images/skate_pb_place.png: $(TOP)/place.odb flow/skate_pb/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -no_splash -exit flow/skate_pb/image.tcl > $(TOP)/logs/image.log 2>&1
+
+doc/images/skate_pb_route.png: $(TOP)/final.def flow/skate_pb/image_route.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -no_splash -exit flow/skate_pb/image_route.tcl > $(TOP)/logs/image_route.log 2>&1
 
 # FLOORPLAN AND SCAN CHECK
 # Both levels' placed layouts, and a broken top that must fail on exactly its
