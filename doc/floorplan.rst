@@ -270,11 +270,12 @@ strip.
 .. image:: images/skate_pb_place.png
 
 The picture shows the placed top as cell density, with the slices in red.
+The routed top is drawn under Routing below.
 
 Outline
 -------
 
-The die follows from the slice's abstract (176.526 x 99.36 um) and the zones
+The die follows from the slice's abstract (182.898 x 99.36 um) and the zones
 below. Slices sit on a 0.432 um grid, a common multiple of the site and of
 the M3 and M5 pitches, so that their edge pins stay on the top's tracks.
 
@@ -283,25 +284,25 @@ Region          Size (um)            Reason
 =============== ==================== ==========================================
 West zone       40.176               ingress skid, distributor, AHB slave and
                                      crossings, about 1,400 um2 of cells (13%)
-Slice columns   4 x 176.526
-Channels        5.778 to 6.210       no cells, at most 12
-East zone       53.298               5% of the width (40.889) for the late
-                                     change, and 12.41 for the descriptor stage
+Slice columns   4 x 182.898
+Channels        5.886 to 6.318       no cells, at most 12
+East zone       54.270               5% of the width (42.206) for the late
+                                     change, and 12.06 for the descriptor stage
 Port strips     4.32                 16 rows, of which the core margin and
                                      the slices' halo leave 6 for the cluster
                                      ports' buffers
 Spine           90.18                167 row pairs, see below
-Die             817.776 x 297.54     2.75 to 1
+Die             844.128 x 297.54     2.84 to 1
 =============== ==================== ==========================================
 
-The width solves W = (x + 12) / 0.95, where x = 764.478 um is the east edge
+The width solves W = (x + 12) / 0.95, where x = 789.858 um is the east edge
 of the slices, so the descriptor stage keeps 12 um once the east 5% is given
 up. The height is two strips, two slices and the spine.
 
 The channels carry no top wire, because every east-west wire runs in the
 spine and every cluster port lands on its slice's outer edge. They are kept
 to about 6 um, which is the slices' 2 um halos and room for the grid, and have
-neither rows nor cells. The outline is 2.75 to 1 rather than 3 to 1 because
+neither rows nor cells. The outline is 2.84 to 1 rather than 3 to 1 because
 the slice came out narrower than the plan's estimate and the channels need
 less than 12 um.
 
@@ -352,7 +353,7 @@ north 0 to 3   193.86    R0
 south 4 to 7   4.32      MX
 ===== ======== ========= ======
 
-Columns 0 to 3 start at x = 40.176, 222.912, 405.216 and 587.952 um.
+Columns 0 to 3 start at x = 40.176, 228.96, 418.176 and 606.96 um.
 
 The rows keep 2 um from the slices along the spine and the strips, for pin
 access. Beside the slices' east and west edges the rows are cut 3.54 um back,
@@ -389,7 +390,7 @@ south  under slices 4 to 7    ``c4_*`` to ``c7_*``
 Each cluster port is placed at the x of the slice pin that it feeds, on the
 die edge straight outside it, so its buffer in the port strip needs about
 4 um of wire on each side. Pins that would share a track are pushed east by
-two tracks. No north or south pin lies east of 0.95 W (776.887 um), since the
+two tracks. No north or south pin lies east of 0.95 W (801.922 um), since the
 cluster pins stay within their slices' spans.
 
 Power grid
@@ -423,3 +424,103 @@ spine's height in the grid script. The placed top then drops 9.2 mV (1.46%)
 on VDD and 9.8 mV (1.55%) on VSS, for its own cells at the default activity
 (47 mW), fed along the M7 straps. The slices' current and a real workload are
 not in these figures.
+
+Clock tree
+----------
+
+The clock enters on M4 at the southwest corner, 3 um up the west edge. A
+trunk of INVx13 stages climbs the west zone to the spine's centre line
+(y = 148.77 um) and runs east along it to the middle of the spine, where it
+splits into a balanced tree with one tap for each column of slices. Both
+slices of a column have their clock pin at the same x, at the middle of their
+spine edge, so each tap stands on the centre line at that x, about 45 um from
+either pin.
+
+============== ============================== ===================================
+Stage          Place (um)                     Drives
+============== ============================== ===================================
+pin            x 2.5, at the pin              the climb of 146 um
+corner         x 20.5, centre line            the spine run
+spine          three stages, 99 um apart
+root           two, at x 415.0, one a half    190 um to each half's middle
+half           x 226.0 and 604.0              91 um to each of two taps
+tap            x 131.6, 320.4, 509.6, 698.4   the tree of its column
+============== ============================== ===================================
+
+Every tap is eight stages from the pin, an even number, so the taps keep the
+pin's polarity. Inverters take about half the delay of a buffer stage here:
+with a BUFx24 every 130 um the routed trunk took 55 ps a stage, 40 of them in
+the cell, and reached the taps at 400 ps at the slow corner. The trunk nets
+carry a rule of twice the width and spacing on M5 to M7 and are kept on M6
+and M7, so they run east on M6 in the spine. The router still drew them at
+the default width (tapered), so the rule gains only spacing.
+
+Below the taps the tree builder builds the rest, with the slices' clock pins
+among its sinks. It balances each pin against the top's registers with the
+slice's own latency from its timing view (183 to 227 ps at the slow corner,
+by slew). Each register, clock gate and slice pin goes to the tap of its
+column, the west zone with column 0 and the east zone with column 3.
+
+That balance holds at the slow corner only. At the fast corner the slice's
+own tree is 39% shorter and the top's about 33%, so the slices' registers
+lead the top's, and the cluster outputs, which leave a slice register through
+one port buffer, fail hold against the mean arrival. One BUFx12f in front of
+each slice's clock pin moves the slices about 20 ps later, which still
+leaves them within the top's registers' spread at the slow corner.
+
+The AHB clock has a tree of its own in the west zone, from its pin.
+
+We repair hold with 8 ps in hand after the tree, first in functional mode and
+then with scan_en held at 1 for the shift paths. scan_en is never left free
+in a repair, since it would then be timed as data into every flop against a
+tree of about 600 ps. The scan enable's branch to the output gates of chains
+16 to 18 and the gates' wires to their scan_out buffers on the west edge are
+constant under both modes' case analysis, so the repair leaves them alone.
+They get a BUFx4 every 100 um instead, which took their routed edges from up
+to 3 ns to within the cells' 320 ps limit.
+
+Clock figures, counted flat, with the slices' final netlist and extracted
+parasitics and the top's routed layout with estimated parasitics:
+
+==================== ============ ============ ===========
+Figure               Slow         Fast         Limit
+==================== ============ ============ ===========
+Insertion delay      693.5 ps     504.7 ps     595 ps
+Skew                 44.1 ps      38.3 ps      100 ps
+Port registers       27.3 ps      22.7 ps      47 ps
+from the mean        (602.8 ps)   (435.4 ps)
+==================== ============ ============ ===========
+
+The slow insertion delay misses its limit. On extracted wires the trunk
+reaches the taps at 359 to 375 ps and the slices' pins at 411 to 437 ps, and
+the slice's own tree adds 185 to 204 ps behind its pin, against the plan's
+150 ps. The top's registers are balanced to the slices'.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. The slices' abstract blocks
+M1 to M6, so only M7 crosses them, north to south. Every east-west wire runs
+in the spine.
+
+The global route keeps 25% of M2 and M3 in hand, where the cells' pins
+crowd, and 15% of M4 to M7. The crowded gcells lie where the write bus leaves
+the west zone for the spine. About 120 gcell edges are over that reserve by
+one track, and none is over its tracks.
+
+Repair on the global routes leaves out repair_design. At this top it
+buffered 37,000 nets that run into or over the slices, for crosstalk that no
+limit asks for, and the route then overflowed by 5,800 tracks. Hold repair
+there fixes only the ends under 2 ps and pads none that meet it, since the
+padding alone took 7,500 buffers, most of them on the cluster outputs.
+
+An ECO on the routed database repairs setup and hold on extracted wires,
+moves only new and resized cells, and routes again. Fill follows, and the
+GDS is merged from the top's DEF, the kit's cells and the slices' own routed
+GDS. The slice's LEF is given to the merge by its whole path: the reader
+looks for relative ones beside the DEF, and without the macro's size the
+mirrored row would land below the die.
+
+.. image:: images/skate_pb_route.png
+
+The picture shows the routed top without fill and supply wires.
