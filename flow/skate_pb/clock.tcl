@@ -122,7 +122,7 @@ create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers M6-M7 [get_nets [lmap net $trunk_nets { $net getName }]]
+route_on_layers M6-M7 [get_nets [lmap net $trunk_nets { $net getName }]]
 detailed_placement
 foreach inst $trunk_insts {
   $inst setPlacementStatus FIRM
@@ -135,7 +135,7 @@ set_dont_touch [get_nets [lmap net [lrange $trunk_nets 0 end-4] { $net getName }
 # the slice's own latency from its timing view.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  -max_skew 30
+  {*}[skew_bound 30]
 
 # SLICE CLOCK OFFSET
 # The tree is balanced at the slow corner. At the fast corner the slice's own

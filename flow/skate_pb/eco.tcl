@@ -28,13 +28,14 @@ foreach corner $corners {
 # REPAIR
 # The last misses on extracted wires are ingress inputs and a few cluster
 # outputs in setup, and cluster and ingress inputs in hold at the fast corner.
-# With -few_cells the setup repair reached -0.5 ps, but timed in full it
-# ended at -21.6 ps and was taken back, so every cell may be sized.
+# Limited to the cells of failing paths, the setup repair reached -0.5 ps,
+# but timed in full it ended at -21.6 ps and was taken back, so every cell
+# may be sized.
 global_route -start_incremental
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin 2 -hold_missed_only
+repair_timing -hold -hold_margin 2 {*}[hold_misses_only]
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 2 -hold_missed_only
+repair_timing -hold -hold_margin 2 {*}[hold_misses_only]
 set_case_analysis 0 [get_ports scan_en]
 
 # Only new and resized cells may move.

@@ -25,14 +25,14 @@ foreach corner $corners {
 # the slices for crosstalk, which no limit asks for, and the route then
 # overflowed by 5,800 tracks.
 global_route -start_incremental
-repair_timing -setup -few_cells
+repair_timing -setup {*}[failing_paths_only]
 
 # The tree's repair kept 8 ps of hold in hand on estimated wires. Here only
 # ends under 2 ps are repaired, and ends that meet that get no padding, which
 # alone took 7,500 buffers, most of them on cluster outputs.
-repair_timing -hold -hold_margin 2 -hold_missed_only
+repair_timing -hold -hold_margin 2 {*}[hold_misses_only]
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 2 -hold_missed_only
+repair_timing -hold -hold_margin 2 {*}[hold_misses_only]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement

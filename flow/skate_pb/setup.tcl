@@ -1,5 +1,6 @@
 source flow/common/libraries.tcl
 source flow/common/dont_use.tcl
+source tools/layout.tcl
 
 set build build/skate_pb
 set slice_build build/pb_slice

@@ -1,6 +1,6 @@
 # TOP LAYOUT
 # The top runs on its own cores, so that it can go beside a slice run.
-TOP_SETUP := flow/skate_pb/setup.tcl $(COMMON) $(TOP_SDC)
+TOP_SETUP := flow/skate_pb/setup.tcl tools/layout.tcl $(COMMON) $(TOP_SDC)
 TOP_CPUS ?= 8-11
 
 .PHONY: floorplan-top place-top clock-top route-top final-top gds-top image-top check-top
