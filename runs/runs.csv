@@ -44,3 +44,11 @@ pb_slice_eco_3,pb_slice,ECO,0.9,0.0,7.0,0,0,9500,pb_slice_first_signoff.rst
 pb_slice_signoff_2,pb_slice,sign-off,8.7,0.0,12.7,0,0,9500,pb_slice_first_signoff.rst
 pb_slice_eco_4,pb_slice,ECO,1.0,0.0,7.0,0,0,9500,pb_slice_first_signoff.rst
 pb_slice_signoff_3,pb_slice,sign-off,8.5,0.0,12.7,0,0,9500,pb_slice_first_signoff.rst
+skate_pb_clock_1,skate_pb,clock tree,3.7,0.0,8.1,,,,skate_pb_route.rst
+skate_pb_route_5,skate_pb,global route,-104.0,-1187.8,9.4,3263,,,skate_pb_route.rst
+skate_pb_route_6,skate_pb,global route,-80.5,-305.6,3.6,1023,,,skate_pb_route.rst
+skate_pb_route_7,skate_pb,global route,13.7,0.0,3.0,189,,,skate_pb_route.rst
+skate_pb_final_1,skate_pb,detailed route,16.2,0.0,-6.2,,0,,skate_pb_route.rst
+skate_pb_clock_2,skate_pb,clock tree,3.7,0.0,8.3,,,,skate_pb_route.rst
+skate_pb_route_8,skate_pb,global route,-4.8,-9.5,2.7,117,,,skate_pb_route.rst
+skate_pb_final_2,skate_pb,ECO and fill,-25.6,-53.1,2.2,0,0,156039,skate_pb_route.rst
