@@ -1,6 +1,6 @@
 -- SIZES
 const
-  PORTS: 1;
+  PORTS: 2;
   SLICES: 2;
   INDICES: 1;            -- chunks per slice
   CHUNKS: 2;
@@ -9,7 +9,7 @@ const
   BEATS: 2;              -- beats of a full chunk, reserved per chunk request
   DEPTH: 3;              -- return slots per port
   READERS: 2;            -- open gathers of one packet
-  GATHERS: 2;            -- open gathers in all
+  GATHERS: 3;            -- open gathers in all
 
 type
   port_t: scalarset(PORTS);
@@ -63,7 +63,7 @@ type
     base: slot_t;          -- first slot reserved for the chunk
   end;
 
-  slot_state_t: enum { empty, reserved, full, skip };
+  slot_state_t: enum { empty, reserved, full };
   slot_r: record
     state: slot_state_t;
     tag: tag_t;
@@ -72,6 +72,7 @@ type
     beat: beat_t;
     free: boolean;         -- the gather frees its chunks
     last: boolean;         -- set when the beat lands
+    skip: 0..BEATS-1;      -- unused slots after this one
   end;
 
   fifo_r: record
@@ -91,6 +92,7 @@ type
 
   data_message_r: record  -- the beats of one chunk, in order on one lane
     valid: boolean;
+    held: boolean;         -- its link entry has not reached the walker yet
     tag: tag_t;
     packet: packet_t;
     position: position_t;
@@ -118,7 +120,7 @@ var
   free_map: array[chunk_t] of boolean;
   packets: array[packet_t] of packet_r;
 
-  requests: array[port_t] of request_r;
+  requests: array[port_t] of array[0..1] of request_r;   -- in acceptance order
   contexts: array[port_t] of array[tag_t] of context_r;
   fifos: array[port_t] of fifo_r;
 
@@ -128,7 +130,7 @@ var
 
   orders: array[port_t] of array[tag_t] of order_r;
 
--- HELPERS
+-- FUNCTIONS
 function slice_of(c: chunk_t): slice_t;
 begin
   return c / INDICES;
@@ -158,6 +160,7 @@ begin
   undefine s.beat;
   undefine s.free;
   undefine s.last;
+  s.skip := 0;
 end;
 
 procedure clear_request(var r: chunk_request_r);
@@ -208,7 +211,7 @@ end;
 
 function port_idle(p: port_t): boolean;
 begin
-  if requests[p].valid | fifos[p].room != DEPTH then return false; endif;
+  if requests[p][0].valid | fifos[p].room != DEPTH then return false; endif;
   for t: tag_t do
     if contexts[p][t].state != idle | link_messages[p][t].valid then
       return false;
@@ -296,16 +299,18 @@ end;
 -- open, and nothing reads the packet after it, as the interface requires.
 ruleset p: port_t; k: packet_t; t: tag_t; f: boolean do
   rule "cluster gather"
-    !requests[p].valid & packets[k].state = stored & !packets[k].freeing
+    !requests[p][1].valid & packets[k].state = stored & !packets[k].freeing
     & packets[k].readers < READERS & (f -> packets[k].readers = 0)
     & open_gathers() < GATHERS
   ==>
   begin
-    requests[p].valid := true;
-    requests[p].packet := k;
-    requests[p].head := packets[k].head;
-    requests[p].free := f;
-    requests[p].tag := t;
+    alias r: requests[p][requests[p][0].valid ? 1 : 0] do
+      r.valid := true;
+      r.packet := k;
+      r.head := packets[k].head;
+      r.free := f;
+      r.tag := t;
+    endalias;
     packets[k].readers := packets[k].readers + 1;
     if f then packets[k].freeing := true; endif;
   end;
@@ -314,19 +319,20 @@ end;
 -- WALKER
 ruleset p: port_t; t: tag_t do
   rule "context start"
-    requests[p].valid & requests[p].tag = t & contexts[p][t].state = idle
+    requests[p][0].valid & requests[p][0].tag = t & contexts[p][t].state = idle
   ==>
   begin
     contexts[p][t].state := reserving;
-    contexts[p][t].packet := requests[p].packet;
+    contexts[p][t].packet := requests[p][0].packet;
     contexts[p][t].position := 0;
-    contexts[p][t].chunk := requests[p].head;
-    contexts[p][t].free := requests[p].free;
-    requests[p].valid := false;
-    undefine requests[p].packet;
-    undefine requests[p].head;
-    undefine requests[p].free;
-    undefine requests[p].tag;
+    contexts[p][t].chunk := requests[p][0].head;
+    contexts[p][t].free := requests[p][0].free;
+    requests[p][0] := requests[p][1];
+    requests[p][1].valid := false;
+    undefine requests[p][1].packet;
+    undefine requests[p][1].head;
+    undefine requests[p][1].free;
+    undefine requests[p][1].tag;
   end;
 
   rule "context request"
@@ -366,33 +372,24 @@ ruleset p: port_t; t: tag_t do
   rule "link arrives"
     link_messages[p][t].valid
   ==>
-  var unused: 0..BEATS;
   begin
     alias c: contexts[p][t]; f: fifos[p]; m: link_messages[p][t] do
       if c.state != waiting then
         error "link entry for a context that is not waiting";
       endif;
-      if m.last then
-        -- Unused beats of an end chunk go back at once only when its slots
-        -- are the newest reservation. Otherwise the reader skips them, because
-        -- a later reservation already follows them in the ring.
-        unused := BEATS - m.beats;
-        if slot_add(c.base, BEATS) = f.write then
-          for i: beat_t do
-            if i >= m.beats then
-              clear_slot(f.slots[slot_add(c.base, i)]);
-            endif;
-          endfor;
-          f.write := slot_add(c.base, m.beats);
-          f.room := f.room + unused;
-          settle(f);
-        else
-          for i: beat_t do
-            if i >= m.beats then
-              f.slots[slot_add(c.base, i)].state := skip;
-            endif;
-          endfor;
+
+      -- The last used slot is marked with the number of unused slots after
+      -- it, and read-out passes them with that beat.
+      alias d: f.slots[slot_add(c.base, m.beats - 1)] do
+        if d.state = empty | d.tag != t | d.packet != c.packet
+           | d.position != c.position then
+          error "give-back mark on a slot of another chunk";
         endif;
+        d.skip := BEATS - m.beats;
+      endalias;
+      data_messages[p][c.base].held := false;
+
+      if m.last then
         clear_context(c);
       else
         c.chunk := m.next;
@@ -425,6 +422,7 @@ ruleset s: slice_t; p: port_t; t: tag_t do
       alias m: data_messages[p][r.base] do
         if m.valid then error "two chunks for one slot in flight"; endif;
         m.valid := true;
+        m.held := true;
         m.tag := t;
         m.packet := memory[c].packet;
         m.position := memory[c].position;
@@ -463,7 +461,7 @@ end;
 -- RETURN FIFO
 ruleset p: port_t; s: slot_t do
   rule "chunk arrives"
-    data_messages[p][s].valid
+    data_messages[p][s].valid & !data_messages[p][s].held
   ==>
   begin
     alias m: data_messages[p][s] do
@@ -480,6 +478,7 @@ ruleset p: port_t; s: slot_t do
         endif;
       endfor;
       m.valid := false;
+      undefine m.held;
       undefine m.tag;
       undefine m.packet;
       undefine m.position;
@@ -490,22 +489,11 @@ ruleset p: port_t; s: slot_t do
 end;
 
 ruleset p: port_t do
-  rule "skip unused slot"
-    fifos[p].slots[fifos[p].read].state = skip
-  ==>
-  begin
-    alias f: fifos[p] do
-      clear_slot(f.slots[f.read]);
-      f.read := slot_add(f.read, 1);
-      f.room := f.room + 1;
-      settle(f);
-    endalias;
-  end;
-
   rule "beat leaves"
     fifos[p].slots[fifos[p].read].state = full
   ==>
   var k: packet_t;
+      passed: 1..BEATS;
   begin
     alias f: fifos[p]; d: fifos[p].slots[fifos[p].read];
           o: orders[p][d.tag] do
@@ -540,9 +528,21 @@ ruleset p: port_t do
         o.beat := d.beat;
       endif;
 
+      passed := d.skip + 1;
+      for i: 1..BEATS-1 do
+        if i < passed then
+          alias u: f.slots[slot_add(f.read, i)] do
+            if u.state != reserved | u.tag != d.tag | u.packet != d.packet
+               | u.position != d.position | u.beat != d.beat + i then
+              error "skipped slot is not an unused beat of the chunk";
+            endif;
+            clear_slot(u);
+          endalias;
+        endif;
+      endfor;
       clear_slot(d);
-      f.read := slot_add(f.read, 1);
-      f.room := f.room + 1;
+      f.read := slot_add(f.read, passed);
+      f.room := f.room + passed;
       settle(f);
     endalias;
   end;
@@ -560,11 +560,13 @@ begin
   endfor;
 
   for p: port_t do
-    requests[p].valid := false;
-    undefine requests[p].packet;
-    undefine requests[p].head;
-    undefine requests[p].free;
-    undefine requests[p].tag;
+    for e: 0..1 do
+      requests[p][e].valid := false;
+      undefine requests[p][e].packet;
+      undefine requests[p][e].head;
+      undefine requests[p][e].free;
+      undefine requests[p][e].tag;
+    endfor;
     for t: tag_t do
       clear_context(contexts[p][t]);
       link_messages[p][t].valid := false;
@@ -582,6 +584,7 @@ begin
     for s: slot_t do
       clear_slot(fifos[p].slots[s]);
       data_messages[p][s].valid := false;
+      undefine data_messages[p][s].held;
       undefine data_messages[p][s].tag;
       undefine data_messages[p][s].packet;
       undefine data_messages[p][s].position;
