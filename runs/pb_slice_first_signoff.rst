@@ -103,3 +103,40 @@ Not checked
   typical-only views and on Liberty power, so they are estimates.
 - Gate simulation gives no verdict on either netlist until the RTL
   assertions allow for a random start.
+
+Signed off
+----------
+
+Two changes followed the third run. The testbench now catches 28 of 30
+mutants over all modules and 19 of 20 in control logic, so the pending row for
+mutants went. The top's RTL assertions now also wait for the reset pin, and
+sign-off's gate simulation then passed all 24 runs on both netlists
+(``--only gatesim``), so that row went too. The layout was not touched.
+
+The fourth whole run, on commit bf8f991 (``make signoff-slice``, 9.5 minutes
+with eight threads), passed every check::
+
+   PASS  slack        36 of 36 items passed, 77 s
+   PASS  gatesim      24 of 24 items passed, 521 s
+   PASS  drc          3 of 3 items passed, 535 s
+   PASS  mutants      2 of 2 items passed, 565 s
+   SIGNOFF PASS pb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+================================ ========== ==========
+Figure                           Slow (SS)  Fast (FF)
+================================ ========== ==========
+Setup slack, func (ps)           +8.5       +65.6
+Hold slack, func (ps)            +27.3      +12.7
+Setup slack, shift (ns)          +7.20      +7.33
+Clock latency (ps)               184        108
+================================ ========== ==========
+
+Clock skew is 24.6 ps, the port registers lie within 15.6 ps of the mean
+arrival, the static drop is 0.37% (2.6 mV) at 47.6 mW, of which the memories
+take 41.3 mW, and utilization is 54.1%. DRC found no marker beyond the 16,414
+that stock blocks also show.
+
+Notes of the run that stay true: paths through the memories rest on typical
+views, so their timing, power and drop are estimates. ASAP7 has no LVS deck,
+so the GDS's metal was traced to the cells' pins and no device was extracted.
+The memories are black boxes with no layout.
