@@ -1,22 +1,35 @@
 Gather protocol models
 ======================
 
-A gather request names a packet by its head pointer. It waits in the port's
-one-entry request register until the context of its tag is idle. The context
-then walks the chain. For each chunk it reserves four return slots, sends a
-chunk request to the slice that holds the chunk, and waits for the link entry.
-The slice's arbiter grants one of its registered requests per cycle when the
-lane toward the port is free. The slice reads data and link, frees the chunk if
-the gather frees, sends the beats over the lane and the port's return
-multiplexer of that tag into the reserved slots, and sends the link entry back
-to the walker. Beats leave the return queue in reservation order, one per
-credit.
+A gather request names a packet by its head pointer. Up to two accepted
+requests wait in front of the two walker contexts and start in acceptance
+order, each once the context of its tag is idle. A waiting request may start
+in the cycle in which its context takes the link entry of its last packet's
+end chunk. The context then walks the chain. For each chunk it reserves four
+return slots, sends a chunk request to the arbiter of the slice that holds the
+chunk, and waits for the link entry. The arbiter grants one registered request
+per cycle among those whose lane shows ``xg_ready``. The slice holds up to two
+grants per lane, so ``xg_ready`` means room for one more grant, and a grant
+made in a cycle that the slice cannot see yet is always taken. A lane starts a
+read once its previous chunk is sending its last beat, so reads on one lane
+are spaced by the beat count of the chunk before (at least two cycles). The
+slice sends the beats over the lane and the port's return multiplexer of that
+tag into the reserved slots, and sends the link entry to the walker one
+register stage ahead of the first beat. Beats leave the return queue in
+reservation order, one per credit.
 
-We checked this protocol with two Murphi models before the RTL of the gather
-path is written. ``make -C murphi model`` generates each verifier with rumur,
-compiles it with ``cc -O2 -mcx16`` and runs it with a limit of five minutes.
-The target fails if rumur or the compiler is missing, if a model reports an
-error, or if a model runs out of time. It is not part of CI.
+A chunk of fewer than four beats gives back its unused slots by a mark. When
+the link entry arrives, the walker writes the number of unused slots into the
+skip field of the chunk's last used slot. When that beat leaves, the head
+passes the unused slots with it and they count as free in that cycle. The walker
+may reserve slots that the head passes in the same cycle. The write pointer
+never moves back.
+
+We checked this protocol with two Murphi models. ``make -C murphi model``
+generates each verifier with rumur, compiles it with ``cc -O2 -mcx16`` and
+runs it with a limit of five minutes. The target fails if rumur or the compiler
+is missing, if a model reports an error, or if a model runs out of time. It is
+not part of CI.
 
 Properties
 ----------
@@ -30,42 +43,49 @@ Ownership           A chunk is never both free and part of a stored packet.
                     each chunk must be allocated and hold that packet's data at
                     that position. A read of a free chunk is an error.
 Data                Each beat lands in the slot reserved for it (same tag,
-                    chunk and beat number), the slot must be reserved and
-                    empty, and a slot is emptied when its beat leaves.
+                    packet, chunk and beat number), the slot must be reserved
+                    and empty, and a slot is emptied when its beat leaves. A
+                    give-back mark must land on the last used slot of its own
+                    chunk, and every slot the head passes with a mark must be
+                    an unused slot of that chunk.
 Order               Beats of one tag leave in chain order: chunk by chunk,
                     beat by beat, and a packet starts with its head beat.
-Deadlock freedom    From every reachable state a state is reachable in which
-                    every accepted gather has completed (rumur ``liveness``),
-                    with credits always able to arrive. A state with no
-                    enabled rule is also an error. The pipeline model, whose
-                    runs end, instead reports every state other than a
-                    completed run from which no cycle changes the state.
+                    Packets start in acceptance order.
+Grants              No grant is lost or overwritten. A lane never holds more
+                    than two grants, a request never arrives at a full request
+                    register, and a read never starts on a lane that still
+                    sends a chunk.
+Deadlock freedom    In the messages model, from every reachable state a state
+                    is reachable in which every accepted gather has completed
+                    (rumur ``liveness``). The pipeline model, whose runs end,
+                    reports every state other than a completed run from which
+                    no cycle changes the state.
 =================== ===========================================================
 
 Both models treat a message or register write that the receiving state does
 not expect as an error: a link entry for a context that is not waiting, a
-request into a full arbiter register, a grant into a full ``xg``, a beat for a
-slot that is not reserved, two beats for one tag of a port in one cycle, and a
-read toward a lane that still carries a chunk.
+request into a full arbiter register, a grant into a full lane, a beat for a
+slot that is not reserved, two beats or two link entries for one tag of a port
+in one cycle, and a read toward a lane that still carries a chunk.
 
 Messages model
 --------------
 
-``murphi/gather_messages.m`` models the cluster, the request register, the
+``murphi/gather_messages.m`` models the cluster, the two waiting requests, the
 two walker contexts, the slice arbiters, the slices with their link table and
 free bitmap, the distributor and the return queue as atomic steps that
 exchange messages. Every message can be delayed by any number of steps, so
-link entries, chunk data and read-out race in every order.
+link entries, chunk data and read-out race in every order the design allows.
 
 ============ ===== ========================================================
 Size         Value Note
 ============ ===== ========================================================
-Ports        1     two tags
+Ports        2     two tags and two waiting requests each
 Slices       2     one chunk each
 Packets      2     of one or two chunks, tail chunks rotate across slices
 Beats        2     per full chunk, so one reservation is two slots
 Return slots 3     the smallest depth at which a reservation wraps
-Open gathers 2     at most two per packet, one of them freeing
+Open gathers 3     at most two per packet, one of them freeing
 ============ ===== ========================================================
 
 What we decided while writing it:
@@ -76,6 +96,12 @@ What we decided while writing it:
   and every other order.
 - The beats of one chunk travel as one message, since they use one lane in
   order. Read-out still races with beats of other chunks.
+- A chunk's beats land only after its link entry has reached the walker. The
+  give-back mark depends on this, because a mark written after its beat has
+  left would never be read and the unused slots would stay reserved. In the
+  built design the link entry path is one register shorter than the beat
+  path, and the pipeline model checks the mark against the head in every
+  cycle.
 - A packet is written in one step into free chunks, with its head in any free
   chunk and each tail chunk in the next slice in rotation.
 - When the return queue is empty its pointers go back to slot 0. No slot is
@@ -83,12 +109,9 @@ What we decided while writing it:
 
 It leaves out:
 
-- a second port. Ports share only the link table, the free bitmap and the
-  arbiters, and the arbiter is already free to choose any order. With two
-  ports the state space did not finish within five minutes (more than
-  9 million states).
 - packets of three chunks and more than one chunk per slice. With three
-  chunks and two ports the state space did not finish either.
+  chunks and two ports the first version of the model did not finish within
+  five minutes.
 - header reads, writes racing with reads of the same chunk (the interface
   leaves that order free), the second freeing gather that the interface does
   not allow, the pointer queue and admission.
@@ -96,86 +119,98 @@ It leaves out:
 Pipeline model
 --------------
 
-``murphi/gather_pipeline.m`` steps the slice and crossbar pipeline one clock
-at a time. Each rule firing is one cycle. Every stage is a register that takes
-its value from the stage before it, so values move exactly as in the plan's
-chain walk. It holds the arbiter request registers, the round-robin pointers,
-``xg``, ``xg_ready``, the macro output stage, the lane busy counters, the lane
-hold registers, ``xd``, ``xl``, the walker's request and link registers, the
-two return multiplexers, the port's input registers, the return slots with
-their pointers, the credit count and its input register, and the reset exit.
+``murphi/gather_pipeline.m`` steps the gather path of the RTL one clock at a
+time. Each firing of the clock rule is one cycle, and every register takes its
+value from the state before the cycle, as in the RTL. The model keeps the
+registers of ``pb_walker`` (``request_valid_q`` and ``ready_q`` as one
+accepted request, the queue of two, ``busy``, ``wanting``, ``waiting``,
+``chunk_slot``, ``prefer_tag1``, ``link_q``, ``xq``), of
+``pb_return_fifo`` (``beat_q``, ``filled`` and ``skip`` of every slot,
+``head``, ``next_slot``, ``unreserved``, ``credit_q``, ``credits``,
+``running``), the request registers, ``last`` and the grant of
+``pb_xbar_arbiter``, of ``pb_readout`` (``grant_q``, each lane's queue of two,
+``xg_ready``, ``lane_free``, ``starting_q``, ``sending``, the beat counters,
+``reading_*``, ``xd``, ``xl``), the lane turn of ``pb_macro_arbiter``, and the
+beat register of ``pb_return_mux``. Combinational paths are taken in the same
+cycle: the grant from the request registers and ``xg_ready``, the macro read
+from the lane queues, the link entry through the return multiplexer, and the
+free count the walker sees, which includes the slots the head passes.
 
 ===== ============================================================
 Cycle Registered at the end of the cycle
 ===== ============================================================
-0     macro read from ``xg`` (a write takes the macros first)
-1     link entry at ``xl``, first beat at ``xd``, rest of the chunk
-      in the lane's hold register
-2     link entry in the walker, first beat in the spine register
-3     next chunk request at ``xq``, slots reserved, first beat in
-      the port's input register
-4     request in the arbiter register, first beat in its slot
-5     grant at ``xg``
+0     slots reserved, request at ``xq``
+1     request in the slice's arbiter register
+2     round-robin grant at ``grant_q`` of the slice
+3     macro read from the lane's queue or ``grant_q`` (a write takes
+      the macros first)
+4     link entry at ``xl``, first beat at ``xd``
+5     link entry in the walker, first beat in ``xr``
+6     give-back mark and next request, first beat in ``beat_q``
+7     first beat in its slot or, at the head with a credit, out
 ===== ============================================================
 
 ============ ===== ========================================================
 Size         Value Note
 ============ ===== ========================================================
 Slices       2
-Ports        3     port 0 in full with two tags, ports 1 and 2 as chunk
-                   requesters toward slice 0
-Lanes        2     ports 0 and 1 on lane 0, port 2 on lane 1
-Beats        4     per full chunk, one beat for a short end chunk
-Return slots 8     port 0, the smallest accepted depth
+Ports        2     port 0 in full with two tags, port 1 as a chunk
+                   requester on lane 0 of slice 0
+Beats        4     per full chunk, 1 to 4 for an end chunk
+Return slots 15    RETURN_DEPTH, port 0
 Credits      2     the most the cluster holds
-Gathers      2     taken by port 0 in one run, of one or two chunks
-Reset exit   1-3   cycles for the slice and 0-3 for the cluster
+Gathers      2     taken by port 0 in one run, of one or two chunks each
+Writes       1     on slice 0, in any cycle in which a read waits
 ============ ===== ========================================================
 
 What we decided while writing it:
 
-- The lane busy counter is set to three when a read starts and counts down
-  each cycle. A read toward a lane starts only at zero, so the next chunk's
-  first beat follows the last beat of a full chunk. Short end chunks also
-  hold the lane for four cycles.
-- ``xg_ready[l]`` is a register. It is high when ``xg`` is empty and a read
-  granted in the next cycle would find lane ``l`` free. It cannot include the
-  grant being registered in the same cycle.
-- Writes arrive unannounced and always win the macros. A granted read then
-  waits in ``xg``.
-- A reservation and a give-back use the registered ring pointers. When a
-  reservation and a give-back of the other tag fall in one cycle, the
-  give-back is done as skipped slots.
-- Read-out removes one skipped slot per cycle.
-- The walker reserves for tag 0 before tag 1 when both are ready in one
-  cycle.
+- Port 1 sends one chunk request to slice 0 in any cycle. With port 0's two
+  tags on slice 0 this gives three requesters on one lane, which is what it
+  takes to fill a lane's two grants and drop ``xg_ready``.
+- The link table is not modelled. The link entry of a read (full chunk to
+  either slice, or end chunk of 1 to 4 beats) is chosen in the cycle the
+  macro output is used. Each chunk is read once per gather, so this covers
+  every table content.
+- The cluster returns each credit as soon as it holds one, except in one stall
+  of any start and length. The stall lets the return queue fill and block
+  reservations. Credits returned at any time did not finish within five
+  minutes.
+- A gather request can be taken in any cycle in which ``c0_gth_req_ready`` is
+  high, for either tag and a head in either slice.
+- ``port_enable`` is high when ``rst_n`` ends. The slice leaves reset at the
+  first edge and the cluster at the first or second, and the cluster returns
+  credit only after it has seen ``c0_gth_req_ready`` high.
+- When the return queue is empty and no context waits, ``head`` and
+  ``next_slot`` go back to slot 0. No slot is referenced then, so no behaviour
+  changes.
 
-It leaves out the link table and the free bitmap (the slice and shape of each
-chunk are chosen freely when the walker needs them, and ownership is left to
-the messages model), the chunk data, header reads, the pointer queue, writes on
-slice 1, and the return queues of ports 1 and 2 (their beats are followed as
-far as the lanes). Ports 1 and 2 send one chunk request each, at any cycle. Port
-0 takes two gathers of at most two chunks each. The unbounded version, with
-ports 1 and 2 requesting again and again, did not finish within five minutes
-(more than 11 million states).
+It leaves out the link table and free bitmap (ownership is left to the
+messages model), the chunk data and byte counts, header reads, the pointer
+queue, writes on slice 1, the return queues and walkers of the other ports,
+and the AHB transfer that raises ``port_enable``. Two limits follow from the
+five minutes:
 
-Hazards checked by hand
-~~~~~~~~~~~~~~~~~~~~~~~
-
-- Two chunks for one port from different slices in one cycle. Port 0's two
-  tags can each have a beat on lane 0 of slice 0 and slice 1 in the same
-  cycle, and both are written through the two write ports. Two beats of one
-  tag never meet, because a context requests its next chunk only after the
-  link entry returns, three cycles after its last beat left ``xd``.
-- Three ports granted on one slice in consecutive cycles. With ports 0, 1 and
-  2 on slice 0, at most one chunk at a time streams on each lane. The third
-  grant waits until a lane is free, so a slice never needs more than two
-  beats per cycle.
-- Credits after reset. The slice leaves reset one to three cycles after it
-  starts and the cluster zero to three cycles after. The cluster returns its
-  first credit only after it has seen ``c<i>_gth_req_ready`` high, which the
-  block raises one cycle after its credit counter leaves reset. No credit
-  reaches the counter while it is in reset in any order of the two exits.
+- Port 0 takes two gathers, so only the first place of the waiting-request
+  queue is used. With three gathers the run did not finish (4.5 million states
+  and 1.1 million queued after 91 seconds). The second place is covered by
+  the messages model.
+- Port 2 and its lane 1 are in the model (``OTHERS`` set to 2) but out of the
+  run. With them and three gathers the run did not finish either (7 million
+  states and a million queued after 143 seconds). Lane 1 has the same logic
+  as lane 0, and without it the macro arbiter only chooses between a waiting
+  read and a write.
+- Three requesters and one write cannot push a lane past two grants, even
+  with an ``xg_ready`` that ignores the grant in flight. We checked this by
+  running the model with that change, which found no error. The run therefore
+  shows that grants are taken in the right order and never block, but not
+  that the buffer is deep enough. That rests on an argument by induction: the
+  arbiter grants toward a lane only while ``xg_ready`` is high, so the grant
+  arriving in a cycle was made against the ``xg_ready`` of the cycle before.
+  ``xg_ready`` is high only when the grants held after a cycle plus that
+  ``xg_ready`` are below two, so the grants held after the next cycle are at
+  most two for any number of requesters. The case
+  gather_three_ports_one_slice tests it in the RTL.
 
 Results
 -------
@@ -183,50 +218,64 @@ Results
 ================= ========== ============ ======== ===================
 Model             States     Rules fired  Time     Result
 ================= ========== ============ ======== ===================
-gather_messages   1,032,306  3,541,384    21 s     no error
-gather_pipeline   7,410,669  22,937,729   201 s    no error
+gather_messages   664,395    2,057,580    27 s     no error
+gather_pipeline   6,198,156  11,609,977   207 s    no error
 ================= ========== ============ ======== ===================
 
-Times are with two threads.
+Times are with two threads and leave out the compile. The pipeline model took
+168 s to 207 s over two runs, which leaves little margin under five minutes. Because the link entry
+now reaches the walker before the chunk's beats land, the messages model is
+smaller than in its first version (1,032,306 states with one port), which made
+room for the second port and a third open gather.
 
 Counterexamples and specification changes
 -----------------------------------------
 
+The first two were found by the models as first written, before the RTL of
+the gather path, on that earlier reading of the plan. The updated models
+answer whether the built RTL has them.
+
 Give-back of unused beats as a count
-  Skate-PB plan had a short end chunk give back its unused beats to the free
+  The plan first had a short end chunk give back its unused beats to the free
   count of the return queue. The slots are a ring in reservation order, so
   the given-back slots are not at the write pointer. The messages model found
   a packet of one one-beat chunk on tag 1, reserved in slots 0 and 1, whose
   link entry returned before its beat had landed. The free count rose by one,
   tag 0's reservation took slots 2 and 0, and slot 0 was still waiting for
-  tag 1's beat. The rule is now: unused beats go back at once only when
-  the chunk holds the newest reservation, by moving the write pointer back.
-  Otherwise the slots are marked skipped and read-out releases them when it
-  reaches them.
+  tag 1's beat. The specification then moved the write pointer back for the
+  newest reservation and left skipped slots to read-out otherwise. The RTL
+  gives back by a mark on the last used slot only, and never moves the write
+  pointer. Both models now model the mark and find no error, so the built RTL
+  does not have this fault.
 
 Grant into a full ``xg``
-  The pipeline model found that a slice's single ``xg`` register can be
-  overwritten. Port 2 was granted on slice 0, a write took the macros in the
-  next cycle so the read waited in ``xg``, and in that cycle the arbiter
-  granted port 1, because ``xg_ready`` was computed before the first grant
-  was registered. Port 1's grant overwrote port 2's and port 2's context
-  would have waited forever. The arbiter now grants at most every other
-  cycle on one slice, and ``xg_ready`` is low while ``xg`` holds a grant. A
-  full chunk holds its lane for four cycles, so one read every two cycles
-  still fills both lanes.
+  The pipeline model as first written had one ``xg`` register per slice and an
+  ``xg_ready`` that meant a free lane. In it, a grant waiting behind a write
+  was overwritten by a second grant made from an ``xg_ready`` computed before
+  the first grant was registered. The change it proposed, one grant every
+  other cycle, was not built. The RTL buffers two grants per lane and lowers
+  ``xg_ready`` only when a grant in flight could fill the second place, and the
+  arbiter grants from the current cycle's ``xg_ready``. The updated pipeline
+  model checks every lane against this buffer and finds no lost or overwritten
+  grant, so the built RTL does not have this fault.
 
 Credit returned before the counter leaves reset
-  With a cluster that returns credit as soon as its own reset ends, the
-  pipeline model loses a credit when the cluster leaves reset before the
-  slice, whose reset passes one more register. The interface already
-  requires the cluster to wait until it has seen ``c<i>_gth_req_ready`` high,
-  and the model confirms that this is enough.
+  With a cluster that returns credit as soon as its own reset ends, the first
+  pipeline model lost a credit when the cluster left reset before the slice.
+  The interface requires the cluster to wait until it has seen
+  ``c<i>_gth_req_ready`` high, and ``c<i>_gth_req_ready`` rises only after the
+  credit counter runs. The updated model confirms that this is enough.
+
+The updated models found no new counterexample, so they show no fault in the
+built RTL. The cases below were updated or added for the behaviour that the
+models were changed for.
 
 Test cases
 ----------
 
 These cases are for the top-level testbench. Each runs with the scoreboard of
-every beat of both tags and the lane and return-multiplexer assertions.
+every beat of both tags and the lane, grant queue and return-multiplexer
+assertions.
 
 ================================ ============================================ =====================================
 Name                             Stimulus                                     Expected outcome
@@ -234,22 +283,37 @@ Name                             Stimulus                                     Ex
 gather_giveback_wrap             Port 3 alone, credits held at 0. Tag 0       Every beat of every packet leaves
                                  gathers a packet whose end chunk holds 1 to  once, in chain order per tag, with
                                  16 bytes while tag 1 gathers a 4-chunk       its own data. No slot is written
-                                 packet, then both tags gather more such      while it holds a beat.
-                                 packets. Credits then return one per cycle.
-                                 Repeat with the end chunk at 17, 33 and 49
+                                 packet, then both tags gather more such      while it holds a beat, and the head
+                                 packets. Credits then return one per cycle.  passes the unused slots together
+                                 Repeat with the end chunk at 17, 33 and 49   with the chunk's last beat.
                                  bytes.
-gather_grant_write_stall         Ports 0, 1 and 2 gather packets held in      Every gather completes with all its
-                                 slice 5. Ingress writes one chunk to slice 5 beats. At most one grant per two
-                                 in the cycle after each grant, with a        cycles on slice 5, and no lane
-                                 varied gap.                                  carries two chunks at once.
+gather_grant_write_stall         Ports 0 and 1 gather packets held in slice   Every gather completes with all its
+                                 5 on both tags. Ingress writes one chunk to  beats. Lane 0 of slice 5 holds two
+                                 slice 5 in the cycle after a grant, with a   grants with ``xg_ready[0]`` low, no
+                                 varied gap.                                  grant is lost, and no lane carries
+                                                                              two chunks at once.
+gather_lane_spacing              Port 0 and port 1 gather from slice 2 on     Reads on lane 0 of slice 2 start 2,
+                                 lane 0, with end chunks of 1, 2, 3 and 4     2, 3 and 4 cycles after the one
+                                 beats.                                       before, and the beats of successive
+                                                                              chunks follow without overlap.
+gather_start_on_end_link         Port 6, two gathers on tag 0 taken while     The second packet's first chunk
+                                 tag 0 walks a packet, then one on tag 1.     request leaves in the cycle after
+                                                                              the first packet's end link entry
+                                                                              arrives. The tag 1 packet starts
+                                                                              after it, in acceptance order, and
+                                                                              ``c6_gth_req_ready`` is low while
+                                                                              two requests wait.
 gather_two_slices_one_port       Port 0 with tag 0 on a chain in slice 3 and  Both tags' beats are written in the
                                  tag 1 on a chain in slice 6, started so that same cycle through the two write
                                  their first beats reach the port in the same ports. The assertion of one beat per
                                  cycle.                                       tag per cycle never fires.
-gather_three_ports_one_slice     Ports 1, 2 and 3 request chunks of slice 5   The third grant waits for a free
-                                 in three consecutive cycles, packets of      lane. Lane-overlap assertion never
-                                 full chunks.                                 fires, and each port's beats keep its
-                                                                              request order.
+gather_three_ports_one_slice     Ports 0, 1 and 4, all on lane 0, request     Lane 0 of slice 5 holds two grants,
+                                 chunks of slice 5 in three consecutive       ``xg_ready[0]`` falls and the third
+                                 cycles, packets of full chunks.              request waits in its arbiter register
+                                                                              until it rises. No grant is lost,
+                                                                              the lane-overlap assertion never
+                                                                              fires, and each port's beats keep
+                                                                              its request order.
 gather_credit_after_reset        ``rst_n`` released with the cluster model's  No credit is lost. Every port streams
                                  own reset ending 1 to 3 cycles before, on    its full credit of beats and then
                                  the same edge as, and after the block's.     resumes on each new credit.
