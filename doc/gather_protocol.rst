@@ -209,8 +209,8 @@ five minutes:
   arriving in a cycle was made against the ``xg_ready`` of the cycle before.
   ``xg_ready`` is high only when the grants held after a cycle plus that
   ``xg_ready`` are below two, so the grants held after the next cycle are at
-  most two for any number of requesters. The case
-  gather_three_ports_one_slice tests it in the RTL.
+  most two for any number of requesters. The case gather_grant_write_stall,
+  with four requesters on one lane and writes, tests it in the RTL.
 
 Results
 -------
