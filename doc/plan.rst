@@ -83,7 +83,10 @@ Top (``skate_pb``):
 - ``pb_xbar`` is the gather crossbar, one ``pb_xbar_arbiter`` beside each slice
   and the return multiplexers of each port. The arbiter of slice s holds one
   request register per port and tag (16 in all) and grants one per cycle in
-  round-robin order among those whose read-out lane is free.
+  round-robin order among those whose lane has room in the slice. The slice
+  holds up to two grants per lane and starts a read only when the lane is
+  free for the chunk's beats. Reads on one lane are spaced by the previous
+  chunk's beat count.
 - ``pb_ahb`` is the AHB-Lite slave and its registers in the ``hclk`` domain.
   ``pb_config_sync`` carries the registers to ``clk`` as a held bus with a
   toggle through ``pb_sync``, and the free counts and counters back as a
@@ -152,7 +155,8 @@ xg_tag              in    1
 xg_index            in    8
 xg_free             in    1
 xg_slot             in    4
-xg_ready            out   2      per lane: a grant toward it is taken next cycle
+xg_ready            out   2      per lane: room for a grant, so one sent in
+                                 this cycle is always taken
 xd_valid            out   2      per lane: a beat
 xd_port             out   6      3 bits per lane
 xd_tag              out   2
