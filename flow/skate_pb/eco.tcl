@@ -6,6 +6,7 @@ set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -25,17 +26,83 @@ foreach corner $corners {
   dict set before $corner [list [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
 }
 
+global_route -start_incremental
+
+# PORT BUFFERS
+# Every switching port needs a buffer of its own. The repair after the tree
+# took out those of seven AHB inputs, which then met logic straight from the
+# pin. Each such port gets a buffer at its pin for the loads that are not
+# buffers.
+set buffer_like {}
+foreach cell [get_cells *] {
+  if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+    dict set buffer_like [get_full_name $cell] 1
+  }
+}
+set buffered {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$term getIoType] ne "INPUT"} {
+    continue
+  }
+  set gates {}
+  foreach load [$net getITerms] {
+    if {![dict exists $buffer_like [[$load getInst] getName]]} {
+      lappend gates [get_pins [$load getName]]
+    }
+  }
+  if {$gates eq ""} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set box [$term getBBox]
+  insert_buffer -load_pins $gates -buffer_cell BUFx2_ASAP7_75t_L \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+    -buffer_name input_buffer -net_name input_net
+  lappend buffered [$term getName]
+}
+puts "buffered [llength $buffered] inputs: $buffered"
+
+# SLOW EDGES
+# Sign-off's extraction read 25% more slew than this one on three long
+# scan_en branches (348 ps against 279 ps at rebuffer101/A), over the 320 ps
+# limit. A buffer under x12 that drives an edge over 240 ps takes the BUFx12f
+# of its flavor, and its wires are routed again.
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= 240} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set master [get_property $driver ref_name]
+  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([LR])$} $master -> drive flavor] || $drive >= 12} {
+    continue
+  }
+  set inst [$block findInst [get_full_name $driver]]
+  foreach iterm [$inst getITerms] {
+    set wired [$iterm getNet]
+    if {$wired ne "NULL" && [$wired getSigType] eq "SIGNAL" && [$wired getWire] ne "NULL"} {
+      odb::dbWire_destroy [$wired getWire]
+    }
+  }
+  replace_cell $driver BUFx12f_ASAP7_75t_$flavor
+  puts "[get_full_name $driver]: $master to BUFx12f for [format %.0f $slew] ps at [get_full_name $pin]"
+}
+
 # REPAIR
 # The last misses on extracted wires are ingress inputs and a few cluster
 # outputs in setup, and cluster and ingress inputs in hold at the fast corner.
+# Hold keeps 4 ps in hand, since sign-off's extraction read up to 3 ps less.
 # Limited to the cells of failing paths, the setup repair reached -0.5 ps,
 # but timed in full it ended at -21.6 ps and was taken back, so every cell
 # may be sized.
-global_route -start_incremental
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin 2 {*}[hold_misses_only]
+repair_timing -hold -hold_margin 4 {*}[hold_misses_only]
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 2 {*}[hold_misses_only]
+repair_timing -hold -hold_margin 4 {*}[hold_misses_only]
 set_case_analysis 0 [get_ports scan_en]
 
 # Only new and resized cells may move.
