@@ -204,3 +204,24 @@ Cycle Place           Step
 A context then yields four beats in six cycles, and two contexts fill one beat
 per cycle. Neither this loop nor the allocation loop of ``pb_freemap`` may
 gain a stage.
+
+Timing exceptions
+-----------------
+
+Every exception in the constraints has its reason beside it. The two false
+paths inside one clock rest on these proofs:
+
+- Setup from ``scan_in`` to the slices' ``scan_in`` pins in functional mode.
+  With ``scan_en`` at 0 the first flop of each chain takes its functional
+  input, so its scan input cannot reach a register. The equivalence check
+  proves each level's placed netlist, with ``scan_en`` held at 0, equal to
+  the RTL, which has no path from ``scan_in`` at all. Hold is still checked.
+- Setup through the slices' ``scan_out`` pins in functional mode. Each slice
+  drives ``scan_out`` from an AND gate with ``scan_en``, so the pin is
+  constant 0 while ``scan_en`` is 0. The four-state reset check reads every
+  ``scan_out`` after reset, and the scan flush shows the gate passes the chain
+  only in shift mode. Hold is still checked.
+
+The crossings between ``clk`` and ``hclk`` and both reset pins keep a maximum
+delay with ``-ignore_clock_latency`` and drop only the hold check, because the
+clocks are asynchronous and the resets have no clock.
