@@ -216,11 +216,11 @@ paths inside one clock rest on these proofs:
   input, so its scan input cannot reach a register. The equivalence check
   proves each level's placed netlist, with ``scan_en`` held at 0, equal to
   the RTL, which has no path from ``scan_in`` at all. Hold is still checked.
-- Setup through the slices' ``scan_out`` pins in functional mode. Each slice
-  drives ``scan_out`` from an AND gate with ``scan_en``, so the pin is
-  constant 0 while ``scan_en`` is 0. The four-state reset check reads every
-  ``scan_out`` after reset, and the scan flush shows the gate passes the chain
-  only in shift mode. Hold is still checked.
+- Setup through the slices' ``scan_out`` pins in functional mode. The scan
+  stitch drives each ``scan_out`` from an AND gate whose other input is
+  ``scan_en``, so the pin is constant 0 while ``scan_en`` is 0, whatever the
+  chain holds. This is a proof by structure. The four-state reset check also
+  finds every ``scan_out`` known after reset. Hold is still checked.
 
 The crossings between ``clk`` and ``hclk`` and both reset pins keep a maximum
 delay with ``-ignore_clock_latency`` and drop only the hold check, because the
