@@ -515,7 +515,10 @@ there fixes only the ends under 2 ps and pads none that meet it, since the
 padding alone took 7,500 buffers, most of them on the cluster outputs.
 
 An ECO on the routed database repairs setup and hold on extracted wires,
-moves only new and resized cells, and routes again. Fill follows, and the
+moves only new and resized cells, and routes again. It also gives a buffer
+at the pin to every input that meets logic (the repair after the tree takes
+out some port buffers), and widens the buffers that drive slow edges, since
+sign-off's extraction reads up to 25% more slew on the long scan_en branches. Fill follows, and the
 GDS is merged from the top's DEF, the kit's cells and the slices' own routed
 GDS. The slice's LEF is given to the merge by its whole path: the reader
 looks for relative ones beside the DEF, and without the macro's size the

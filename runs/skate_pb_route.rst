@@ -76,8 +76,8 @@ Routed and extracted           BUFx24 trunk Inverter     Limit
 Taps, slow (ps)                400          359 to 375
 Slice clock pins, slow (ps)    464 to 476   411 to 437
 Top registers, slow (ps)       615 to 641   583 to 621
-Setup WNS, slow (ps)           +16.2        -25.6 (ECO)  0
-Hold, fast (ps)                -6.2         +2.2 (ECO)   0
+Setup WNS, slow (ps)           +16.2        -26.0 (ECO)  0
+Hold, fast (ps)                -6.2         +1.6 (ECO)   0
 ============================== ============ ============ ============
 
 Arrivals are late, with the 5% derate.
@@ -86,18 +86,35 @@ Final
 -----
 
 The detailed route ends with no violation, in 6 minutes on four threads. The
-ECO on extracted wires mended hold (-17.5 ps to +2.2 ps, mostly cluster and
-ingress inputs) with 291 new or resized cells, and routed them clean. Its
+ECO on extracted wires mended hold (-17.5 ps to +1.6 ps, mostly cluster and
+ingress inputs) with 446 new or resized cells, and routed them clean. Its
 setup repair reached -0.5 ps, but timed in full it ended worse and was taken
 back, so setup stays short on four ingress input paths::
 
    Startpoint: in_bytes[3] (input port clocked by clk)
    Endpoint: u_ingress.head_in_range$_DFF_P_
-                                 -25.63   slack (VIOLATED)
+                                 -26.03   slack (VIOLATED)
 
 These registers sit behind clock gates in the west zone. At the fast corner
 they are clocked about 45 ps after the mean arrival, so their inputs need
 hold buffers, which the slow corner's 470 ps input budget cannot carry.
+
+A first sign-off run of slack and electrical on that layout agreed on the
+setup miss (-29.3 ps, 13 endpoints) and found hold 1.2 ps short on 50 ingress
+inputs, three scan_en branches with edges of up to 348 ps against 320 ps
+(279 ps in the flow's own extraction), and seven AHB inputs (``hwdata``)
+whose port buffers the repair after the tree had removed::
+
+   fail setup/func/SS: -0.029315 ns (at least 0), in_bytes[3] to u_ingress.head_in_range$_DFF_P_/D
+   fail hold/func/FF: -0.001219 ns (at least 0), in_data[156] to u_ingress.g_entry[0].data[156]$_DFF_P_/D
+   fail port_buffers: 7 ports meet logic with no buffer or pad between: hwdata[1], hwdata[2], ...
+
+The same run passed routing (6 of 6 items, no router marker, open or short)
+and clocks (16 of 16: a built tree, clock slew, and the top's port registers
+near their mean arrival at every corner).
+
+The ECO now puts a buffer at each such pin, widens a buffer that drives an
+edge over 240 ps, and keeps 4 ps of hold in hand.
 
 The flat clock check, with the slices' final netlist and extracted parasitics
 and the top's routed layout with estimated parasitics, gives:
