@@ -3,6 +3,7 @@ module pb_cluster_agent #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         cluster_rst_n,     // the cluster's own reset
   output logic         hdr_req_valid,
   input  logic         hdr_req_ready,
   output logic [7:0]   hdr_req_index,
@@ -45,6 +46,7 @@ module pb_cluster_agent #(
   longint free_due[$];
 
   int low_edges = 0;
+  int own_low_edges = 0;
   int high_edges = 0;
   bit armed = 0;
   bit settling = 0;                    // within 8 cycles of the end of a full-length reset
@@ -176,6 +178,15 @@ module pb_cluster_agent #(
     bytes = p.beat_bytes(r.chunk, r.beat);
     last = r.chunk == p.chunks() - 1 && r.beat == beats_in_chunk - 1;
     mask = byte_mask(bytes);
+    if (record_beats[ID] && r.beat == 0) begin
+      chunk_start_t start;
+      start.cycle = cycle;
+      start.tag = t;
+      start.packet = p.id;
+      start.chunk = r.chunk;
+      start.beats = beats_in_chunk;
+      chunk_starts[ID].push_back(start);
+    end
     if (gth_bytes != bytes || gth_last != last)
       fail($sformatf("%s beat %0d of chunk %0d of %s has %0d bytes, last %0d, expected %0d, %0d",
                      who, r.beat, r.chunk, p.name(), gth_bytes, gth_last, bytes, last));
@@ -214,6 +225,8 @@ module pb_cluster_agent #(
   function automatic void gather_accepted();
     request_t r = gather_request;
     in_flight[gth_req_tag].push_back(r);
+    if (record_beats[ID])
+      request_cycles[ID].push_back(cycle);
     if (r.free && r.packet != null)
       model.free_start(r.packet);
   endfunction
@@ -278,8 +291,40 @@ module pb_cluster_agent #(
   endfunction
 
   // CLOCKED AGENT
+  // The checks follow the block's reset, the requests and credits the
+  // cluster's own, which may end a few cycles before or after it.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!cluster_rst_n) begin
+      own_low_edges++;
+      if (own_low_edges == 1)
+        clear();
+    end else begin
+      own_low_edges = 0;
+    end
+
+    if (!cluster_rst_n) begin
+      if (!rst_n) begin
+        low_edges++;
+        high_edges = 0;
+        if (low_edges == 1)
+          clear();
+        if (low_edges >= 5) begin
+          armed = 1;
+          check_quiet("in reset");
+        end
+      end else begin
+        high_edges++;
+        if (high_edges == 1) begin
+          settling = low_edges >= 5;
+          low_edges = 0;
+        end
+        if (high_edges <= 8 && settling)
+          check_quiet($sformatf("%0d cycles after rst_n rose", high_edges));
+      end
+      gth_req_valid <= 0;
+      gth_credit <= 0;
+      hdr_req_valid <= 0;
+    end else if (!rst_n) begin
       low_edges++;
       high_edges = 0;
       if (low_edges == 1)
@@ -348,8 +393,10 @@ module pb_cluster_agent #(
         credit_started = 1;
         owed += full_credit[ID];
       end
-      if (owed > 0 && !credit_stop[ID] && rng.chance(credit_pct[ID])) begin
+      if (owed > 0 && !credit_stop[ID] && credit_budget[ID] != 0 && rng.chance(credit_pct[ID])) begin
         owed--;
+        if (credit_budget[ID] > 0)
+          credit_budget[ID]--;
         gth_credit <= 1;
       end else begin
         gth_credit <= 0;

@@ -593,6 +593,19 @@ package pb_model_pkg;
   bit loaded[SLICES] = '{default: 0};    // a further gather is waiting to be requested
   bit record_beats[SLICES] = '{default: 0};
   longint beat_cycles[SLICES][$];
+  longint request_cycles[SLICES][$];      // accepted gather requests while recording
+  int credit_budget[SLICES] = '{default: -1};   // credits still to return, -1 for no limit
+
+  // First beat of every chunk while recording.
+  typedef struct {
+    longint cycle;
+    int tag;
+    int packet;
+    int chunk;
+    int beats;
+  } chunk_start_t;
+
+  chunk_start_t chunk_starts[SLICES][$];
   longint cycle = 0;
 
 endpackage

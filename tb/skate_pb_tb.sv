@@ -258,10 +258,15 @@ module skate_pb_tb;
   );
 
   // CLUSTERS
+  // The clusters run through the block's reset unless a test holds them in
+  // their own.
+  logic cluster_rst_n [N] = '{default: 1'b1};
+
   for (genvar i = 0; i < N; i++) begin : cluster
     pb_cluster_agent #(.ID(i)) agent (
       .clk(clk),
       .rst_n(rst_n),
+      .cluster_rst_n(cluster_rst_n[i]),
       .hdr_req_valid(hdr_req_valid[i]),
       .hdr_req_ready(hdr_req_ready[i]),
       .hdr_req_index(hdr_req_index[i]),
@@ -1115,6 +1120,12 @@ module skate_pb_tb;
     configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
     check_counts("one slice");
     $display("FIGURE gather_one_slice_min_pct %0.1f", least);
+
+    lane_spacing();
+    start_on_end_link();
+    two_slices_one_port();
+    model.resync();
+    check_counts("gather cases");
   endtask
 
   // Eight 512-byte packets stored in one slice and gathered by one port,
@@ -1693,6 +1704,8 @@ module skate_pb_tb;
       generate_on = 0;
       drain($sformatf("core reset %0d", round));
     end
+
+    credit_after_reset();
   endtask
 
   // Asserts hresetn and makes an access in the first cycle after it ends
@@ -2022,6 +2035,366 @@ module skate_pb_tb;
       fail("no descriptor offered while the queue manager waits");
     queue_ready_pct = 100;
     drain("descriptor queue full");
+
+    giveback_wrap();
+    three_ports_one_slice();
+    grant_write_stall();
+    model.resync();
+    check_counts("gather cases");
+  endtask
+
+  // GATHER PROTOCOL CASES
+  task automatic record(int port, bit on);
+    if (on) begin
+      beat_cycles[port].delete();
+      chunk_starts[port].delete();
+      request_cycles[port].delete();
+    end
+    record_beats[port] = on;
+  endtask
+
+  function automatic longint chunk_cycle(int port, pb_packet p, int chunk);
+    for (int i = 0; i < chunk_starts[port].size(); i++)
+      if (chunk_starts[port][i].packet == p.id && chunk_starts[port][i].chunk == chunk)
+        return chunk_starts[port][i].cycle;
+    fail($sformatf("port %0d sent no chunk %0d of %s", port, chunk, p.name()));
+    return 0;
+  endfunction
+
+  task automatic take_stored(output pb_packet p[$], input string what);
+    wait_quiet(what);
+    p = model.stored;
+    model.stored.delete();
+  endtask
+
+  // Port 3 uses up its credits, so that its return queue fills with short
+  // end chunks and full chunks and then wraps while the credits come back
+  // one per cycle.
+  task automatic giveback_wrap();
+    int end_bytes[4] = '{0, 17, 33, 49};
+    pb_packet p[$];
+    pb_packet preload;
+    int sent;
+    int index;
+    int held;
+    model.route = 0;
+    gathers(0);
+    for (int round = 0; round < 4; round++) begin
+      send_packet(3, 256);
+      for (int i = 0; i < 4; i++) begin
+        int bytes = round == 0 ? ingress_rng.range(1, 16) : end_bytes[round];
+        send_packet(3, 64 * ingress_rng.below(3) + bytes);
+        send_packet(3, 256);
+      end
+      take_stored(p, "give-back store");
+      preload = p.pop_front();
+
+      // credits held at 0
+      credit_stop[3] = 1;
+      sent = beats[3];
+      gather_now(3, preload, 1, 0);
+      foreach (p[i])
+        gather_now(3, p[i], 1, i % 2);
+      wait_cycles(300);
+      if (beats[3] - sent != full_credit[3])
+        fail($sformatf("port 3 sent %0d beats on %0d credits", beats[3] - sent, full_credit[3]));
+
+      // credits back one per cycle
+      record(3, 1);
+      credit_stop[3] = 0;
+      wait_quiet("give-back wrap");
+      record(3, 0);
+
+      // The queue held three whole chunks behind the one it stopped in, and
+      // every beat up to the end of the third leaves back to back.
+      index = 0;
+      while (index < beat_cycles[3].size() && beat_cycles[3][index] != chunk_starts[3][2].cycle)
+        index++;
+      held = index + chunk_starts[3][2].beats;
+      $display("give-back round %0d: %0d beats held in the return queue of port 3", round, held);
+      for (int i = 1; i < held && i < beat_cycles[3].size(); i++)
+        if (beat_cycles[3][i] != beat_cycles[3][i - 1] + 1)
+          fail($sformatf("give-back round %0d: held beat %0d of port 3 left %0d cycles after the one before",
+                         round, i, beat_cycles[3][i] - beat_cycles[3][i - 1]));
+    end
+    model.route = 1;
+  endtask
+
+  // Ports 0 and 1 read slice 5 with both tags, four requesters on lane 0,
+  // while single-chunk writes to slice 5 take its macros. Each round starts
+  // the writes at another cycle after the first request and spaces them
+  // differently.
+  task automatic grant_write_stall();
+    pb_packet p[$];
+    pb_packet written[$];
+    int stalls = 0;
+    model.route = 0;
+    gathers(0);
+    configure(8'h20, DEFAULT_TAIL, 1);
+    for (int i = 0; i < 4; i++)
+      send_packet(5, 64 * ingress_rng.range(4, 8));
+    take_stored(p, "grant write stall store");
+    for (int round = 0; round < 12; round++) begin
+      mid_cycle();
+      gather_now(0, p[0], 0, 0);
+      gather_now(0, p[1], 0, 1);
+      gather_now(1, p[2], 0, 0);
+      gather_now(1, p[3], 0, 1);
+      do
+        @(posedge clk);
+      while (!(gth_req_valid[0] && gth_req_ready[0]));
+      repeat (round % 6) @(posedge clk);
+      for (int i = 0; i < 16; i++)
+        send_packet(5, ingress_rng.range(1, 64), i == 0 ? 0 : round % 4);
+      while (!ingress_idle()) begin
+        @(posedge clk);
+        stalls += in_valid && !in_ready;
+      end
+      take_stored(written, "grant write stall");
+      foreach (written[i])
+        gather_now(6, written[i], 1, -1);
+      wait_quiet("grant write stall frees");
+    end
+    if (stalls != 0)
+      fail($sformatf("ingress waited %0d cycles for reads of slice 5", stalls));
+    foreach (p[i])
+      gather_now(i, p[i], 1, -1);
+    wait_quiet("grant write stall");
+    configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
+    model.route = 1;
+  endtask
+
+  // Ports 0, 1 and 4 share lane 0 of slice 5 and ask for its chunks together
+  // or one and two cycles apart, so that the third request waits for room
+  // in the lane.
+  task automatic three_ports_one_slice();
+    int ports[3] = '{0, 1, 4};
+    pb_packet p[$];
+    longint first[3];
+    longint from;
+    longint to;
+    int count;
+    real pct;
+    model.route = 0;
+    gathers(0);
+    configure(8'h20, DEFAULT_TAIL, 1);
+    for (int i = 0; i < 3; i++)
+      send_packet(5, 512);
+    take_stored(p, "three ports store");
+    for (int spacing = 0; spacing < 3; spacing++) begin
+      foreach (ports[i])
+        record(ports[i], 1);
+      mid_cycle();
+      foreach (ports[i]) begin
+        if (i > 0)
+          repeat (spacing) mid_cycle();
+        gather_now(ports[i], p[i], spacing == 2, 0);
+        gather_now(ports[i], p[(i + 1) % 3], 0, 0);
+      end
+      wait_quiet("three ports on lane 0");
+      count = 0;
+      from = cycle;
+      to = 0;
+      foreach (ports[i]) begin
+        record(ports[i], 0);
+        first[i] = chunk_cycle(ports[i], p[i], 0);
+        count += beat_cycles[ports[i]].size();
+        if (beat_cycles[ports[i]][0] < from)
+          from = beat_cycles[ports[i]][0];
+        if (beat_cycles[ports[i]][$] > to)
+          to = beat_cycles[ports[i]][$];
+      end
+      pct = 100.0 * count / (to - from + 1);
+      $display("ports 0, 1 and 4 on lane 0 of slice 5, %0d cycles apart: %0.1f%%", spacing, pct);
+      if (pct < 95.0)
+        fail($sformatf("lane 0 of slice 5 carried %0.1f%% of a beat per cycle to ports 0, 1 and 4", pct));
+      if (spacing > 0 && !(first[0] < first[1] && first[1] < first[2]))
+        fail($sformatf("ports 0, 1 and 4 asked %0d cycles apart got their first chunks at %0d, %0d, %0d",
+                       spacing, first[0], first[1], first[2]));
+    end
+    configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
+    model.route = 1;
+  endtask
+
+  // Ports 0 and 1 read chunks of 1 to 4 beats from slice 2, all on lane 0.
+  // A read starts once the chunk before it sends its last beat, and never
+  // sooner than two cycles after it.
+  task automatic lane_spacing();
+    pb_packet p[$];
+    chunk_start_t merged[$];
+    bit exact[5] = '{default: 0};
+    model.route = 0;
+    gathers(0);
+    configure(8'h04, DEFAULT_TAIL, 1);
+    for (int i = 0; i < 32; i++)
+      send_packet(2, 64 * ingress_rng.below(2) + 16 * (1 + i % 4) - ingress_rng.below(16));
+    take_stored(p, "lane spacing store");
+    record(0, 1);
+    record(1, 1);
+    mid_cycle();
+    foreach (p[i])
+      gather_now(i % 2, p[i], 1, -1);
+    wait_quiet("lane spacing");
+    record(0, 0);
+    record(1, 0);
+
+    // both ports' chunks in lane order
+    while (chunk_starts[0].size() > 0 || chunk_starts[1].size() > 0)
+      if (chunk_starts[1].size() == 0
+          || chunk_starts[0].size() > 0 && chunk_starts[0][0].cycle <= chunk_starts[1][0].cycle)
+        merged.push_back(chunk_starts[0].pop_front());
+      else
+        merged.push_back(chunk_starts[1].pop_front());
+    for (int k = 1; k < merged.size(); k++) begin
+      int gap = merged[k].cycle - merged[k - 1].cycle;
+      int least = merged[k - 1].beats < 2 ? 2 : merged[k - 1].beats;
+      if (gap < least)
+        fail($sformatf("lane 0 of slice 2 sent a chunk %0d cycles after one of %0d beats", gap,
+                       merged[k - 1].beats));
+      if (gap == least)
+        exact[merged[k - 1].beats] = 1;
+    end
+    for (int b = 1; b <= 4; b++)
+      if (!exact[b])
+        fail($sformatf("no chunk on lane 0 of slice 2 followed a %0d-beat chunk by %0d cycles", b, b < 2 ? 2 : b));
+    configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
+    model.route = 1;
+  endtask
+
+  // Port 6 takes two more packets on tag 0 while tag 0 walks a long one,
+  // then one on tag 1 that must wait behind them.
+  task automatic start_on_end_link();
+    pb_packet p[$];
+    int last;
+    longint step;
+    longint boundary;
+    model.route = 0;
+    gathers(0);
+    send_packet(6, 1024);
+    for (int i = 0; i < 3; i++)
+      send_packet(6, 512);
+    take_stored(p, "start on end link store");
+    record(6, 1);
+    mid_cycle();
+    gather_now(6, p[0], 1, 0);
+    gather_now(6, p[1], 1, 0);
+    gather_now(6, p[2], 1, 0);
+    gather_now(6, p[3], 1, 1);
+    wait_quiet("start on end link");
+    record(6, 0);
+
+    // no cycle lost between packets on one tag
+    last = p[0].chunks() - 1;
+    step = chunk_cycle(6, p[0], last) - chunk_cycle(6, p[0], last - 1);
+    boundary = chunk_cycle(6, p[1], 0) - chunk_cycle(6, p[0], last);
+    $display("port 6: chunks %0d cycles apart within a packet, %0d across", step, boundary);
+    if (boundary != step)
+      fail($sformatf("port 6 sent its next packet on tag 0 %0d cycles after the last chunk, %0d within a packet",
+                     boundary, step));
+
+    // two waiting requests hold the third back
+    if (request_cycles[6].size() != 4)
+      fail($sformatf("port 6 took %0d requests, expected 4", request_cycles[6].size()));
+    else begin
+      if (request_cycles[6][2] >= chunk_cycle(6, p[0], last))
+        fail("port 6 did not take two requests while tag 0 walked its packet");
+      if (request_cycles[6][3] < chunk_cycle(6, p[0], last) - 4)
+        fail($sformatf("port 6 took a third waiting request at %0d, its last chunk of tag 0 left at %0d",
+                       request_cycles[6][3], chunk_cycle(6, p[0], last)));
+    end
+    if (chunk_cycle(6, p[3], 0) <= chunk_cycle(6, p[2], 0))
+      fail("port 6 started the tag 1 packet ahead of the tag 0 packet accepted before it");
+    model.route = 1;
+  endtask
+
+  // Port 0 reads a chain held in slice 3 on tag 0 and one held in slice 6 on
+  // tag 1, started 0 to 3 cycles apart in either order, so that in some
+  // round both tags' first beats reach the port in one cycle.
+  task automatic two_slices_one_port();
+    pb_packet chain[$];
+    pb_packet more[$];
+    int count;
+    real pct;
+    model.route = 0;
+    gathers(0);
+    configure(8'h08, DEFAULT_TAIL, 1);
+    send_packet(3, 1024);
+    take_stored(chain, "chain in slice 3");
+    configure(8'h40, DEFAULT_TAIL, 1);
+    send_packet(6, 1024);
+    take_stored(more, "chain in slice 6");
+    chain.push_back(more[0]);
+    for (int round = 0; round < 8; round++) begin
+      int first = round % 2;
+      record(0, 1);
+      mid_cycle();
+      gather_now(0, chain[first], round == 7, first);
+      repeat (round / 2) mid_cycle();
+      gather_now(0, chain[1 - first], round == 7, 1 - first);
+      wait_quiet("two slices on port 0");
+      record(0, 0);
+      count = beat_cycles[0].size();
+      pct = 100.0 * count / (beat_cycles[0][count - 1] - beat_cycles[0][0] + 1);
+      $display("slices 3 and 6 to port 0, %0d cycles apart: %0.1f%%", round / 2, pct);
+      if (pct < 95.0)
+        fail($sformatf("port 0 streamed %0.1f%% from chains in slices 3 and 6", pct));
+    end
+    configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
+    model.route = 1;
+  endtask
+
+  // The block and every cluster are reset together, and each cluster leaves
+  // its own reset 3 cycles before to 4 cycles after rst_n rises. Each port
+  // must then send exactly its first credits' worth of beats, and one more
+  // beat for every credit after them.
+  task automatic credit_after_reset();
+    int start[N];
+    header_pct = 0;
+    for (int round = 0; round < 2; round++) begin
+      gathers(0);
+      for (int c = 0; c < N; c++)
+        credit_budget[c] = full_credit[c];
+      @(posedge clk);
+      #(period_ns * 0.37);
+      rst_n = 0;
+      for (int c = 0; c < N; c++)
+        cluster_rst_n[c] = 0;
+      #(period_ns * 5);
+      for (int step = -3; step <= 4; step++) begin
+        for (int c = 0; c < N; c++)
+          if ((c + 3 * round) % N - 3 == step)
+            cluster_rst_n[c] = 1;
+        if (step == 0)
+          rst_n = 1;
+        #(period_ns);
+      end
+      wait_ports("clusters reset apart");
+
+      // first credits
+      for (int c = 0; c < N; c++) begin
+        start[c] = beats[c];
+        send_packet(c, 1024);
+      end
+      gathers(1);
+      wait_cycles(800);
+      for (int c = 0; c < N; c++)
+        if (beats[c] - start[c] != full_credit[c])
+          fail($sformatf("port %0d left reset %0d cycles from rst_n and sent %0d beats on %0d credits", c,
+                         (c + 3 * round) % N - 3, beats[c] - start[c], full_credit[c]));
+
+      // one credit at a time
+      for (int k = 1; k <= 3; k++) begin
+        for (int c = 0; c < N; c++)
+          credit_budget[c] = 1;
+        wait_cycles(60);
+        for (int c = 0; c < N; c++)
+          if (beats[c] - start[c] != full_credit[c] + k)
+            fail($sformatf("port %0d sent %0d beats on %0d credits", c, beats[c] - start[c], full_credit[c] + k));
+      end
+      for (int c = 0; c < N; c++)
+        credit_budget[c] = -1;
+      drain($sformatf("clusters reset apart %0d", round));
+    end
   endtask
 
   // RANDOM TRAFFIC
