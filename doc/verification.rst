@@ -27,7 +27,10 @@ package (``tb/pb_model.sv``).
   by default) only after it has seen ``c<i>_gth_req_ready`` high after reset,
   then one credit per beat. A freeing gather is requested only after every
   other read of the packet has returned. A request goes to the tag with fewer
-  beats still to come, because it waits for the context of its tag.
+  beats still to come, because it waits for the context of its tag. An agent
+  normally runs through the block's reset. A test can hold it in a reset of
+  its own, which may end before or after ``rst_n``, and can cap the credits
+  it returns.
 - The AHB-Lite master runs pipelined transfers on ``hclk``.
 
 The model follows each accepted beat through the framing rules, admission and
@@ -106,7 +109,9 @@ Run                             Checks                                     Cover
                                 gather_solo_pct
 ``+test=solo +seed=2``          each port alone in turn, every beat of     R2, R3, R5
                                 both tags scored, then each slice alone
-                                read on both lanes
+                                read on both lanes, then the lane spacing,
+                                start on the end link and two-slice
+                                gather cases
 ``+test=short +seed=3``         1- and 2-chunk packets to all clusters,    R1
                                 every port loaded at full ingress
 ``+test=single +seed=4``        bursts of 64-byte packets for clusters 0   R4, R12, R17
@@ -132,7 +137,9 @@ Run                             Checks                                     Cover
                                 busy and stalled cycles, counters
 ``+test=reset_core +seed=8``    ``rst_n`` alone at 8 cycles in traffic,    R7, R15, Resets
                                 port 2 idle and port 5 mid-packet, first
-                                access on each port, both ports resume
+                                access on each port, both ports resume,
+                                then the clusters leaving their own
+                                reset apart from ``rst_n``
 ``+test=reset_ahb +seed=9``     one and two writes then ``hresetn`` alone  R6, Resets
                                 in traffic, first read after it, a write
                                 during it, counters kept
@@ -146,11 +153,85 @@ Run                             Checks                                     Cover
                                 gathers of one packet then the freeing
                                 one, double free, rewrite of freed chunks,
                                 second free after reuse, a full
-                                descriptor queue stopping ingress
+                                descriptor queue stopping ingress, then
+                                the give-back, three-port and write
+                                stall gather cases
 ``+test=random +seed=12``       random lengths, gaps, malformed packets,   all rules
                                 back-pressure, credits from 1 to 63, tags
                                 and settings
 =============================== ========================================== ==================
+
+Gather protocol cases
+---------------------
+
+Each counterexample and hazard of the gather models (Gather protocol models,
+section Test cases) is a phase of an existing run. Every phase runs with the
+full scoreboard, so data, byte counts, last flags, the order within each tag
+and the rule that the tags interleave only at chunk boundaries are checked
+throughout. Where a case names an event inside the block, such as a grant
+held in a lane or two beats written in one cycle, the phase checks what
+shows at the ports. The read-out's lane and grant queue assertions run in
+the simulator in every run.
+
+================================ ====================== ==============================================
+Case                             Run, phase             Checked at the ports
+================================ ====================== ==============================================
+gather_giveback_wrap             ``test=directed``,     Port 3 takes four rounds of packets, each a
+                                 give-back              256-byte packet that uses up its 16 credits,
+                                                        then short-ended packets on tag 0 (end chunk
+                                                        of 1 to 16 bytes, then 17, 33 and 49) and
+                                                        4-chunk packets on tag 1. Exactly 16 beats
+                                                        leave in the 300 cycles without credit. When
+                                                        the credits return one per cycle, every beat
+                                                        held in the return queue (the rest of the
+                                                        chunk it stopped in and the three whole chunks
+                                                        behind it, 9 to 12 beats) leaves in
+                                                        consecutive cycles, and every gather
+                                                        completes.
+gather_three_ports_one_slice     ``test=directed``,     Ports 0, 1 and 4 ask for 512-byte packets of
+                                 three ports            slice 5 together, one and two cycles apart,
+                                                        two packets each on tag 0. Each port keeps its
+                                                        request order, the first chunks arrive in
+                                                        request order when the requests are apart, and
+                                                        lane 0 carries at least 95% of a beat per
+                                                        cycle to the three ports (100% measured).
+gather_grant_write_stall         ``test=directed``,     Ports 0 and 1 gather four packets of slice 5
+                                 write stall            on both tags in twelve rounds. Sixteen
+                                                        single-chunk writes to slice 5 start 0 to 5
+                                                        cycles after the first request is taken, with
+                                                        0 to 3 idle cycles between them. No write
+                                                        waits for ``in_ready``, and every gather
+                                                        completes.
+gather_lane_spacing              ``test=solo``, lane    Ports 0 and 1 free 32 packets of slice 2 whose
+                                 spacing                end chunks have 1 to 4 beats. Taken in arrival
+                                                        order over both ports, no chunk starts sooner
+                                                        after the one before than two cycles or the
+                                                        beat count of that chunk. After a chunk of
+                                                        each beat count from 1 to 4, the next chunk
+                                                        starts exactly 2, 2, 3 and 4 cycles later at
+                                                        least once.
+gather_start_on_end_link         ``test=solo``, start   Port 6 takes two 512-byte packets on tag 0
+                                 on end link            while tag 0 walks a 1,024-byte packet, then
+                                                        one on tag 1. The second packet's first chunk
+                                                        follows the first packet's last chunk at the
+                                                        spacing of chunks within a packet (6 cycles).
+                                                        The tag 1 request is not taken earlier than 4
+                                                        cycles before the first packet's last chunk,
+                                                        and its packet starts after the tag 0 packet
+                                                        accepted before it.
+gather_two_slices_one_port       ``test=solo``, two     Port 0 reads a 1,024-byte chain of slice 3 on
+                                 slices                 tag 0 and one of slice 6 on tag 1, started 0
+                                                        to 3 cycles apart in either order. The port
+                                                        streams at least 95% of a beat per cycle from
+                                                        its first beat to its last (100% measured).
+gather_credit_after_reset        ``test=reset_core``,   In two rounds the block and all eight clusters
+                                 clusters apart         are reset together, and each cluster leaves
+                                                        its own reset from 3 cycles before to 4 cycles
+                                                        after ``rst_n`` rises. Each port then sends
+                                                        exactly 16 beats on its first credits, and one
+                                                        more beat for each of three credits returned
+                                                        one at a time.
+================================ ====================== ==============================================
 
 Readings of the specification
 -----------------------------
@@ -178,6 +259,11 @@ below.
 - A port alone streams one beat per cycle wherever its packets are held,
   one slice included. The bench asks 95% there because the window holds
   the start and end of the stream.
+- ``c<i>_gth_req_ready`` is high only while no accepted request waits, so
+  two requests wait only when the second is taken in the cycle after the
+  first. We read "can hold another request" that way, because ready is
+  registered and falls a cycle after a request is taken. The bench checks
+  that a third request is held back, not the cycle in which ready returns.
 
 Limits of the bench
 -------------------
@@ -195,6 +281,12 @@ Limits of the bench
   hold at that moment leaves that case out.
 - The order in which a slice serves its header port and its two lanes is
   free, so nothing checks the turn order between reads.
+- The gather cases see grants, ``xg_ready`` and the same-cycle writes of
+  two return inputs only through their outcome at the ports. The phases
+  sweep the request and write offsets so that the internal event falls in
+  some round, but no round is known to hit it. The lane spacing is taken
+  from the first beats at ports 0 and 1, which assumes that both ports see
+  lane 0 of slice 2 at the same latency.
 - Not checked: the one-cycle ``in_ready`` drop on SOP inside a packet, the
   header latency of at least 3 cycles, the snapshot refresh period, counter
   wrap at 65,536, and scan shift.
