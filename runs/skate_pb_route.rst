@@ -114,7 +114,28 @@ and clocks (16 of 16: a built tree, clock slew, and the top's port registers
 near their mean arrival at every corner).
 
 The ECO now puts a buffer at each such pin, widens a buffer that drives an
-edge over 240 ps, and keeps 4 ps of hold in hand.
+edge over 240 ps, and keeps 4 ps of hold in hand. A second run of slack and
+electrical on the new layout passed electrical (13 of 13) and left the
+ingress head registers short both ways::
+
+   fail setup/func/SS: -0.029568 ns (at least 0), in_bytes[3] to u_ingress.head_in_range$_DFF_P_/D; 12 of 25347 endpoints miss
+   fail hold/func/FF: -0.001966 ns (at least 0), in_valid to u_ingress.head_bytes[5]$_DFFE_PP_/D; 16 of 25359 endpoints miss
+
+============================== ============ ============
+Sign-off, slow setup and fast  First run    After ECO
+hold (ps)
+============================== ============ ============
+Setup WNS                      -29.3        -29.6
+Setup, ends missing            13           12
+Hold WNS                       -1.2         -2.0
+Hold, ends missing             50           16
+Slew over the limit            3 pins       0
+Ports without a buffer         7            0
+============================== ============ ============
+
+Both misses sit on the same ingress paths, so a fix needs the ingress
+clock gates' branch brought to the mean arrival at the fast corner, not more
+buffers.
 
 The flat clock check, with the slices' final netlist and extracted parasitics
 and the top's routed layout with estimated parasitics, gives:
@@ -132,6 +153,6 @@ hold at the fast one (8.1 ns in all), worse than the top's own timing on the
 slices' views. The merged GDS holds the eight slices at their places, the
 south row mirrored inside the die.
 
-Not checked: DRC and LVS of the merged GDS, the whole sign-off run, static
-drop with the slices' current, and the flat timing on the top's extracted
-parasitics.
+Not checked: DRC and LVS of the merged GDS, the whole sign-off run, the
+equivalence of the routed netlist, the scan flush on it, static drop with
+the slices' current, and the flat timing on the top's extracted parasitics.
