@@ -123,3 +123,10 @@ check-top: $(SLICE)/place.odb $(TOP)/place.odb
 	python3 scripts/check_floorplan.py skate_pb $(TOP)/place.def --lef $(SLICE)/pb_slice.lef
 	python3 scripts/check_floorplan.py skate_pb tests/cases/floorplan_bad.def --lef tests/cases/floorplan_bad_slice.lef \
 	  > $(TOP)/logs/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(TOP)/logs/check_bad_case.log
+
+# SIGN-OFF
+# The whole run of the top. The slice's own whole run must have passed on the
+# same GDS and RTL, which the levels check reads from its report.
+.PHONY: signoff-top
+signoff-top: $(TOP)/final.gds $(TOP)/final.def $(TOP)/synth.v
+	$(PIN) $(SIGNOFF) run signoff/skate_pb.toml -j 6 --out $(BUILD)/signoff/skate_pb
