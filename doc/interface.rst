@@ -113,9 +113,10 @@ c<i>_gth_credit        in    1      one credit returned per cycle that it is hig
 ====================== ===== ====== ===========================================
 
 A gather request names a whole packet by its head pointer. The port holds two
-contexts, one per tag. ``c<i>_gth_req_ready`` is high while the port can hold
-another request. Up to two accepted requests wait in front of the contexts
-and start in the order they were accepted, each once the context of its tag is
+contexts, one per tag. ``c<i>_gth_req_ready`` is high while no accepted
+request is waiting. It comes from a flop and falls one cycle after a request is
+taken, so a second request taken in that cycle waits as well. Waiting requests
+start in the order they were accepted, each once the context of its tag is
 idle. A context is busy from the start of its packet until the link entry of
 the packet's end chunk has been read, so it can take a new packet while beats
 of the last one are still queued. Because a waiting request holds up the one
