@@ -41,6 +41,33 @@ scheme = "reset"
 from = ["rst_n", "hresetn"]
 reason = "both resets are asynchronous at the pins and pass a two-flop synchronizer"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.answer", "u_config_sync.request"]
+reason = "the levels of the four-phase handshake that carries the registers to clk and the snapshot to hclk, each through pb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.config_bus"]
+reason = "held register bus, loaded in clk only once the synchronized answer level shows it stable"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.snapshot_bus"]
+reason = "held snapshot of the free counts and counters, loaded in hclk only once the synchronized request level shows it stable"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "the slices' scan inputs are read only in shift mode; in functional mode scan_en is 0 and the first flop of each chain takes its functional input"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "htrans[0]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "every register is a word at a word address and at most 12 bits wide, and NONSEQ and SEQ transfers are treated alike"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
