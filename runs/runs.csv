@@ -54,3 +54,4 @@ skate_pb_route_8,skate_pb,global route,-4.8,-9.5,2.7,117,,,skate_pb_route.rst
 skate_pb_final_2,skate_pb,ECO and fill,-25.6,-53.1,2.2,0,0,156039,skate_pb_route.rst
 skate_pb_final_3,skate_pb,ECO and fill,-26.0,-53.5,1.6,0,0,156039,skate_pb_route.rst
 pb_slice_signoff_4,pb_slice,sign-off,8.5,0.0,12.7,0,0,3448,pb_slice_first_signoff.rst
+skate_pb_signoff_1,skate_pb,sign-off,-29.6,-181.6,-2.0,0,,,skate_pb_first_signoff.rst
