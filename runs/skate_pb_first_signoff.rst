@@ -1,8 +1,8 @@
 Top, first whole sign-off run
 =============================
 
-We ran the whole sign-off on the routed top (``make signoff-top``, six
-threads) on commit 892bc9e, with the slices as their routed views and the
+We ran the whole sign-off on the routed top (the command of ``make
+signoff-top``, six threads) on commit 5134150, with the slices as their routed views and the
 slice's own passing run as its level report. Routing, LVS, clocks, power,
 equivalence, the RTL proof, bench, coverage and mutants passed. Five checks
 failed::
