@@ -48,3 +48,10 @@ Causes and what followed
 
 Not finished: the DRC of the merged GDS had not ended when this record was
 written, nor had the levels, goals and record checks after it.
+
+With the configuration of commit 88f400d, ``--only structure,crossings``
+(its own output folder) passed both::
+
+   PASS  structure
+   PASS  crossings    7 of 7 items passed, 60 s
+           note: listed with a reason, and not verified: static/scan_in
