@@ -52,6 +52,6 @@ written, nor had the levels, goals and record checks after it.
 With the configuration of commit 88f400d, ``--only structure,crossings``
 (its own output folder) passed both::
 
-   PASS  structure
+   PASS  structure    7 of 7 items passed, 28 s
    PASS  crossings    7 of 7 items passed, 60 s
            note: listed with a reason, and not verified: static/scan_in
