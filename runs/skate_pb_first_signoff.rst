@@ -46,8 +46,21 @@ Causes and what followed
   top's M7 straps. Pending. A closer M7 pitch over the slices is the next
   step.
 
-Not finished: the DRC of the merged GDS had not ended when this record was
-written, nor had the levels, goals and record checks after it.
+The run took 64 minutes, most of it in DRC, which then passed with the
+level and goal checks::
+
+   PASS  drc          3 of 3 items passed, 3810 s
+           note: the deck ran on 510 of the die's 2550 windows; --seed draws others
+           note: 200805 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for skate_pb: run once with --record, and commit it
+   SIGNOFF FAIL skate_pb (not signed off): 24 passed; failed: gatesim, structure, crossings, ir, slack, record
+
+The top draws 415.0 mW with the slices' 47.6 mW each, on 32,130
+synthesized cells of its own. The record row is pending: a run with
+``--record`` waits until slack, gate simulation and drop pass.
 
 With the configuration of commit 88f400d, ``--only structure,crossings``
 (its own output folder) passed both::
