@@ -23,3 +23,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.028]
+
+# OUTLINE, FROM THE STARTING SLICE UTILIZATION OF 50%
+
+[[goal]]
+figure = "die_area_um2"            # 182.898 x 99.36 um at 50% utilization
+max = 18200.0

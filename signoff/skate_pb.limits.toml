@@ -99,3 +99,9 @@ min = 100.0
 [[goal]]
 figure = "bench_gather_pct"        # slowest gather port, all ports and ingress loaded
 min = 85.0
+
+# OUTLINE, FROM THE STARTING SLICE UTILIZATION OF 50%
+
+[[goal]]
+figure = "die_area_um2"            # 844.128 x 297.54 um: eight slices at 50%, spine, zones and port strips
+max = 251200.0
