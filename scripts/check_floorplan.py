@@ -396,6 +396,16 @@ def check_top(report, design, masters, args):
     height = die[3] - die[1]
     report.note(f"die {width:.3f} x {height:.3f} um")
 
+    # A revision that has given up the east strip is held to its own outline,
+    # which must be the first revision's less exactly that share.
+    share = TOP["strip_share"]
+    if args.given_up is not None:
+        first = width + args.given_up
+        report.check(abs(args.given_up - share * first) <= 0.001,
+                     f"die {width:.3f} um wide, {first:.3f} um less {args.given_up:.3f} um "
+                     f"({100 * args.given_up / first:.2f}%, wants {100 * share:.0f}%)")
+        share = 0.0
+
     slices = {}
     for name, component in design["components"].items():
         match = re.fullmatch(r"u_slice(\d+)", name)
@@ -434,7 +444,7 @@ def check_top(report, design, masters, args):
         report.check(min(strip_north, strip_south) >= TOP["strip_min"],
                      f"port strips {strip_north:.3f} and {strip_south:.3f} um, at least {TOP['strip_min']}")
         east_zone = die[2] - max(box[2] for box in north + south)
-        need = TOP["strip_share"] * width + TOP["east_keep"]
+        need = share * width + TOP["east_keep"]
         report.check(east_zone >= need, f"east zone {east_zone:.3f} um, at least {need:.3f}")
 
     # Keep-outs
@@ -502,7 +512,7 @@ def check_top(report, design, masters, args):
             wrong.append(f"{name} has no side in the pin plan")
     report.check(not wrong, f"{len(sides) - len(wrong)} of {len(sides)} pins on their edge"
                  + (f", first wrong {wrong[:3]}" if wrong else ""))
-    strip = die[2] - TOP["strip_share"] * width
+    strip = die[2] - share * width
     in_strip = [name for name, side in sides.items()
                 if side in ("north", "south") and design["pins"][name]["x"] > strip]
     report.check(not in_strip, f"{len(in_strip)} north or south pins east of {strip:.3f} um"
@@ -593,6 +603,8 @@ def main():
     parser.add_argument("--limits", help="locked limits; default signoff/LEVEL.limits.toml")
     parser.add_argument("--flow", help="folder of the level's layout scripts; default flow/LEVEL")
     parser.add_argument("--pre-stitch", action="store_true", help="the DEF is from before the scan chains are stitched")
+    parser.add_argument("--given-up", type=float, metavar="UM",
+                        help="width of the east strip that this revision has given up (the second revision)")
     args = parser.parse_args()
 
     report = Report()
