@@ -222,3 +222,4 @@ test-flow: check-place-slice $(TOP)/synth.v
 	python3 scripts/check_floorplan.py skate_pb tests/cases/floorplan_bad.def --lef tests/cases/floorplan_bad_slice.lef \
 	  > $(CI)/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(CI)/check_bad_case.log
 -include scripts/checks.mk
+include scripts/handoff.mk
