@@ -60,6 +60,17 @@ foreach column {0 1 2 3} {
 }
 set slices_east [expr {[lindex $columns 3] + $slice_width}]
 set die_width [snap_up [expr {($slices_east + $east_keep) / 0.95}] $column_grid]
+
+# The second revision has given up the strip, and the flow hands it the
+# narrower width (TOP_DIE_WIDTH). Everything west of the strip stays where the
+# first revision put it.
+if {[info exists ::env(TOP_DIE_WIDTH)]} {
+  set die_width $::env(TOP_DIE_WIDTH)
+  if {$die_width - $slices_east < $east_keep} {
+    error [format "a die %.3f um wide leaves %.3f um east of the slices, under %.1f" \
+      $die_width [expr {$die_width - $slices_east}] $east_keep]
+  }
+}
 set die_height [snap_up [expr {2 * $strip + 2 * $slice_height + $spine}] $pair]
 set margin $pair
 

@@ -3,14 +3,27 @@
 TOP_SETUP := flow/skate_pb/setup.tcl tools/layout.tcl $(COMMON) $(TOP_SDC)
 TOP_CPUS ?= 8-11
 
+# REVISIONS
+# REVISION=revb selects the second revision, whose outline gives up the east
+# strip (make final-top REVISION=revb). Its stages run in their own folder.
+REVISION ?= a
+REVB := $(BUILD)/skate_pb_revb
+ifeq ($(REVISION),a)
+TOP_OUT := $(TOP)
+else ifeq ($(REVISION),revb)
+TOP_OUT := $(REVB)
+else
+$(error REVISION is a or revb, not $(REVISION))
+endif
+
 .PHONY: floorplan-top place-top clock-top route-top final-top gds-top image-top check-top
 
-floorplan-top: $(TOP)/pdn.odb
-place-top: $(TOP)/place.odb
-clock-top: $(TOP)/clock.odb
-route-top: $(TOP)/route.odb
-final-top: $(TOP)/final.odb
-gds-top: $(TOP)/final.gds
+floorplan-top: $(TOP_OUT)/pdn.odb
+place-top: $(TOP_OUT)/place.odb
+clock-top: $(TOP_OUT)/clock.odb
+route-top: $(TOP_OUT)/route.odb
+final-top: $(TOP_OUT)/final.odb
+gds-top: $(TOP_OUT)/final.gds
 
 $(TOP)/%.odb: private CPUS = $(TOP_CPUS)
 $(TOP)/%.odb: private THREADS = 4
@@ -118,15 +131,91 @@ doc/images/skate_pb_route.png: $(TOP)/final.def flow/skate_pb/image_route.tcl
 # Both levels' placed layouts, and a broken top that must fail on exactly its
 # four faults (a south slice not mirrored, ingress on the east edge, a
 # cluster pin in the east strip, an hclk chain on clk).
+ifeq ($(REVISION),a)
 check-top: $(SLICE)/place.odb $(TOP)/place.odb
 	python3 scripts/check_floorplan.py pb_slice $(SLICE)/place.def
 	python3 scripts/check_floorplan.py skate_pb $(TOP)/place.def --lef $(SLICE)/pb_slice.lef
 	python3 scripts/check_floorplan.py skate_pb tests/cases/floorplan_bad.def --lef tests/cases/floorplan_bad_slice.lef \
 	  > $(TOP)/logs/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(TOP)/logs/check_bad_case.log
+endif
 
 # SIGN-OFF
 # The whole run of the top. The slice's own whole run must have passed on the
 # same GDS and RTL, which the levels check reads from its report.
 .PHONY: signoff-top
+ifeq ($(REVISION),a)
 signoff-top: $(TOP)/final.gds $(TOP)/final.def $(TOP)/synth.v
 	$(PIN) $(SIGNOFF) run signoff/skate_pb.toml -j 6 --out $(BUILD)/signoff/skate_pb
+endif
+
+# SECOND REVISION
+# The same stage scripts on an outline 42.206 um narrower (5% of 844.128 um,
+# to the nanometre), so that the queue manager can take the east strip. The
+# netlist is the first revision's synthesis and the slice is the signed-off
+# one. Both are read as they stand: they enter the stamps but are never
+# remade from here, so a run of the second revision cannot start either
+# level's flow again.
+REVB_DIE_WIDTH := 801.922
+REVB_GIVEN_UP := 42.206
+REVB_RUN = TOP_BUILD=$(REVB) TOP_NETLIST=$(TOP)/synth.v TOP_DIE_WIDTH=$(REVB_DIE_WIDTH) $(PNR)
+REVB_INPUTS := $(TOP)/synth.v $(SLICE)/pb_slice.lef $(SLICE)/pb_slice_slow.lib $(SLICE)/pb_slice_fast.lib
+
+$(REVB)/%.odb: private CPUS = $(TOP_CPUS)
+$(REVB)/%.odb: private THREADS = 4
+
+$(REVB)/floorplan.stamp: FORCE
+	@for input in $(REVB_INPUTS); do test -f $$input || { echo "$$input is missing"; exit 1; }; done
+	@$(call stamp,$(REVB_INPUTS) $(TOP_SETUP) flow/skate_pb/floorplan.tcl,$(REVB_DIE_WIDTH))
+
+$(REVB)/floorplan.odb: $(REVB)/floorplan.stamp
+	$(REVB_RUN) -log $(REVB)/logs/floorplan.log flow/skate_pb/floorplan.tcl > /dev/null
+	@cat $(REVB)/reports/floorplan.txt
+
+# One stage after the floorplan: $(1) stage, $(2) the stage before it,
+# $(3) inputs beyond the setup and the stage's script, $(4) its summary.
+define revb_stage
+$(REVB)/$(1).stamp: $(REVB)/$(2).odb FORCE
+	@$$(call stamp,$$< $$(TOP_SETUP) flow/skate_pb/$(1).tcl $(3),)
+
+$(REVB)/$(1).odb: $(REVB)/$(1).stamp
+	$$(REVB_RUN) -log $(REVB)/logs/$(1).log flow/skate_pb/$(1).tcl > /dev/null
+	$(if $(4),@$(4))
+endef
+
+$(eval $(call revb_stage,pins,floorplan,,))
+$(eval $(call revb_stage,pdn,pins,,))
+$(eval $(call revb_stage,scan,pdn,flow/scan/swap.tcl,))
+$(eval $(call revb_stage,place,scan,,cat $(REVB)/reports/place_summary.txt))
+$(eval $(call revb_stage,clock,place,flow/skate_pb/clock_report.tcl,cat $(REVB)/reports/clock_summary.txt))
+$(eval $(call revb_stage,grt,clock,flow/skate_pb/clock_report.tcl,cat $(REVB)/reports/grt_summary.txt))
+$(eval $(call revb_stage,route,grt,,grep -h "Number of violations" $(REVB)/logs/route.log | tail -1))
+$(eval $(call revb_stage,eco,route,,cat $(REVB)/reports/eco_summary.txt))
+$(eval $(call revb_stage,final,eco,flow/skate_pb/clock_report.tcl,cat $(REVB)/reports/final_summary.txt))
+
+$(REVB)/final.def $(REVB)/final.v $(REVB)/final.spef: $(REVB)/final.odb
+
+$(REVB)/gds.stamp: $(REVB)/final.def FORCE
+	@test -f $(SLICE)/final.gds
+	@$(call stamp,$< $(SLICE)/final.gds scripts/gds_merge.py,)
+
+$(REVB)/final.gds: $(REVB)/gds.stamp
+	$(PYTHON_EXE) scripts/gds_merge.py --def $(REVB)/final.def --top skate_pb \
+	  --tech $(ASAP7)/KLayout/asap7.lyt --lef $(TOP_LEFS) --gds $(SLICE_CELL_GDS) $(SLICE)/final.gds \
+	  --black-box 'fakeram.*' --out $@ > $(REVB)/logs/gds.log 2>&1
+
+# The second revision is held to its own outline: the strip is given up and
+# the east zone keeps 12 um. Its broken top has three faults (a die that is
+# not the first one less 5%, an east zone under 12 um, a cluster pin beyond
+# the east edge), and must fail on exactly four lines, because the pin also
+# stands outside its slice.
+ifeq ($(REVISION),revb)
+check-top: $(REVB)/place.odb
+	python3 scripts/check_floorplan.py skate_pb $(REVB)/place.def --lef $(SLICE)/pb_slice.lef \
+	  --given-up $(REVB_GIVEN_UP) --limits signoff/skate_pb_revb.limits.toml
+	python3 scripts/check_floorplan.py skate_pb tests/cases/floorplan_bad_revb.def --lef tests/cases/floorplan_bad_slice.lef \
+	  --given-up $(REVB_GIVEN_UP) --limits signoff/skate_pb_revb.limits.toml \
+	  > $(REVB)/logs/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(REVB)/logs/check_bad_case.log
+
+signoff-top: $(REVB)/final.gds $(REVB)/final.def
+	$(PIN) $(SIGNOFF) run signoff/skate_pb_revb.toml -j 6 --out $(BUILD)/signoff/skate_pb_revb
+endif
