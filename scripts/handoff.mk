@@ -13,8 +13,9 @@ VIEWS := views
 COMMITTED_BY := make handoff, committed by make views-commit
 COMMIT = $(shell git rev-parse --short=12 HEAD)
 
-# Tracked inputs of the flow that differ from the commit. The manifest names
-# them, since a layout may have been built from them.
+# The manifest is written again on every run, with the commit of the checkout
+# and the tracked inputs of the flow that differ from it, since a layout may
+# have been built from them.
 LOCAL_CHANGES = $(shell git status --porcelain --untracked-files=no -- rtl constraints flow tools scripts designs Makefile | cut -c4- | tr '\n' ' ')
 
 .PHONY: handoff views-commit
@@ -49,7 +50,7 @@ $(addprefix $(HANDOFF)/$(1)/$(1)_,$(addsuffix .pins,$(EDGES))) &: $(2)/final.def
 	mkdir -p $$(@D)
 	python3 scripts/pin_order.py $(2)/final.def --name $(1) --out $$(@D) --by "$(COMMITTED_BY)" > /dev/null
 
-$(HANDOFF)/$(1)/MANIFEST: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1)))
+$(HANDOFF)/$(1)/MANIFEST: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) FORCE
 	cd $$(@D) && { \
 	  echo "# $(1) hand-off from commit $$(COMMIT). Check with: sha256sum -c MANIFEST"; \
 	  test -z "$$(LOCAL_CHANGES)" || echo "# The checkout differed from that commit in $$(LOCAL_CHANGES)"; \
@@ -108,5 +109,5 @@ views-commit: handoff
 	  cp $(HANDOFF)/$(name)/$(name).lef $(HANDOFF)/$(name)/$(name)_*.pins $(VIEWS)/$(name)/ &&) true
 	git add -- $(addprefix $(VIEWS)/,$(HANDOFF_NAMES))
 	git diff --cached --quiet -- $(VIEWS) || git commit -q \
-	  -m "Bring the committed abstracts and pin orders of $(HANDOFF_NAMES) to the hand-off of commit $(COMMIT), so that sign-off holds them to the layouts built there" \
+	  -m "Commit the abstracts and pin orders of $(strip $(HANDOFF_NAMES)) as handed off from commit $(COMMIT), so that sign-off holds the views to these layouts" \
 	  -- $(addprefix $(VIEWS)/,$(HANDOFF_NAMES))
