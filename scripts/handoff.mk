@@ -2,10 +2,10 @@
 # Each level and revision gets a folder build/handoff/NAME with its GDS,
 # abstract, timing views, final netlist, parasitics, constraints, pin orders
 # and a manifest. The second revision of the top joins once its layout is
-# built, or when HANDOFF_TOPS names it.
+# built, with REVISION=revb, or when HANDOFF_TOPS names it.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_TOPS ?= skate_pb $(if $(wildcard $(BUILD)/skate_pb_revb/final.odb),skate_pb_revb)
+HANDOFF_TOPS ?= skate_pb $(if $(or $(filter revb,$(REVISION)),$(wildcard $(BUILD)/skate_pb_revb/final.odb)),skate_pb_revb)
 HANDOFF_NAMES := pb_slice $(HANDOFF_TOPS)
 VIEW_CORNERS := slow typical fast
 EDGES := north east south west
@@ -111,3 +111,8 @@ views-commit: handoff
 	git diff --cached --quiet -- $(VIEWS) || git commit -q \
 	  -m "Commit the abstracts and pin orders of $(strip $(HANDOFF_NAMES)) as handed off from commit $(COMMIT), so that sign-off holds the views to these layouts" \
 	  -- $(addprefix $(VIEWS)/,$(HANDOFF_NAMES))
+
+# Sign-off's rebuilt check compares views/ with the hand-off, so a whole run
+# of either level makes that level's hand-off first.
+signoff-slice: $(HANDOFF)/pb_slice/MANIFEST
+signoff-top: $(HANDOFF)/skate_pb$(if $(filter revb,$(REVISION)),_revb)/MANIFEST

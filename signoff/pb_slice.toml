@@ -96,3 +96,14 @@ input_pct = [0.3, 25.0]
 output_pct = [0.0, 25.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# COMMITTED VIEWS
+# The abstract and pin orders in views/ are the hand-off's (make handoff, and
+# make views-commit to commit them again).
+[[rebuilt]]
+committed = "views/pb_slice/pb_slice.lef"
+built = "build/handoff/pb_slice/pb_slice.lef"
+
+[[rebuilt]]
+committed = "views/pb_slice/pb_slice_*.pins"
+built = "build/handoff/pb_slice/pb_slice_*.pins"

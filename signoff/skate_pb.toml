@@ -74,3 +74,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# COMMITTED VIEWS
+# The abstract and pin orders in views/ are the hand-off's (make handoff, and
+# make views-commit to commit them again).
+[[rebuilt]]
+committed = "views/skate_pb/skate_pb.lef"
+built = "build/handoff/skate_pb/skate_pb.lef"
+
+[[rebuilt]]
+committed = "views/skate_pb/skate_pb_*.pins"
+built = "build/handoff/skate_pb/skate_pb_*.pins"
