@@ -81,13 +81,13 @@ def read_pins(path):
     return box, signal
 
 
-def edge_of(box, x, y):
+def edge_of(box, name, x, y):
     """The die edge nearest the pin's centre."""
     left, bottom, right, top = box
     gaps = {"west": x - left, "east": right - x, "south": y - bottom, "north": top - y}
     edge = min(gaps, key=gaps.get)
     if gaps[edge] > 1.0:
-        raise DefError(f"pin at ({x:.3f}, {y:.3f}) is {gaps[edge]:.3f} um inside the die")
+        raise DefError(f"pin {name} at ({x:.3f}, {y:.3f}) is {gaps[edge]:.3f} um inside the die")
     return edge
 
 
@@ -108,7 +108,7 @@ def main():
         box, pins = read_pins(arguments.def_file)
         by_edge = {edge: [] for edge in EDGES}
         for pin in pins:
-            by_edge[edge_of(box, pin[3], pin[4])].append(pin)
+            by_edge[edge_of(box, pin[0], pin[3], pin[4])].append(pin)
     except (DefError, OSError) as error:
         print(f"pin_order: {error}", file=sys.stderr)
         return 1
