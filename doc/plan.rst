@@ -115,6 +115,103 @@ Wrappers: ``pb_sram_256x128`` and ``pb_sram_256x32`` around the kit's macros,
 ``pb_clock_gate`` around the ICG cell (test enable on ``scan_en``), ``pb_sync``
 around a two-flop synchronizer.
 
+Sizes
+-----
+
+The requirements estimated about 23,000 cells for each slice and 17,000 for
+the top's own logic. Synthesis of the frozen RTL (commit f7c83eb) gives
+14,590 standard cells for a slice at RETURN_DEPTH 15 and 32,130 for the top,
+the memories and slices not counted. These are the planned sizes from here
+on. Nothing is padded to reach the first estimates and no function is cut to
+meet them: the slice's outline follows its own synthesis (Slice floorplan,
+Outline), and the spine is sized for what the crossbar needs.
+
+The slice is smaller than the estimate because its storage is in macros and
+its largest logic, the return FIFO, holds 15 beats. Even the deepest accepted
+FIFO leaves it 8,400 cells under 23,000 (run record "Slice, cells against
+RETURN_DEPTH"). The top is larger because of its sixteen return multiplexers,
+one for each port and tag. Each selects a beat of 128 bits and its fields
+from the eight slices of its lane and registers it in the spine, so it takes
+about 970 cells, and together they are half of the top.
+
+We count each unit by synthesizing it alone with the project's synthesis
+script and the functional clock. Flops come with about 0.6 inverters each,
+because registers keep the polarity of the RTL and the kit's scan flop has
+only an inverted output.
+
+Slice (RETURN_DEPTH 15):
+
+============================ ==================== ====== ====== ======
+Unit                         Module               Copies Flops  Cells
+============================ ==================== ====== ====== ======
+Return FIFO                  ``pb_return_fifo``   1      2,506  6,498
+Walker and gather port       ``pb_walker``,       1      157    484
+                             ``pb_gather_port``
+Read-out, two lanes          ``pb_readout``       1      1,231  2,642
+Free map and find-first      ``pb_freemap``       1      273    2,296
+Header port                  ``pb_header_port``   1      543    1,131
+Macro arbiter                ``pb_macro_arbiter`` 1      2      37
+Write-bus input registers    ``pb_slice``         1      541    1,092
+Sum of the units                                         5,253  14,180
+Slice, synthesized whole                                 5,253  14,590
+============================ ==================== ====== ====== ======
+
+Top:
+
+============================ ==================== ====== ====== ======
+Unit                         Module               Copies Flops  Cells
+============================ ==================== ====== ====== ======
+Return multiplexers          ``pb_return_mux``    16     2,224  15,520
+Crossbar arbiters            ``pb_xbar_arbiter``  8      1,824  4,496
+Distributor, pointer queues  ``pb_distributor``   1      1,425  5,588
+Write bus                    ``pb_write_bus``     1      1,154  2,828
+Ingress                      ``pb_ingress``       1      1,089  1,777
+Descriptor FIFO              ``pb_desc``          1      568    1,027
+Configuration crossing       ``pb_config_sync``   1      346    721
+AHB-Lite slave               ``pb_ahb``           1      71     368
+Counters                     ``pb_counters``      1      64     316
+Reset synchronizers          ``pb_reset_sync``    1      12     22
+Spine registers and glue     ``skate_pb``         1      150    448
+Sum of the units                                         8,927  33,111
+Top, synthesized whole                                   8,927  32,130
+============================ ==================== ====== ====== ======
+
+The whole levels differ from the sums by 3% either way, because synthesis
+maps across the units' boundaries. The crossbar alone, synthesized whole,
+takes 639 cells fewer than its multiplexers and arbiters apart.
+
+Placement adds the clock tree, hold buffers, and the repair and port buffers.
+``python3 scripts/cell_counts.py`` prints the table below from the final DEF
+and the synthesis report of each level, and names each DEF by its checksum.
+These figures are from the layouts that the slice's passing sign-off run
+(commit bf8f991, DEF a37924eae670) and the top's first whole sign-off run
+(commit 5134150, DEF 46e86213fb17) read, and are to be printed again from the
+final runs.
+
+================================ ====== ======= =======
+Cells                            Slice  Top     Block
+================================ ====== ======= =======
+Synthesized                      14,590  32,130 148,850
+Flops                             5,253   8,927  50,951
+Clock gates                          21     277     445
+Other logic                       9,289  23,009  97,321
+Tie cells                            15      28     148
+Clock tree buffers and inverters    202     677   2,293
+Hold buffers                      5,010   9,405  49,485
+Repair and port buffers           1,499  30,952  42,944
+Placed                           21,289  73,275 243,587
+Memories                              5       0      40
+Taps                              2,876  10,428  33,436
+Fill and decaps                  37,153 340,137 637,361
+================================ ====== ======= =======
+
+The block is the top with its eight slices. Placed, it holds 243,587 cells
+besides taps, fill and its 40 memories, against the requirements' figure of
+about 200,000. Hold buffers are a fifth of them. About 1,380 in each slice sit
+on the memories' inputs, which ask 50 ps of hold (Slice floorplan, Macros). Of
+the top's 30,952 repair and port buffers, about 6,000 are port buffers, one
+for each port bit, and the rest drive the long wires of the spine.
+
 Slice ports
 -----------
 
@@ -128,7 +225,8 @@ Port                Dir   Width  Meaning
 =================== ===== ====== ==============================================
 clk                 in    1
 rst_n               in    1      synchronous, from the top's pipeline flop
-slice_id            in    3      constant, tied at the top
+slice_id            in    3      constant, tied at the top, read by no logic
+                                 (Known weaknesses)
 port_enable         in    1      the core has its registers, cluster ports may
                                  accept
 scan_en             in    1
@@ -225,3 +323,14 @@ paths inside one clock rest on these proofs:
 The crossings between ``clk`` and ``hclk`` and both reset pins keep a maximum
 delay with ``-ignore_clock_latency`` and drop only the hold check, because the
 clocks are asynchronous and the resets have no clock.
+
+Known weaknesses
+----------------
+
+- ``slice_id``: each slice has a three-bit input, tied to its number at the
+  top, that no logic in the slice reads (``rtl/pb_slice.sv``). Synthesis
+  leaves the port unconnected. It costs three spine pins per slice, an input
+  budget in the slice's constraints and an unread-input entry in the slice's
+  sign-off configuration, and serves nothing. It stays because the RTL is
+  frozen, and removing it changes the ports of the slice, its abstract and
+  all eight instances.
