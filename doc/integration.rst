@@ -248,7 +248,7 @@ two-flop synchronizer inside the block. Skate-PB interface (Resets) gives
 what each does in full.
 
 ============ ======= ============== ==============================================
-Reset        Clock   Least length   Alone
+Reset        Clock   Minimum length Alone
 ============ ======= ============== ==============================================
 ``rst_n``    clk     8 cycles       Empties the block. Every input port stays not
                                     ready until the AHB registers have arrived
@@ -300,8 +300,9 @@ To use them:
   corner, one corner at a time.
 - Hold ``scan_en`` at 0 in the functional mode and at 1 in shift, by case
   analysis in the chip's constraints.
-- Derate the views no further. Their arcs already carry the block's 5%
-  on-chip variation, and 10% on the memories.
+- Derate the views no further. Their setup, hold and delay arcs already carry
+  the block's 5% on-chip variation (10% on the memories). The clock tree path
+  tables carry none.
 - Give the block's inputs the chip's own drivers. The views assume none.
 
 What they leave out:
