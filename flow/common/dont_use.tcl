@@ -6,6 +6,7 @@ set dont_use_cells {
   *x1p*_ASAP7* *xp*_ASAP7*
   DFFHQx4_* DFFLQ* DFFASRHQN* SDFL* DHL* DLL*
   ICG*
+  *_ASAP7_75t_SL
 }
 
 # Scan flops come only from the swap after the floorplan.

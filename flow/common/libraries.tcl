@@ -24,6 +24,15 @@ proc cell_libraries {corner} {
   return $files
 }
 
+# CLOCK CELLS
+# The clock trees are built from SLVT buffers, which the data paths don't
+# use. Only the buffer and inverter library is read for them.
+proc clock_libraries {corner} {
+  global platform corner_tags
+  set tag [dict get $corner_tags $corner]
+  return [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_${tag}_nldm_220122.lib*]
+}
+
 # MACROS
 # The kit has one view of each memory, in ns and pF.
 set macro_masters {fakeram_256x128 fakeram7_256x32}
@@ -36,5 +45,6 @@ set vt_lef_tags {LVT L RVT R SLVT SL}
 set cell_lefs [lmap vt $vt_flavors {
   string cat $platform/lef/asap7sc7p5t_28_[dict get $vt_lef_tags $vt]_1x_220121a.lef
 }]
+set clock_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R

@@ -16,7 +16,7 @@ if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
 foreach corner $corners {
-  foreach lib [concat [cell_libraries $corner] $macro_libs] {
+  foreach lib [concat [cell_libraries $corner] [clock_libraries $corner] $macro_libs] {
     if {[llength $corners] > 1} {
       read_liberty -corner $corner $lib
     } else {

@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 # FILL
 # Signals start on M2, so the decaps' M1 shapes meet no wire.
 set fillers {}
-foreach flavor {L R} {
+foreach flavor {L R SL} {
   foreach master {DECAPx10 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fillers ${master}_ASAP7_75t_$flavor
   }
