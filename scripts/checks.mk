@@ -4,10 +4,18 @@
 # sign-off writes once they exist, and until then from a netlist and estimated
 # wires written from its newest layout (CHECK_PLACED=1 keeps to these). The
 # layouts are read as they stand and never rebuilt from here, so the checks
-# run beside the flow.
-CHECKS := $(BUILD)/checks
+# run beside the flow. REVISION=revb checks the second revision's top, in a
+# folder of its own.
 CHECK_CPUS ?= 14
 SIGNOFF_OUT := $(BUILD)/signoff
+ifeq ($(REVISION),revb)
+CHECKS := $(REVB)/checks
+RUN_skate_pb := skate_pb_revb
+else
+CHECKS := $(BUILD)/checks
+RUN_skate_pb := skate_pb
+endif
+RUN_pb_slice := pb_slice
 
 .PHONY: checks check-inputs check-scan check-reset check-clock check-clock-no-tree check-cells
 
@@ -16,13 +24,13 @@ checks: check-scan check-reset check-clock check-clock-no-tree check-cells
 # INPUTS
 newest = $(firstword $(shell ls -t $(wildcard $(1)) 2>/dev/null) $(lastword $(1)))
 SLICE_LAYOUT := $(call newest,$(SLICE)/final.def $(SLICE)/clock.def $(SLICE)/place.def)
-TOP_LAYOUT := $(call newest,$(TOP)/final.def $(TOP)/clock.def $(TOP)/place.def)
+TOP_LAYOUT := $(call newest,$(TOP_OUT)/final.def $(TOP_OUT)/clock.def $(TOP_OUT)/place.def)
 LAYOUT_pb_slice := $(SLICE_LAYOUT)
 LAYOUT_skate_pb := $(TOP_LAYOUT)
 
-final = $(if $(CHECK_PLACED),,$(wildcard $(SIGNOFF_OUT)/$(1)/layout/final.v))
+final = $(if $(CHECK_PLACED),,$(wildcard $(SIGNOFF_OUT)/$(RUN_$(1))/layout/final.v))
 netlist = $(or $(call final,$(1)),$(CHECKS)/placed/$(1).v)
-spef = $(if $(call final,$(1)),$(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef,$(CHECKS)/placed/$(1).spef)
+spef = $(if $(call final,$(1)),$(SIGNOFF_OUT)/$(RUN_$(1))/parasitics/$(2).spef,$(CHECKS)/placed/$(1).spef)
 source = $(if $(call final,$(1)),$(1) from its final netlist and extracted parasitics,$(1) from $(LAYOUT_$(1)) with estimated parasitics)
 SLICE_NETLIST := $(call netlist,pb_slice)
 TOP_NETLIST := $(call netlist,skate_pb)
@@ -75,10 +83,10 @@ NO_TREE := $(CHECKS)/no_tree
 
 check-clock-no-tree:
 	mkdir -p $(NO_TREE)
-	test -f $(TOP)/place.def && test -f $(SLICE_LAYOUT)
+	test -f $(TOP_OUT)/place.def && test -f $(SLICE_LAYOUT)
 	CHECK_DESIGN=pb_slice CHECK_DEF=$(SLICE_LAYOUT) CHECK_OUT=$(NO_TREE) \
 	  $(PNR) scripts/export_placed.tcl > $(NO_TREE)/pb_slice.log 2>&1
-	CHECK_DESIGN=skate_pb CHECK_DEF=$(TOP)/place.def CHECK_OUT=$(NO_TREE) \
+	CHECK_DESIGN=skate_pb CHECK_DEF=$(TOP_OUT)/place.def CHECK_OUT=$(NO_TREE) \
 	  $(PNR) scripts/export_placed.tcl > $(NO_TREE)/skate_pb.log 2>&1
 	FLAT_DESIGN=skate_pb FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT=$(NO_TREE)/func_slow.txt \
 	FLAT_NETLIST=$(NO_TREE)/skate_pb.v FLAT_SLICE_NETLIST=$(NO_TREE)/pb_slice.v \
