@@ -29,13 +29,12 @@ set spine_y [expr {([tcl::mathfunc::min {*}$north_edge] + [tcl::mathfunc::max {*
 set tap_x [lmap column {0 1 2 3} { lindex [dict get $column_pins $column] 0 }]
 
 # TRUNK
-# Large inverters about 100 um apart from the southwest pin to the middle of
+# SLVT inverters about 100 um apart from the southwest pin to the middle of
 # the spine, then a balanced split to the column taps, so that every tap is
-# reached through the same number of stages and about the same wire. On the
-# routed trunk a BUFx24 every 130 um took 55 ps a stage, 40 of them in the
-# cell, while an inverter stage takes about half of that. Every path has an
-# even number of stages, so the taps keep the pin's polarity.
-set trunk_master [$db findMaster INVx13_ASAP7_75t_L]
+# reached through the same number of stages and about the same wire. The
+# stage length is derived in the floorplan notes. Every path has an even
+# number of stages, so the taps keep the pin's polarity.
+set trunk_master [$db findMaster INVx13_ASAP7_75t_SL]
 set trunk_nets {}
 set trunk_insts {}
 
@@ -115,10 +114,11 @@ foreach iterm $sinks {
 puts "clock taps at x [lmap x $tap_x { format %.1f [expr {double($x) / $dbu}] }] um, y [format %.2f [expr {double($spine_y) / $dbu}]] um, sinks $tap_loads"
 
 # TRUNK WIRES
-# The trunk runs on M6 at twice the width and spacing, to halve its
-# resistance and keep neighbours' coupling off it. M7 carries only the drop
-# from the pin, since it runs north-south.
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
+# The trunk runs on M6 at twice the spacing, to keep neighbours' coupling off
+# it. M7 carries only the climb from the pin, since it runs north-south. The
+# router draws clock nets at the default width whatever their rule asks, so
+# the rule sets no width, and the stages are spaced for that width.
+create_ndr -name clock_trunk -spacing {M5:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -132,23 +132,13 @@ set_dont_touch [get_nets [lmap net [lrange $trunk_nets 0 end-4] { $net getName }
 
 # TREES BELOW THE TAPS
 # The tree builder balances each slice's pin against the top's registers with
-# the slice's own latency from its timing view.
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-  {*}[skew_bound 30]
-
-# SLICE CLOCK OFFSET
-# The tree is balanced at the slow corner. At the fast corner the slice's own
-# tree is 39% shorter and the top's about 33%, so the slices' registers would
-# lead the top's there, and the cluster outputs, one register and one port
-# buffer from the pin, would miss hold against the mean arrival. One buffer in
-# front of each slice's clock pin puts the slices about 20 ps later, which
-# still leaves them ahead of the top's latest registers at the slow corner.
-foreach pin [get_pins u_slice*/clk] {
-  set slice [get_full_name [get_cells -of_objects $pin]]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pin \
-    -buffer_name ${slice}_clock_offset -net_name ${slice}_clock
-}
+# the slice's own latency from its timing view. Both levels' trees are SLVT
+# buffers, which scale alike from the slow corner to the fast one, so the
+# slices need no offset buffer in front of their clock pins for hold.
+set tree_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+unset_dont_use $tree_cells
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list $tree_cells {*}[skew_bound 30]
+set_dont_use $tree_cells
 
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from the registers' mean arrival.

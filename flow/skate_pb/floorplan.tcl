@@ -2,7 +2,7 @@ source flow/skate_pb/setup.tcl
 
 # DESIGN
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs [list $clock_lef]] {
   read_lef $lef
 }
 read_lef $slice_lef

@@ -26,7 +26,7 @@ if {[llength $corners] > 1} {
 }
 foreach corner $corners {
   set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
-  foreach lib [cell_libraries $corner] {
+  foreach lib [concat [cell_libraries $corner] [clock_libraries $corner]] {
     read_liberty {*}$corner_option $lib
   }
 
