@@ -79,8 +79,13 @@ reason = "scan flops are swapped after the floorplan and stitched by location af
 # The pin comparison: west, north and south pins keep their shapes and every
 # edge its order. The descriptor pins keep their order and their heights on
 # the east edge, which now stands 42.206 um further west.
+# Logic is not compared with the first layout. Both revisions start from the
+# same synthesis, which equiv and rtl prove the final netlist against, but
+# the chains are stitched by location and the timing repair rebuilds some
+# gates, so against the first layout 8,525 scan inputs and 370 data inputs of
+# registers differ.
 [frozen]
 start = "build/skate_pb/final.def"
-keep = ["logic", "pins", "pin_order"]
+keep = ["pins", "pin_order"]
 except = ["desc_*"]
 reason = "the east edge moved 42.206 um west when the queue manager took the east 5% of the width, and the descriptor pins moved with it"
