@@ -189,7 +189,7 @@ $(eval $(call revb_stage,place,scan,,cat $(REVB)/reports/place_summary.txt))
 $(eval $(call revb_stage,clock,place,flow/skate_pb/clock_report.tcl,cat $(REVB)/reports/clock_summary.txt))
 $(eval $(call revb_stage,grt,clock,flow/skate_pb/clock_report.tcl,cat $(REVB)/reports/grt_summary.txt))
 $(eval $(call revb_stage,route,grt,,grep -h "Number of violations" $(REVB)/logs/route.log | tail -1))
-$(eval $(call revb_stage,eco,route,,cat $(REVB)/reports/eco_summary.txt))
+$(eval $(call revb_stage,eco,route,,cat $(REVB)/reports/eco_summary.txt; grep -h "Number of violations" $(REVB)/logs/eco.log | tail -1))
 $(eval $(call revb_stage,final,eco,flow/skate_pb/clock_report.tcl,cat $(REVB)/reports/final_summary.txt))
 
 $(REVB)/final.def $(REVB)/final.v $(REVB)/final.spef: $(REVB)/final.odb
