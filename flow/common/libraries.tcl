@@ -25,12 +25,13 @@ proc cell_libraries {corner} {
 }
 
 # CLOCK CELLS
-# The clock trees are built from SLVT buffers, which the data paths don't
-# use. Only the buffer and inverter library is read for them.
+# The clock trees are built from SLVT buffers and clock gates, which the data
+# paths don't use. Only the buffer and sequential libraries are read for them.
 proc clock_libraries {corner} {
   global platform corner_tags
   set tag [dict get $corner_tags $corner]
-  return [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_${tag}_nldm_220122.lib*]
+  return [concat [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_${tag}_nldm_220122.lib*] \
+    [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_SLVT_${tag}_nldm_220123.lib*]]
 }
 
 # MACROS

@@ -10,7 +10,9 @@ set clock_net [[$block findBTerm clk] getNet]
 
 # CELLS
 # SLVT buffers, and clock gates of four times the drive, take a level off
-# the tree that LVT and RVT cells built.
+# the tree that LVT and RVT cells built. SLVT gates took 5 ps more off, but
+# moved the read-out lane registers off the mean arrival by corner, and their
+# output ports then missed setup and hold by 8 to 16 ps.
 set tree_cells {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set gate_cell ICGx4_ASAP7_75t_L
 set gate_size 136                             ;# registers behind one clock gate

@@ -8,6 +8,20 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
+# CLOCK GATES
+# The tree builder balances the tree at the slow corner. An RVT gate is about
+# a third faster at the fast corner than there, against a fifth for the SLVT
+# buffers around it, so the gated branches led the free ones by up to 80 ps
+# at the fast corner, and the ingress head registers, free-running beside the
+# gated ingress queue, missed hold on their inputs. Every gate takes the SLVT
+# cell of its size.
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG*_ASAP7_75t_R $master]} {
+    $inst swapMaster [$db findMaster [string map {_R _SL} $master]]
+  }
+}
+
 # TRUNK GEOMETRY
 # Each slice's clock pin sits at the middle of its spine edge, so the north
 # and south slices of a column share one x. The trunk runs along the spine's
@@ -82,13 +96,13 @@ for {set step 1} {$step < $steps} {incr step} {
 }
 
 # Each half of the spine gets its own root stage, since one inverter driving
-# both halves' 190 um had a 106 ps edge.
+# both halves' 190 um had a 106 ps edge. In the middle of each half, each tap
+# has a stage of its own, since one driving both taps' 182 um took 78 ps.
 set left [trunk_stage clock_trunk_root_west $root_x $spine_y $net]
-set left [trunk_stage clock_trunk_west $left_x $spine_y $left]
 set right [trunk_stage clock_trunk_root_east $root_x $spine_y $net]
-set right [trunk_stage clock_trunk_east $right_x $spine_y $right]
 set tap_nets {}
-foreach column {0 1 2 3} x $tap_x half [list $left $left $right $right] {
+foreach column {0 1 2 3} x $tap_x root [list $left $left $right $right] half_x [list $left_x $left_x $right_x $right_x] {
+  set half [trunk_stage clock_trunk_half_$column $half_x $spine_y $root]
   lappend tap_nets [trunk_stage clock_tap_$column $x $spine_y $half]
 }
 lappend trunk_nets {*}$tap_nets
