@@ -28,10 +28,18 @@ TOP_LAYOUT := $(call newest,$(TOP_OUT)/final.def $(TOP_OUT)/clock.def $(TOP_OUT)
 LAYOUT_pb_slice := $(SLICE_LAYOUT)
 LAYOUT_skate_pb := $(TOP_LAYOUT)
 
-final = $(if $(CHECK_PLACED),,$(wildcard $(SIGNOFF_OUT)/$(RUN_$(1))/layout/final.v))
+# A sign-off run's netlist and parasitics count only while they are newer
+# than the level's routed layout. Until then the flow's own final netlist and
+# extracted parasitics (one file for every corner) stand in.
+FLOW_pb_slice := $(SLICE)
+FLOW_skate_pb := $(TOP_OUT)
+newer = $(if $(shell test -f $(1) && test $(1) -nt $(2) && echo yes),$(1))
+signed = $(if $(CHECK_PLACED),,$(call newer,$(SIGNOFF_OUT)/$(RUN_$(1))/layout/final.v,$(FLOW_$(1))/final.def))
+routed = $(if $(CHECK_PLACED)$(call signed,$(1)),,$(wildcard $(FLOW_$(1))/final.spef))
+final = $(or $(call signed,$(1)),$(if $(call routed,$(1)),$(FLOW_$(1))/final.v))
 netlist = $(or $(call final,$(1)),$(CHECKS)/placed/$(1).v)
-spef = $(if $(call final,$(1)),$(SIGNOFF_OUT)/$(RUN_$(1))/parasitics/$(2).spef,$(CHECKS)/placed/$(1).spef)
-source = $(if $(call final,$(1)),$(1) from its final netlist and extracted parasitics,$(1) from $(LAYOUT_$(1)) with estimated parasitics)
+spef = $(if $(call signed,$(1)),$(SIGNOFF_OUT)/$(RUN_$(1))/parasitics/$(2).spef,$(if $(call routed,$(1)),$(FLOW_$(1))/final.spef,$(CHECKS)/placed/$(1).spef))
+source = $(if $(call signed,$(1)),$(1) from its sign-off netlist and extracted parasitics,$(if $(call routed,$(1)),$(1) from $(FLOW_$(1))/final.v with the flow's extracted parasitics,$(1) from $(LAYOUT_$(1)) with estimated parasitics))
 SLICE_NETLIST := $(call netlist,pb_slice)
 TOP_NETLIST := $(call netlist,skate_pb)
 

@@ -12,6 +12,7 @@ from netlist import NetlistError, kit_lefs, read_pin_directions, read_verilog  #
 # Times in ps. A port register may stand 5% of its clock's period from the
 # mean arrival of every register of that clock.
 INSERTION_MAX = 595
+INSERTION_AIM = 560                 # 35 ps kept for the second revision and the ECOs
 SKEW_MAX = 100
 PERIODS = {"clk": 943, "hclk": 2500}
 PORT_SHARE = 0.05
@@ -248,6 +249,9 @@ def main():
             judge(latest[3] <= INSERTION_MAX,
                   f"{clock} {corner}: insertion delay {latest[3]:.1f} ps at most {INSERTION_MAX} "
                   f"({len(flops)} flops, latest {latest[0]})")
+            if clock == "clk":
+                judge(latest[3] <= INSERTION_AIM,
+                      f"{clock} {corner}: insertion delay {latest[3]:.1f} ps within the aim of {INSERTION_AIM}")
             skew = max(middle.values()) - min(middle.values())
             judge(skew <= SKEW_MAX, f"{clock} {corner}: skew {skew:.1f} ps at most {SKEW_MAX} "
                   f"(arrivals {min(middle.values()):.1f} to {max(middle.values()):.1f} ps)")
