@@ -527,3 +527,84 @@ mirrored row would land below the die.
 .. image:: images/skate_pb_route.png
 
 The picture shows the routed top without fill and supply wires.
+
+Second revision
+===============
+
+The second revision of the top, ``skate_pb_revb``, gives the east 5% of the
+width to the queue manager. It is the same netlist (the first revision's
+synthesis of the frozen RTL), the same constraints and the same hardened
+slice, placed by the same stage scripts on a narrower outline. The strip is
+taken from the east zone alone, so the slices, the channels, the spine, the
+west zone and the port strips keep their places to the nanometre.
+
+Outline
+-------
+
+=============== ==================== ==========================================
+Region          Size (um)            Change from the first revision
+=============== ==================== ==========================================
+West zone       40.176               none
+Slice columns   4 x 182.898          none, at the same x
+East zone       12.064               54.270 less the 42.206 um strip
+Die             801.922 x 297.54     2.70 to 1
+=============== ==================== ==========================================
+
+The strip is 5% of 844.128 um, 42.2064 um, taken as 42.206 um so that the
+new edge falls on the nanometre grid of the database. The east zone keeps
+the 12.06 um that the first outline reserved for the descriptor stage. The
+descriptor queue (583 registers, about 1,200 cells and 274 um2) sits in
+rows 7.94 um wide beside the slices and in the spine, where it takes about
+10% of the rows east of the slices.
+
+The slice is not hardened again for this revision, so its utilization stays
+at the 50.0% of its floorplan. The 56% that the second revision allows is
+not used.
+
+Pins
+----
+
+West, north and south pins keep their exact positions. The easternmost north
+or south pin is ``c3_hdr_rsp_data[511]`` at x = 755.58 um, 46.3 um west of
+the new edge, so none stood in the strip.
+
+The descriptor pins stay on the east edge, in the same order, at the same
+heights (133.68 to 163.86 um on M4). Only their x changes, from 844.128 to
+801.922 um. The pin script spreads them between the spine's edges, which did
+not move, so the queue manager keeps the same pin pitch and order and only
+moves its own edge west by the width of the strip.
+
+====== ====================== ================================================
+Edge   Span (um)              Ports, south to north
+====== ====================== ================================================
+east   133.68 to 163.86       ``desc_cluster``, ``desc_error``, ``desc_head``,
+                              ``desc_length``, ``desc_ready``, ``desc_valid``
+====== ====================== ================================================
+
+Each bus runs from bit 0 at its south end, and the pitch is about 0.97 um.
+The sign-off configuration ``signoff/skate_pb_revb.toml`` compares the final
+layout with the first revision's final DEF. Pin shapes and pin order must be
+unchanged, with the descriptor pins excepted because the east edge moved.
+Logic is not compared with the first layout, since the scan chains are
+stitched by location and the timing repair rebuilds some gates. The
+equivalence checks prove the final netlist against the synthesis that both
+revisions share, and against the RTL.
+
+Flow
+----
+
+``make final-top REVISION=revb`` runs every stage of the top in
+``build/skate_pb_revb``. The flow hands the die width to the floorplan script
+(``TOP_DIE_WIDTH``), which stops if it leaves less than 12 um east of the
+slices. The other stage scripts find the slices, zones, grid and clock taps
+from the database, so they run unchanged: the east zone's fence ends at the
+new core edge, the M7 straps stop at the new edge, and the clock taps stay
+at the slices' clock pins. The first revision's netlist and the slice's
+views are read as they stand and are never remade by this flow.
+
+``make check-top REVISION=revb`` holds the placed layout to the floorplan
+targets with ``--given-up 42.206``: the die must be the first width less 5%,
+the east zone must keep 12 um, and no pin may stand beyond the new edge.
+``make checks REVISION=revb`` runs the own checks on the second revision, in
+``build/skate_pb_revb/checks``. The run record "Second revision, first flow"
+compares the two revisions' placement, clock tree and routing.
