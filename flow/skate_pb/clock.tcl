@@ -77,8 +77,8 @@ set left_x [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}]
 set right_x [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]
 
 # The pin net is cut loose from its sinks, which go to the taps below. The
-# pin, corner, root, half and tap stages make five, so the run along the
-# spine gets an odd number of stages of its own.
+# pin, corner, root, quarter, half and tap stages make six, so the run along
+# the spine gets an even number of stages of its own.
 set sinks [$clock_net getITerms]
 foreach iterm $sinks {
   $iterm disconnect
@@ -86,8 +86,8 @@ foreach iterm $sinks {
 set net [trunk_stage clock_trunk_pin $west_x [$pin_box yMax] $clock_net]
 set net [trunk_stage clock_trunk_corner $corner_x $spine_y $net]
 set span [expr {$root_x - $corner_x}]
-set steps [expr {int(ceil($span / (100.0 * $dbu)))}]
-if {$steps % 2 == 1} {
+set steps [expr {int(round($span / (120.0 * $dbu)))}]
+if {$steps % 2 == 0} {
   incr steps
 }
 for {set step 1} {$step < $steps} {incr step} {
@@ -96,10 +96,14 @@ for {set step 1} {$step < $steps} {incr step} {
 }
 
 # Each half of the spine gets its own root stage, since one inverter driving
-# both halves' 190 um had a 106 ps edge. In the middle of each half, each tap
-# has a stage of its own, since one driving both taps' 182 um took 78 ps.
+# both halves' 190 um had a 106 ps edge, and a quarter stage halfway to the
+# middle of its half, since one stage over the 190 um took 89 ps. In the
+# middle of each half, each tap has a stage of its own, since one driving
+# both taps' 182 um took 78 ps.
 set left [trunk_stage clock_trunk_root_west $root_x $spine_y $net]
+set left [trunk_stage clock_trunk_quarter_west [expr {($root_x + $left_x) / 2}] $spine_y $left]
 set right [trunk_stage clock_trunk_root_east $root_x $spine_y $net]
+set right [trunk_stage clock_trunk_quarter_east [expr {($root_x + $right_x) / 2}] $spine_y $right]
 set tap_nets {}
 foreach column {0 1 2 3} x $tap_x root [list $left $left $right $right] half_x [list $left_x $left_x $right_x $right_x] {
   set half [trunk_stage clock_trunk_half_$column $half_x $spine_y $root]
