@@ -20,6 +20,22 @@ module pb_desc
   output logic                  release_credit
 );
 
+  // ASSERTION ENABLE
+  // From a random start reset can read low before it has acted, so the
+  // checks wait until it has been seen high once. Only the assertions read
+  // reset_seen, so synthesis leaves no cell for it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The far slices write the macro in the cycle after wr_valid at their pin,
   // which is 4 cycles after the chunk was accepted. Three stages here put
   // desc_valid 7 cycles after acceptance, one cycle more than the two that
@@ -129,7 +145,7 @@ module pb_desc
   end
 
   // The distributor admits at most DESC_CREDITS packets that are not yet taken.
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1)
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0 || rst_n_pin !== 1'b1)
     !(push && (count == 4'(ENTRIES)) && !(load && (count != 4'd0))));
 
 endmodule

@@ -45,6 +45,22 @@ module pb_distributor
   output logic                        bus_desc_error
 );
 
+  // ASSERTION ENABLE
+  // From a random start reset can read low before it has acted, so the
+  // checks wait until it has been seen high once. Only the assertions read
+  // reset_seen, so synthesis leaves no cell for it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // POINTER QUEUES
   // Counts, pointers and flags are computed early in the cycle for zero,
   // one and two pointers taken, and the late take count only selects among
@@ -122,9 +138,9 @@ module pb_distributor
     // receives a pointer. The assertions here also wait for the reset pin,
     // because from a random start the synchronized reset is not yet asserted
     // at the first edges.
-    assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1)
+    assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0 || rst_n_pin !== 1'b1)
       !(ptr_valid[s] && (queue_count[s] == 5'(POINTER_QUEUE_DEPTH))));
-    assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1) taken[s] != 2'd3);
+    assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0 || rst_n_pin !== 1'b1) taken[s] != 2'd3);
   end
 
   // FREE COUNTS
@@ -418,7 +434,7 @@ module pb_distributor
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1) take_owed[s] != 2'd3);
+    assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0 || rst_n_pin !== 1'b1) take_owed[s] != 2'd3);
   end
 
   // WRITE BUS HEAD

@@ -42,6 +42,22 @@ module pb_readout
   output logic [LINK_W-1:0]    xl_link
 );
 
+  // ASSERTION ENABLE
+  // From a random start rst_n can read high before the slice has been reset,
+  // so the checks wait until it has been seen low once. Only the assertions
+  // read reset_seen, so synthesis leaves no cell for it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   typedef struct packed {
     logic [SLICE_W-1:0] port;
     logic               tag;
@@ -262,8 +278,8 @@ module pb_readout
 
     // A read never starts while its lane still has beats to send, and the
     // queue never holds more than two grants.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_grant[lane] |-> lane_free);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_next <= 2'd2);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) read_grant[lane] |-> lane_free);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) count_next <= 2'd2);
 
   end
 
@@ -309,6 +325,6 @@ module pb_readout
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_grant[0] && read_grant[1]));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(read_grant[0] && read_grant[1]));
 
 endmodule

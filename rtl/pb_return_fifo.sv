@@ -31,6 +31,22 @@ module pb_return_fifo
   input  logic                 gth_credit
 );
 
+  // ASSERTION ENABLE
+  // From a random start rst_n can read high before the slice has been reset,
+  // so the checks wait until it has been seen low once. Only the assertions
+  // read reset_seen, so synthesis leaves no cell for it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   typedef struct packed {
     logic [4:0]        bytes;
     logic              last;
@@ -124,8 +140,8 @@ module pb_return_fifo
     assign stored[s] = held;
 
     // Each slot takes one beat between its reservation and its turn to leave.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(written[0] && written[1]));
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) |written |-> !filled[s]);
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(written[0] && written[1]));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) |written |-> !filled[s]);
 
   end
 
@@ -217,6 +233,6 @@ module pb_return_fifo
     gth_bytes <= leaving.bytes;
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved <= free_slots);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) reserved <= free_slots);
 
 endmodule

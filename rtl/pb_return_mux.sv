@@ -33,6 +33,22 @@ module pb_return_mux
   output link_t               xr_link
 );
 
+  // ASSERTION ENABLE
+  // From a random start reset can read low before it has acted, so the
+  // checks wait until it has been seen high once. Only the assertions read
+  // reset_seen, so synthesis leaves no cell for it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // BEAT SELECT
   logic [SLICES-1:0] hit;
   logic [SLOT_W-1:0] slot;
@@ -89,7 +105,7 @@ module pb_return_mux
   assign xr_link_valid = (link_hit != '0);
 
   // ONE BEAT AND ONE LINK ENTRY PER PORT AND TAG
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1) $onehot0(hit));
-  assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1) $onehot0(link_hit));
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0 || rst_n_pin !== 1'b1) $onehot0(hit));
+  assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0 || rst_n_pin !== 1'b1) $onehot0(link_hit));
 
 endmodule

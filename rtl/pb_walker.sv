@@ -34,6 +34,22 @@ module pb_walker
   output logic [3:0]           giveback_skip
 );
 
+  // ASSERTION ENABLE
+  // From a random start rst_n can read high before the slice has been reset,
+  // so the checks wait until it has been seen low once. Only the assertions
+  // read reset_seen, so synthesis leaves no cell for it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   typedef struct packed {
     logic [POINTER_W-1:0] head;
     logic                 free;
@@ -234,7 +250,7 @@ module pb_walker
     assign giveback_slot[tag*SLOT_W +: SLOT_W] = slot_add(chunk_slot, SLOT_W'(beats - 3'd1));
     assign giveback_skip[tag*2 +: 2] = 2'(3'd4 - beats);
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(wanting && waiting));
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !(wanting && waiting));
 
   end
 

@@ -26,6 +26,22 @@ module pb_xbar_arbiter
   output logic [SLOT_W-1:0]    xg_slot
 );
 
+  // ASSERTION ENABLE
+  // From a random start reset can read low before it has acted, so the
+  // checks wait until it has been seen high once. Only the assertions read
+  // reset_seen, so synthesis leaves no cell for it.
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   localparam int REQUESTS = 2 * SLICES;   // request r is port r/2, tag r%2
 
   // REQUEST REGISTERS
@@ -76,7 +92,7 @@ module pb_xbar_arbiter
     assign slot[r] = held_slot;
 
     // A walker has one chunk request open per tag.
-    assert property (@(posedge clk) disable iff (reset !== 1'b0 || rst_n_pin !== 1'b1) !(arrive[r] && pending[r] && !grant[r]));
+    assert property (@(posedge clk) disable iff (!reset_seen || reset !== 1'b0 || rst_n_pin !== 1'b1) !(arrive[r] && pending[r] && !grant[r]));
   end
 
   // ROUND-ROBIN GRANT
