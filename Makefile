@@ -157,7 +157,18 @@ $(SLICE)/pb_slice_slow.lib: $(SLICE)/views.stamp
 # SLICE SIGN-OFF
 # The whole run, on eight pinned cores. It empties its output folder first.
 signoff-slice: $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/synth.v
-	$(PIN) $(SIGNOFF) run signoff/pb_slice.toml -j $(THREADS) --out $(BUILD)/signoff/pb_slice
+	$(PIN) $(SIGNOFF) run signoff/pb_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pb_slice
+
+# WHOLE SIGN-OFF
+# The slice, then the top's first and second revisions, each after its own
+# layout and hand-off, one at a time. RECORD=1 writes each run's figures to
+# runs/signoff.csv, and RELEASE=1 applies the release bars.
+SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) signoff-top REVISION=revb
 
 image-slice: doc/images/pb_slice_place.png doc/images/pb_slice_route.png
 
@@ -214,6 +225,7 @@ test-bench-slice:
 
 test-bench-top:
 	$(SIGNOFF) run signoff/skate_pb.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/skate_pb
+	$(SIGNOFF) run signoff/skate_pb_revb.toml --only lock,design -j 4 --out $(CI)/skate_pb_revb
 
 test-flow: check-place-slice $(TOP)/synth.v
 	mkdir -p $(CI)

@@ -145,7 +145,7 @@ endif
 .PHONY: signoff-top
 ifeq ($(REVISION),a)
 signoff-top: $(TOP)/final.gds $(TOP)/final.def $(TOP)/synth.v
-	$(PIN) $(SIGNOFF) run signoff/skate_pb.toml -j 6 --out $(BUILD)/signoff/skate_pb
+	$(PIN) $(SIGNOFF) run signoff/skate_pb.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skate_pb
 endif
 
 # SECOND REVISION
@@ -217,5 +217,5 @@ check-top: $(REVB)/place.odb
 	  > $(REVB)/logs/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(REVB)/logs/check_bad_case.log
 
 signoff-top: $(REVB)/final.gds $(REVB)/final.def
-	$(PIN) $(SIGNOFF) run signoff/skate_pb_revb.toml -j 6 --out $(BUILD)/signoff/skate_pb_revb
+	$(PIN) $(SIGNOFF) run signoff/skate_pb_revb.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skate_pb_revb
 endif
