@@ -108,7 +108,7 @@ Layer Direction Shape                          Joins
 M1    along     0.018 um rails on the rows
 M2    along     0.018 um rails on the rows     M1
 M5    across    0.12 um pairs, 5.4 um pitch    M2, and the macros' M4 bars
-M6    along     0.288 um pairs, 5.4 um pitch   M5, pins
+M6    along     0.576 um pairs, 5.4 um pitch   M5, pins
 ===== ========= ============================== ==================================
 
 A strap that ends on a macro's edge or on the edge of its halo loses its vias,
@@ -120,7 +120,16 @@ The slice's share of the static drop is 1% of the supply, 6.3 mV. The memories
 draw 6 mW each and the link memory 2 mW. The clock tree stage solves the grid
 with those figures and the cells' power at the default activity (37.4 mW in
 all at the slow corner), feeding the whole M6 grid as the top's M7 straps
-do every 10.8 um. It finds a worst drop of 0.42% on VDD and 0.46% on VSS.
+do every 10.8 um. It finds a worst drop of 0.69% on VDD and 0.71% on VSS.
+
+The M6 straps are twice the width of the M5 ones (0.576 um) because they
+carry the slice's whole current to the top. The top's drop analysis sees
+the slice as one load on its centre line, shared among the 18 M6 straps of
+each net, so each strap's 3.8 mA (47.6 mW at 0.7 V) runs along the strap to
+the nearest M7 strap of its net, up to 5.4 um away. At 0.288 um that run
+cost 1.47 ohm/um and the V6 array 1.4 ohm, 15.8 mV (2.26%) in all at the top
+(the top's record of its first whole run). The top's budgets are derived in
+its power grid section.
 
 Port budgets
 ------------
@@ -177,15 +186,34 @@ minimum.
 Clock tree
 ----------
 
-The clock enters at the middle of the spine edge. The tree is built of
-BUFx12f, BUFx16f and BUFx24 cells, with the memories among its sinks, and
-reaches every register in five levels. At the slow corner its latency is 185 to
-204 ps with 19 ps of skew, which is about 50 ps over the 150 ps that the plan
-leaves the slice. The top's trunk then has about 390 ps of the 595 ps limit.
+The clock enters at the middle of the spine edge. The tree is built of SLVT
+BUFx12f, BUFx16f and BUFx24 cells, which the data paths don't use, and every
+clock gate is an ICGx4. The three gates with more than 136 registers (the
+header response gate and the two held-data gates) are copied by the clock
+script, each copy taking a group of nearby registers, so that no gated branch
+needs more levels than the free ones.
 
-Each memory input needs about five hold buffers at the fast corner, since the
-memories ask 50 ps of hold. From the clock tree on, scan_en is left free, so
-that the shift paths of the chains get hold repair in the same pass.
+The memories ask 50 ps of hold at every corner. Rather than about five hold
+buffers on each memory input, each memory gets a BUFx16f of its own beside
+its clock pin, fed from the root buffer's net, and is clocked about 30 ps
+ahead of the registers that write it. The memory inputs then take 144 hold
+buffers in all, against 1,812 with the memories among the leaves.
+
+=============================== ============ ============
+Slow corner                     First tree   This tree
+=============================== ============ ============
+Mean arrival at registers       184 ps       165 ps
+Skew                            24.6 ps      19.7 ps
+Hold buffers                    5,010        2,446
+=============================== ============ ============
+
+The plan leaves the slice 150 ps, which the tree misses by 15 ps. The
+worst gated path still has a buffer between the root and the gate and one
+behind the gate; the tries are in the slice's clock tree record. The block's
+flat insertion delay stays within its aim (top clock tree section).
+
+From the clock tree on, scan_en is left free, so that the shift paths of the
+chains get hold repair in the same pass.
 
 Routing
 -------
@@ -413,7 +441,7 @@ M7 straps cross the whole die, so each M7 strap over a slice meets 18 of the
 slice's M6 straps of each net. The V6 cuts are spread to a pitch of
 0.34 x 0.08 um, because pdngen's own arrays break the kit's V6 spacing rule.
 The M7 straps are the top's supply pins. The top's share of the static drop is
-2% of the supply (12.6 mV).
+2% of the supply (14 mV at the 0.7 V of the drop analysis).
 
 The repair buffers crowd the rows right beside the slices' spine edges. With
 M5 at 10.8 um and the M6 pairs on a plain 10.8 um grid, the nearest M6 strap
@@ -422,79 +450,140 @@ M5 at 5.4 um took that to 2.1%. The M6 pairs now start 2.2 um inside each
 edge of the spine, with the pitch (10.624 um, eight gaps) derived from the
 spine's height in the grid script. The placed top then drops 9.2 mV (1.46%)
 on VDD and 9.8 mV (1.55%) on VSS, for its own cells at the default activity
-(47 mW), fed along the M7 straps. The slices' current and a real workload are
-not in these figures.
+(47 mW), fed along the M7 straps.
+
+The slices' current
+~~~~~~~~~~~~~~~~~~~
+
+The drop analysis of the whole top counts each slice as one load of its own
+run's power (47.6 mW, so 68 mA on each net at 0.7 V), drawn on the slice's
+centre line and shared among the 18 M6 straps of each net. Each strap's
+3.8 mA therefore runs along the strap from the centre line to the nearest
+M7 strap of its net and down one V6 array. With the M7 pairs every 10.8 um,
+a centre line can lie midway between two straps of a net, 5.4 um from each,
+so each side carries 1.9 mA. The first whole run measured the two parts of
+that way: 1.47 ohm/um along a 0.288 um M6 strap and 1.4 ohm through a V6
+array (4.4 mV at u_slice7, whose centre line lies on a VDD strap, and
+15.8 mV, 2.26%, at u_slice6, midway).
+
+The cure is wider M6 straps in the slice, which halve both parts:
+
+================================ ============== ============== =========
+Way of one strap's current       0.288 um M6    0.576 um M6    Budget
+================================ ============== ============== =========
+Current per M7 strap and side    1.9 mA         1.9 mA
+M6 from the centre line, 5.4 um  7.9 ohm        4.0 ohm
+V6 array                         1.4 ohm        0.7 ohm
+Drop, worst slice                15.8 mV        8.8 mV         14 mV
+Share of the supply              2.26%          1.26%          2%
+================================ ============== ============== =========
+
+The drop analysis of the routed top with these straps (``signoff run
+signoff/skate_pb.toml --only ir``, layout of commit 3cf5661) found 5.39 mV,
+0.77% of the supply, below the 8.8 mV expected, since a centre line seldom
+lies exactly midway and the V6 arrays gained more cuts than the width alone
+gives.
+
+We tried the top's side first. A VDD and a VSS strap of twice the width on
+either side of each column's centre line, with the 10.8 um grid shifted to
+leave room for them, would have put every centre line within 0.2 um of a
+strap. Global routing then overflowed in the port strips along the north and
+south edges (up to 142%, with 1.088 um pairs, and 313% with 0.544 um pairs),
+as did a grid of M7 pairs every 5.4 um (151%). The port strips have no room
+to spare, and a moved M7 grid moves the detours there, so the M7 grid stays
+as it was and the slice carries the fix.
 
 Clock tree
 ----------
 
 The clock enters on M4 at the southwest corner, 3 um up the west edge. A
-trunk of INVx13 stages climbs the west zone to the spine's centre line
+trunk of SLVT INVx13 stages climbs the west zone to the spine's centre line
 (y = 148.77 um) and runs east along it to the middle of the spine, where it
 splits into a balanced tree with one tap for each column of slices. Both
 slices of a column have their clock pin at the same x, at the middle of their
 spine edge, so each tap stands on the centre line at that x, about 45 um from
 either pin.
 
-============== ============================== ===================================
-Stage          Place (um)                     Drives
-============== ============================== ===================================
-pin            x 2.5, at the pin              the climb of 146 um
-corner         x 20.5, centre line            the spine run
-spine          three stages, 99 um apart
-root           two, at x 415.0, one a half    190 um to each half's middle
-half           x 226.0 and 604.0              91 um to each of two taps
-tap            x 131.6, 320.4, 509.6, 698.4   the tree of its column
-============== ============================== ===================================
+Stage length
+~~~~~~~~~~~~
 
-Every tap is eight stages from the pin, an even number, so the taps keep the
-pin's polarity. Inverters take about half the delay of a buffer stage here:
-with a BUFx24 every 130 um the routed trunk took 55 ps a stage, 40 of them in
-the cell, and reached the taps at 400 ps at the slow corner. The trunk nets
-carry a rule of twice the width and spacing on M5 to M7 and are kept on M6
-and M7, so they run east on M6 in the spine. The router still drew them at
-the default width (tapered), so the rule gains only spacing.
+The trunk runs on M6 in the spine and on M7 for the climb, at the default
+width. The router drew the first trunk's rule of twice the width at the
+layer's own width (tapered), so the rule now asks only twice the spacing,
+and the routed DEF has the trunk's M6 and M7 at 0.032 um under that rule. A stage of length L on M6 (11.9 ohm/um and 0.176 fF/um at 0.032 um)
+has a wire delay of about rcL^2/2, 10 ps at 100 um, 24 ps at 150 um and 42 ps
+at 200 um, and the SLVT INVx13 takes 20 to 25 ps into the 20 to 30 fF of such
+a stage at the slow corner. Per 100 um that is about 32 ps at 100 um stages,
+33 ps at 150 um and 33 ps at 200 um, so the cost is flat between 100 and
+150 um, and rises fast beyond, where the edges slow the next cell. The
+stages stand 95 to 131 um apart. A stage of 190 um took 89 ps and one driving
+two 91 um branches 78 ps, so neither is left.
 
-Below the taps the tree builder builds the rest, with the slices' clock pins
-among its sinks. It balances each pin against the top's registers with the
-slice's own latency from its timing view (183 to 227 ps at the slow corner,
-by slew). Each register, clock gate and slice pin goes to the tap of its
-column, the west zone with column 0 and the east zone with column 3.
+============== ============================== ================= ==========
+Stage          Place (um)                     Drives            Slow (ps)
+============== ============================== ================= ==========
+pin            x 2.5, at the pin              the climb, 164 um 24.0
+corner         x 20.5, centre line            131 um of spine   42.8
+spine          two, 131 um apart                                43.9, 38.2
+root           two, at x 415.0, one a half    95 um             60.4
+quarter        x 320.8 and 509.1              95 um             30.3
+half           two at x 226.0, two at 604.0   91 um to one tap  46.2
+tap            x 131.6, 320.4, 509.6, 698.4   its column's tree 30.8
+============== ============================== ================= ==========
 
-That balance holds at the slow corner only. At the fast corner the slice's
-own tree is 39% shorter and the top's about 33%, so the slices' registers
-lead the top's, and the cluster outputs, which leave a slice register through
-one port buffer, fail hold against the mean arrival. One BUFx12f in front of
-each slice's clock pin moves the slices about 20 ps later, which still
-leaves them within the top's registers' spread at the slow corner.
+The delays are from the flow's extraction of the routed top, each with the
+wire it drives. Every tap is eight stages from the pin, an even number, so
+the taps keep the pin's polarity. The slices' clock pins are reached at 346
+to 349 ps at the slow corner, against the 411 to 437 ps of the first trunk
+of LVT inverters (first whole run) and an aim of 390 ps.
+
+Below the taps
+~~~~~~~~~~~~~~
+
+Below the taps the tree builder builds the rest from SLVT BUFx12f, BUFx16f
+and BUFx24 cells, with the slices' clock pins among its sinks. It balances
+each pin against the top's registers with the slice's own latency from its
+timing view (166 to 196 ps at the slow corner, by slew). Each register,
+clock gate and slice pin goes to the tap of its column, the west zone with
+column 0 and the east zone with column 3.
+
+The top's clock gates are SLVT as well. The tree is balanced at the slow
+corner, and an RVT gate is about a third faster at the fast corner than
+there, against about a fifth for the SLVT buffers around it, so the gated
+branches led the free ones at the fast corner. The ingress head registers,
+free-running beside the gated ingress queue, then sat 70 to 80 ps behind the
+reference of their input budget at the fast corner and needed hold buffers,
+which the 470 ps input budget could not carry at the slow corner (-29.6 ps
+in the first whole run). With SLVT gates and buffers both levels' trees
+scale alike, so the slices need no offset buffer in front of their clock
+pins either.
 
 The AHB clock has a tree of its own in the west zone, from its pin.
 
 We repair hold with 8 ps in hand after the tree, first in functional mode and
 then with scan_en held at 1 for the shift paths. scan_en is never left free
 in a repair, since it would then be timed as data into every flop against a
-tree of about 600 ps. The scan enable's branch to the output gates of chains
+tree of about 500 ps. The scan enable's branch to the output gates of chains
 16 to 18 and the gates' wires to their scan_out buffers on the west edge are
 constant under both modes' case analysis, so the repair leaves them alone.
 They get a BUFx4 every 100 um instead, which took their routed edges from up
 to 3 ns to within the cells' 320 ps limit.
 
-Clock figures, counted flat, with the slices' final netlist and extracted
-parasitics and the top's routed layout with estimated parasitics:
+Clock figures, counted flat (``make check-clock``) with both levels' final
+netlists and extracted parasitics from the flow:
 
-==================== ============ ============ ===========
-Figure               Slow         Fast         Limit
-==================== ============ ============ ===========
-Insertion delay      693.5 ps     504.7 ps     595 ps
-Skew                 44.1 ps      38.3 ps      100 ps
-Port registers       27.3 ps      22.7 ps      47 ps
-from the mean        (602.8 ps)   (435.4 ps)
-==================== ============ ============ ===========
+==================== ============ ============ =========== ===========
+Figure               Slow         Fast         Aim         Limit
+==================== ============ ============ =========== ===========
+Insertion delay      526.1 ps     417.6 ps     560 ps      595 ps
+Skew                 27.3 ps      25.8 ps                  100 ps
+Port registers       9.2 ps       11.9 ps                  47 ps
+from the mean        (465.2 ps)   (366.5 ps)
+==================== ============ ============ =========== ===========
 
-The slow insertion delay misses its limit. On extracted wires the trunk
-reaches the taps at 359 to 375 ps and the slices' pins at 411 to 437 ps, and
-the slice's own tree adds 185 to 204 ps behind its pin, against the plan's
-150 ps. The top's registers are balanced to the slices'.
+The first whole run's figures were 693.5 ps, 44.1 ps and 27.3 ps at the slow
+corner. The 35 ps between the aim and the limit are kept for the second
+revision and the ECOs.
 
 Routing
 -------
