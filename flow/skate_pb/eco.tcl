@@ -69,19 +69,48 @@ puts "buffered [llength $buffered] inputs: $buffered"
 # Sign-off's extraction read 25% more slew than this one on three long
 # scan_en branches (348 ps against 279 ps at rebuffer101/A), over the 320 ps
 # limit. A buffer under x12 that drives an edge over 240 ps takes the BUFx12f
-# of its flavor, and its wires are routed again.
+# of its flavor, and its wires are routed again. An edge over 300 ps, or one
+# from a BUFx12f or larger, gets a BUFx12f halfway to its loads instead: a
+# repair chain's 250 um hop along the spine read 367 ps here and still 390 ps
+# in sign-off once its driver was a BUFx12f.
+set mended {}
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   if {$slew <= 240} {
     continue
   }
   set net [get_nets -of_objects $pin]
+  if {[dict exists $mended [get_full_name $net]]} {
+    continue
+  }
+  dict set mended [get_full_name $net] 1
   set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
   set master [get_property $driver ref_name]
-  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([LR])$} $master -> drive flavor] || $drive >= 12} {
+  if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_([LR])$} $master -> drive flavor]} {
     continue
   }
   set inst [$block findInst [get_full_name $driver]]
+  if {$drive >= 12 || $slew > 300} {
+    set wire [[$block findNet [get_full_name $net]] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lassign [$inst getLocation] driver_x driver_y
+    set x [expr {($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu}]
+    insert_buffer -load_pins $loads -buffer_cell BUFx12f_ASAP7_75t_$flavor -location [list $x $y] \
+      -buffer_name slow_edge -net_name slow_edge
+    puts "[get_full_name $net]: BUFx12f halfway for [format %.0f $slew] ps at [get_full_name $pin]"
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set wired [$iterm getNet]
     if {$wired ne "NULL" && [$wired getSigType] eq "SIGNAL" && [$wired getWire] ne "NULL"} {
