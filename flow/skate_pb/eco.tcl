@@ -73,6 +73,10 @@ puts "buffered [llength $buffered] inputs: $buffered"
 # from a BUFx12f or larger, gets a BUFx12f halfway to its loads instead: a
 # repair chain's 250 um hop along the spine read 367 ps here and still 390 ps
 # in sign-off once its driver was a BUFx12f.
+# scan_en is left free here, since its own branches have slow edges that its
+# case analysis would hide (a BUFx2 on 19 scan enables read 167 ps held and
+# 387 ps free).
+unset_case_analysis [get_ports scan_en]
 set mended {}
 foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -120,6 +124,7 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
   replace_cell $driver BUFx12f_ASAP7_75t_$flavor
   puts "[get_full_name $driver]: $master to BUFx12f for [format %.0f $slew] ps at [get_full_name $pin]"
 }
+set_case_analysis 0 [get_ports scan_en]
 
 # REPAIR
 # The last misses on extracted wires are ingress inputs and a few cluster
