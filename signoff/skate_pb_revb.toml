@@ -89,3 +89,14 @@ start = "build/skate_pb/final.def"
 keep = ["pins", "pin_order"]
 except = ["desc_*"]
 reason = "the east edge moved 42.206 um west when the queue manager took the east 5% of the width, and the descriptor pins moved with it"
+
+# COMMITTED VIEWS
+# The abstract and the pin orders that the neighbours read, held to the
+# hand-off of this layout.
+[[rebuilt]]
+committed = "views/skate_pb_revb/skate_pb_revb.lef"
+built = "build/handoff/skate_pb_revb/skate_pb_revb.lef"
+
+[[rebuilt]]
+committed = "views/skate_pb_revb/skate_pb_revb_*.pins"
+built = "build/handoff/skate_pb_revb/skate_pb_revb_*.pins"
