@@ -1,7 +1,7 @@
 source flow/common/libraries.tcl
 
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
+foreach lef [concat $cell_lefs [list $clock_lef] $macro_lefs] {
   read_lef $lef
 }
 read_def build/pb_slice/final.def

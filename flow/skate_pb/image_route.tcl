@@ -1,7 +1,7 @@
 source flow/common/libraries.tcl
 
 read_lef $tech_lef
-foreach lef $cell_lefs {
+foreach lef [concat $cell_lefs [list $clock_lef]] {
   read_lef $lef
 }
 read_lef build/pb_slice/pb_slice.lef
