@@ -196,7 +196,7 @@ needs more levels than the free ones.
 The memories ask 50 ps of hold at every corner. Rather than about five hold
 buffers on each memory input, each memory gets a BUFx16f of its own beside
 its clock pin, fed from the root buffer's net, and is clocked about 30 ps
-ahead of the registers that write it. The memory inputs then take 144 hold
+ahead of the registers that write it. The memory inputs then take 156 hold
 buffers in all, against 1,812 with the memories among the leaves.
 
 =============================== ============ ============
@@ -204,7 +204,7 @@ Slow corner                     First tree   This tree
 =============================== ============ ============
 Mean arrival at registers       184 ps       165 ps
 Skew                            24.6 ps      19.7 ps
-Hold buffers                    5,010        2,446
+Hold buffers                    5,010        2,931
 =============================== ============ ============
 
 The plan leaves the slice 150 ps, which the tree misses by 15 ps. The

@@ -183,34 +183,35 @@ takes 639 cells fewer than its multiplexers and arbiters apart.
 Placement adds the clock tree, hold buffers, and the repair and port buffers.
 ``python3 scripts/cell_counts.py`` prints the table below from the final DEF
 and the synthesis report of each level, and names each DEF by its checksum.
-These figures are from the layouts that the slice's passing sign-off run
-(commit bf8f991, DEF a37924eae670) and the top's first whole sign-off run
-(commit 5134150, DEF 46e86213fb17) read, and are to be printed again from the
-final runs.
+These figures are from the layouts of commit e68db05 (slice DEF
+79d6791918b0, top DEF d1525109f87b), which the recorded whole runs of release
+1.0 read.
 
 ================================ ====== ======= =======
 Cells                            Slice  Top     Block
 ================================ ====== ======= =======
-Synthesized                      14,590  32,130 148,850
+Synthesized                      14,590  32,089 148,809
 Flops                             5,253   8,927  50,951
-Clock gates                          21     277     445
-Other logic                       9,289  23,009  97,321
+Clock gates                          28     277     501
+Other logic                       9,264  22,971  97,083
 Tie cells                            15      28     148
-Clock tree buffers and inverters    202     677   2,293
-Hold buffers                      5,010   9,405  49,485
-Repair and port buffers           1,499  30,952  42,944
-Placed                           21,289  73,275 243,587
+Clock tree buffers and inverters    205     719   2,359
+Hold buffers                      2,931  12,414  35,862
+Repair and port buffers           1,588  30,967  43,671
+Placed                           19,284  76,303 230,575
 Memories                              5       0      40
 Taps                              2,876  10,428  33,436
-Fill and decaps                  37,153 340,137 637,361
+Fill and decaps                  37,787 341,773 644,069
 ================================ ====== ======= =======
 
-The block is the top with its eight slices. Placed, it holds 243,587 cells
+The block is the top with its eight slices. Placed, it holds 230,575 cells
 besides taps, fill and its 40 memories, against the requirements' figure of
-about 200,000. Hold buffers are a fifth of them. About 1,380 in each slice sit
-on the memories' inputs, which ask 50 ps of hold (Slice floorplan, Macros). Of
-the top's 30,952 repair and port buffers, about 6,000 are port buffers, one
-for each port bit, and the rest drive the long wires of the spine.
+about 200,000. Hold buffers are a sixth of them. The memories, which ask 50 ps
+of hold, are clocked ahead of the registers that write them, so only about
+150 in each slice sit on memory inputs (Slice floorplan, Clock tree), against
+about 1,800 with the first tree. Of the top's 30,967 repair and port buffers,
+about 6,000 are port buffers, one for each port bit, and the rest drive the
+long wires of the spine.
 
 Slice ports
 -----------

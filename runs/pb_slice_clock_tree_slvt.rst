@@ -75,6 +75,11 @@ Setup                           +8.5 ps      +10.6 ps     0
 Hold (fast)                     +12.7 ps     +11.8 ps     0
 =============================== ============ ============ ============
 
+The final layout (commit 3cf5661 on), with the slice's M6 supply straps
+widened for the top's drop, placed and repaired again: it has 2,931 hold
+buffers, 156 of them on memory inputs (``make`` flow, counted on the final
+database), and its own figures come from the recorded whole run.
+
 The tree misses the aim of 150 ps by 15 ps. Three tries stand behind that
 figure:
 

@@ -95,6 +95,26 @@ final grid). Changing the top's M7 grid instead (a wide pair on each
 centre line, or pairs every 5.4 um) made global routing overflow in the
 north and south port strips (142% to 325%), so the M7 grid stays.
 
+Hold buffers
+------------
+
+Counted on the final layouts by ``scripts/cell_counts.py``:
+
+=============== ============ ============
+Level           First run    Now
+=============== ============ ============
+pb_slice        5,010        2,931
+skate_pb        9,405        12,414
+=============== ============ ============
+
+The slice's fall comes from its memories' clock (156 buffers on memory
+inputs, against 1,812). The top's rose by 3,000: its SLVT tree scales less
+from the slow corner to the fast one than the slices' trees behind their
+pins, so at the fast corner the slices' registers lead the top's by about
+20 ps more than before (port registers 11.9 ps from the mean against 9.2 ps
+at the slow corner), and the cluster and spine paths between them take more
+hold buffers.
+
 Not checked in these runs
 -------------------------
 
