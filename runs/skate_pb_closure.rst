@@ -108,12 +108,11 @@ skate_pb        9,405        12,414
 =============== ============ ============
 
 The slice's fall comes from its memories' clock (156 buffers on memory
-inputs, against 1,812). The top's rose by 3,000: its SLVT tree scales less
-from the slow corner to the fast one than the slices' trees behind their
-pins, so at the fast corner the slices' registers lead the top's by about
-20 ps more than before (port registers 11.9 ps from the mean against 9.2 ps
-at the slow corner), and the cluster and spine paths between them take more
-hold buffers.
+inputs, against 1,812). The top's count rose by about 3,000. Its cause was
+not traced in these runs: the flat port-register figures improved at both
+corners (9.2 and 11.9 ps against 27.3 and 22.7 ps), so the rise is not in
+the skew between the top's and the slices' port registers, and it is listed
+as open in the README.
 
 Not checked in these runs
 -------------------------
