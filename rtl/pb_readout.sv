@@ -44,16 +44,20 @@ module pb_readout
 
   // ASSERTION ENABLE
   // From a random start rst_n can read high before the slice has been reset,
-  // so the checks wait until it has been seen low once. Only the assertions
-  // read reset_seen, so synthesis leaves no cell for it.
-  logic reset_seen;
+  // and the reset pipeline can pulse it for one or two edges before the pin's
+  // reset arrives. The checks wait until it has been low at three edges in a
+  // row. Only the assertions read reset_seen, so synthesis leaves no cell.
+  logic [1:0] reset_before;   // rst_n low at the last two edges
+  logic       reset_seen;
 
   initial begin
+    reset_before = 2'b00;
     reset_seen = 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_before <= {reset_before[0], !rst_n};
+    if (!rst_n && &reset_before) begin
       reset_seen <= 1'b1;
     end
   end

@@ -34,17 +34,21 @@ module pb_return_mux
 );
 
   // ASSERTION ENABLE
-  // From a random start reset can read low before it has acted, so the
-  // checks wait until it has been seen high once. Only the assertions read
-  // reset_seen, so synthesis leaves no cell for it.
-  logic reset_seen;
+  // From a random start reset can read low before it has acted, and the
+  // reset pipeline can pulse it for one or two edges before the pin's reset
+  // arrives. The checks wait until it has been high at three edges in a row.
+  // Only the assertions read reset_seen, so synthesis leaves no cell.
+  logic [1:0] reset_before;   // reset high at the last two edges
+  logic       reset_seen;
 
   initial begin
+    reset_before = 2'b00;
     reset_seen = 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    reset_before <= {reset_before[0], reset};
+    if (reset && &reset_before) begin
       reset_seen <= 1'b1;
     end
   end
