@@ -344,3 +344,36 @@ These survive, and no test can catch them:
   undefined.
 - The macro arbiter's turn after a lane 0 read. The order between reads is
   free, and the rates hold either way.
+
+Gate simulation
+---------------
+
+Sign-off repeats every run on the synthesized and the final netlist of each
+level, from three random starts and from all ones. At the top the slices are
+simulated from their RTL, and the slice's own runs place its netlist in this
+bench as ``u_slice0``, so the slice's assertions run at both levels.
+
+A slice's ``rst_n`` is driven by the top's reset pipeline flop, and no input
+of the slice is known from time 0. At a random start the two synchronizer
+flops and the region flop hold random values, so for up to three edges
+``rst_n`` can be low and high in any order before the pin's reset arrives,
+while the top's logic around the slice still runs on a random state. Each
+module with assertions therefore sets a flag (``reset_seen``) once its own
+reset has been asserted at three clock edges in a row, and its assertions
+are disabled until then. A run of three reset edges is always the real
+reset, since a pulse from the random start is at most two edges long before
+the real reset follows. The top's modules also keep their guard on the
+``rst_n`` pin. Only assertions read the flag, so synthesis removes it and
+the netlists are the same as without it.
+
+- Nothing is checked before the third edge of the first reset. Sign-off
+  judges no output before reset has acted either. The bench holds every
+  reset for at least 8 cycles.
+- The flag hides no fault after reset. A read-out that queues a grant which
+  it also starts at once trips the return queue's slot check 465 ns into the
+  workload run on the top's synthesized netlist, from each of three random
+  starts, and the return multiplexer's check at 462 ns in the four-state
+  simulator.
+- A gate simulation run that fails on a design fault stays in
+  ``signoff/pending`` as a listed miss, with the failing line of its report,
+  until the RTL is fixed. It is never cleared by widening a guard.
