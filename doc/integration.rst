@@ -332,7 +332,6 @@ figure above.
   closed.
 - The flat insertion delay is 693.5 ps at the slow corner against 595 ps.
 - The top's static drop is 2.26% against its 2%.
-- Gate simulation of the top fails from a random start, and the top has no
-  recorded sign-off figures yet.
+- The top has no recorded sign-off figures yet.
 - The second revision's layout is not finished or signed off, and the queue
   manager's acceptance of its abstract is awaited.
