@@ -54,11 +54,10 @@ its figures can differ from ours by a few picoseconds.
 The memories have no layout in the kit. They stay black boxes in the GDS,
 and the LEF of each memory comes from the kit.
 
-The figures below are from the layouts that the slice's passing sign-off run
-(commit bf8f991) and the top's first whole sign-off run (commit 5134150)
-read, whose GDS and DEF the hand-off carries unchanged. The top is not signed
-off. Figures marked \* will change with its final run and are to be updated
-from it.
+The figures below are from the layouts of release 1.0 (commit e68db05),
+which the recorded whole sign-off runs read (run record "Release 1.0, whole
+sign-off from a fresh clone"), and whose GDS and DEF the hand-off carries
+unchanged.
 
 Outline and placement
 ---------------------
@@ -127,28 +126,27 @@ block's registers, not from the pin. The chip's tree must therefore reach
 with the neighbours' registers.
 
 ======== ======= =================== ====================== ==================
-Clock    Corner  Mean arrival at the Range at the top's     Flat, slices'
-                 top's registers     registers (view, 20 ps registers included
-                 (sign-off)          input slew)
+Clock    Corner  Mean arrival at the Clock tree paths in    Flat, slices'
+                 top's registers     the view (20 ps input  registers included
+                 (sign-off)          slew)
 ======== ======= =================== ====================== ==================
-``clk``  slow    566.1 ps \*         494.7 to 595.7 ps \*   693.5 ps latest \*
-``clk``  typical 466.9 ps \*         403.7 to 488.8 ps \*   not run
-``clk``  fast    411.8 ps \*         351.3 to 429.8 ps \*   504.7 ps latest \*
-``hclk`` slow    168.9 ps \*         148.2 to 163.1 ps \*
-``hclk`` typical 125.3 ps \*         112.0 to 122.8 ps \*
-``hclk`` fast    100.9 ps \*         90.5 to 102.4 ps \*
+``clk``  slow    482.8 ps            348.6 to 501.0 ps      544.8 ps latest
+``clk``  typical 412.8 ps            303.4 to 430.9 ps      not run
+``clk``  fast    382.2 ps            284.5 to 400.7 ps      434.7 ps latest
+``hclk`` slow    135.5 ps            115.8 to 141.9 ps
+``hclk`` typical 105.1 ps            91.5 to 110.2 ps
+``hclk`` fast    89.1 ps             78.2 to 94.5 ps
 ======== ======= =================== ====================== ==================
 
 The views carry the range as the minimum and maximum clock tree path of each
-clock pin, which a tree builder reads as the pin's own insertion delay. Behind
-each slice's clock pin the slice's registers are clocked a mean of 184 ps
-later at the slow corner (135 ps typical, 108 ps fast), and the top balances
-the slices' pins against its own registers with that latency. Counted
-flat, the port registers of both levels lie within 27.3 ps of their mean
-(602.8 ps at the slow corner, 435.4 ps at the fast one) \*.
-
-The requirement of at most 595 ps of insertion delay is missed by the flat
-figure at the slow corner. This stands among the open items below.
+clock pin, which a tree builder reads as the pin's own insertion delay.
+Behind each slice's clock pin the slice's registers are clocked a mean of
+166.8 ps later at the slow corner (130.5 ps typical, 111.5 ps fast), and the
+top balances the slices' pins against its own registers with that latency.
+Counted flat, the port registers of both levels lie within 10.4 ps of their
+mean (480.8 ps at the slow corner) and 12.2 ps at the fast one (381.9 ps).
+The flat insertion delay meets the requirement of at most 595 ps and the
+block's own aim of 560 ps.
 
 Port budgets
 ------------
@@ -201,8 +199,8 @@ The chip's grid lands on these straps from M8, which runs east to west. The
 top's drop figures assume a feed along every M7 strap, so every strap should
 be joined.
 
-The block draws 415.0 mW \* at the typical corner (0.7 V) on the testbench's
-workload, which is 593 mA \* on each of VDD and VSS. Each slice draws 47.6 mW
+The block draws 410.8 mW at the typical corner (0.7 V) on the testbench's
+workload, which is 587 mA on each of VDD and VSS. Each slice draws 47.6 mW
 (68 mA) of it, and the memories' power rests on the requirements' figures
 (6 mW for each 256x128 macro and 2 mW for each 256x32 macro), so these are
 estimates.
@@ -212,7 +210,7 @@ block's supply pins. It is shared between the levels, because their drops
 add: the slice keeps 1% (``signoff/pb_slice.limits.toml``) and the top 2%
 (``signoff/skate_pb.limits.toml``). The whole 3% is therefore spent inside the
 block, and the chip's own drop down to the M7 straps is not part of it. The
-slice drops 0.37% and the top 2.26% \*, which misses its share.
+slice drops 0.50% and the top 1.10%, each within its share.
 
 Layers and blockages
 --------------------
@@ -326,12 +324,11 @@ Open items
 These stand in ``signoff/pending`` and in the README. Each can change a
 figure above.
 
-- Setup misses by 29.6 ps at the slow corner and hold by 2.0 ps at the fast
-  corner on the ingress head registers, so the ingress budget of 470 ps is
-  not met yet. The parser should not take more than 440 ps until this is
-  closed.
-- The flat insertion delay is 693.5 ps at the slow corner against 595 ps.
-- The top's static drop is 2.26% against its 2%.
-- The top has no recorded sign-off figures yet.
-- The second revision's layout is not finished or signed off, and the queue
-  manager's acceptance of its abstract is awaited.
+- The slice's own clock tree is 166.8 ps at the slow corner against the
+  plan's 150 ps. The block's flat figures meet their limits.
+- Flat timing of the top with both levels' netlists misses fast-corner hold
+  by 1.1 ps on two cluster outputs (``c5_hdr_rsp_data[305]``,
+  ``c1_hdr_rsp_data[305]``), which sign-off, timing the slices by their
+  views, passes with 2.6 ps to spare.
+- The queue manager's acceptance of the second revision's abstract is
+  awaited.
