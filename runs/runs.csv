@@ -55,3 +55,10 @@ skate_pb_final_2,skate_pb,ECO and fill,-25.6,-53.1,2.2,0,0,156039,skate_pb_route
 skate_pb_final_3,skate_pb,ECO and fill,-26.0,-53.5,1.6,0,0,156039,skate_pb_route.rst
 pb_slice_signoff_4,pb_slice,sign-off,8.5,0.0,12.7,0,0,3448,pb_slice_first_signoff.rst
 skate_pb_signoff_1,skate_pb,sign-off,-29.6,-181.6,-2.0,0,,,skate_pb_first_signoff.rst
+pb_slice_final_8,pb_slice,ECO and fill,8.4,0.0,6.3,0,0,,pb_slice_clock_tree_slvt.rst
+skate_pb_final_5,skate_pb,ECO and fill,5.9,0.0,7.5,0,0,,skate_pb_closure.rst
+skate_pb_slack_7,skate_pb,sign-off slack,15.8,0.0,2.6,,,,skate_pb_closure.rst
+skate_pb_revb_place_3,skate_pb_revb,placement,39.5,0.0,,,,,skate_pb_revb_flow.rst
+skate_pb_revb_final_3,skate_pb_revb,ECO and fill,2.7,0.0,5.7,0,0,,skate_pb_revb_flow.rst
+pb_slice_signoff_5,pb_slice,sign-off,16.5,0.0,12.8,0,0,,release_1_0.rst
+skate_pb_signoff_2,skate_pb,sign-off,15.9,0.0,2.6,0,0,,release_1_0.rst
