@@ -139,6 +139,36 @@ set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 4 {*}[hold_misses_only]
 set_case_analysis 0 [get_ports scan_en]
 
+# FLAT HOLD AT THE CLUSTER OUTPUTS
+# Read flat, the reference register of the port budgets may lie in any slice,
+# and an output then gets no more credit than the trunk ahead of its west/east
+# split (port_reference.tcl). Each slice's cluster outputs are therefore
+# repaired for hold against the top register nearest the mean on the other
+# side of the split, in this session only, and then timed against the
+# constraints' own reference again. This reading is about 6 ps below the flat
+# one on the outputs of the first revision's slices 1 and 5 (run record
+# "Release 1.0.1"), so the margin of 4 ps leaves them near 10 ps flat.
+source flow/skate_pb/port_reference.tcl
+set references [side_references clk fast]
+set cluster_out [get_ports -filter "direction == output" {c?_*}]
+foreach slice [get_cells -filter "ref_name == pb_slice" *] {
+  set side [trunk_side [get_pins [get_full_name $slice]/clk]]
+  if {$side eq ""} {
+    error "[get_full_name $slice]: its clock pin is not behind the trunk's split"
+  }
+  set other [dict get {west east east west} $side]
+  regexp {([0-9]+)$} [get_full_name $slice] -> column
+  set ports [get_ports -filter "direction == output" c${column}_*]
+  puts "slice [get_full_name $slice] ($side): [llength $ports] outputs against the $other reference"
+  set_output_delay 0 -clock clk -min -reference_pin [dict get $references $other] $ports
+}
+with_output_to_variable text {report_checks -path_delay min -to $cluster_out -format end -scene fast}
+puts "cluster outputs before: $text"
+repair_timing -hold -hold_margin 4 {*}[hold_misses_only]
+with_output_to_variable text {report_checks -path_delay min -to $cluster_out -format end -scene fast}
+puts "cluster outputs after: $text"
+set_output_delay {*}$core_edge -min 0 $cluster_out
+
 # Only new and resized cells may move.
 set held {}
 foreach inst [$block getInsts] {
