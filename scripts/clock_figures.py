@@ -185,6 +185,10 @@ def read_report(path):
             if early == "---" or late == "---":
                 raise ValueError(f"{path}: no arrival at {pin}")
             report["arrivals"].setdefault(clock, []).append((pin.replace("\\", ""), master, float(early), float(late)))
+        elif words[0] == "cluster" and len(words) == 7 and words[3] == "hold":
+            if words[5] == "---":
+                raise ValueError(f"{path}: no hold path at the {words[2]} of {words[1]}")
+            report.setdefault("cluster", []).append((words[1], words[2], int(words[4]), float(words[5]), words[6]))
         elif words[0] == "end":
             ended = True
         else:
@@ -280,6 +284,13 @@ def main():
             total = report.get(f"tns_{side}")
             judge(worst is not None and worst >= 0,
                   f"{mode} {corner} {side}: worst slack {worst} ps, total negative {total} ps")
+        if args.design == "skate_pb" and mode == "func":
+            judge(len(report.get("cluster", [])) == 16,
+                  f"{mode} {corner}: hold read at the outputs and inputs of 8 slices' cluster ports "
+                  f"({len(report.get('cluster', []))} of 16 lines)")
+        for column, side, count, slack, end in report.get("cluster", []):
+            judge(slack >= 0, f"{mode} {corner} hold at the {side} of {column}: worst slack {slack:.2f} ps "
+                              f"({count} ports, at {end})")
         for line in report["annotation"]:
             if re.search(r"Found [1-9]\d* unannotated", line):
                 print(f"note {mode} {corner}: {line}")

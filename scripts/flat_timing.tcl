@@ -70,6 +70,25 @@ foreach {side option} {setup -max hold -min} {
   puts $out "tns $side [lindex [string trim $text] end]"
 }
 
+# CLUSTER PORTS
+# The worst hold slack at each slice's cluster outputs and from its cluster
+# inputs, in functional mode.
+if {$design eq "skate_pb" && $mode eq "func"} {
+  foreach slice [get_cells -filter "ref_name == pb_slice" *] {
+    regexp {([0-9]+)$} [get_full_name $slice] -> column
+    set outputs [get_ports -filter "direction == output" c${column}_*]
+    set inputs [get_ports -filter "direction == input" c${column}_*]
+    foreach {side ports option} [list outputs $outputs -to inputs $inputs -from] {
+      with_output_to_variable text [list report_checks -path_delay min $option $ports -format end]
+      if {[regexp {\n(\S+)[^\n]*\s(-?[0-9.]+) \((?:MET|VIOLATED)\)} $text -> end slack]} {
+        puts $out "cluster c$column $side hold [llength $ports] $slack $end"
+      } else {
+        puts $out "cluster c$column $side hold [llength $ports] --- ---"
+      }
+    }
+  }
+}
+
 # CLOCK ARRIVALS
 # Each register's rising-edge clock arrival, early and late, in functional
 # mode only, since shift runs on the same trees.
