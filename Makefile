@@ -161,14 +161,23 @@ signoff-slice: $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/synth.v
 
 # WHOLE SIGN-OFF
 # The slice, then the top's first and second revisions, each after its own
-# layout and hand-off, one at a time. RECORD=1 writes each run's figures to
+# layout and hand-off, one at a time, and then the own checks of both
+# revisions on the netlists and parasitics that those runs wrote. Every step
+# runs even after a failing one; the target then names each failing step at
+# its end and exits non-zero. RECORD=1 writes each run's figures to
 # runs/signoff.csv, and RELEASE=1 applies the release bars.
 SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
+SIGNOFF_STEPS := signoff-slice signoff-top signoff-top:revb checks checks:revb
 .PHONY: signoff
 signoff:
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
-	$(MAKE) signoff-top REVISION=revb
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  target=$${step%%:*}; revision=$${step#$$target}; revision=$${revision#:}; \
+	  echo "make signoff: $$target$${revision:+ REVISION=$$revision}"; \
+	  $(MAKE) -k $$target $${revision:+REVISION=$$revision} || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: PASS (every sign-off run and own check)"
 
 image-slice: doc/images/pb_slice_place.png doc/images/pb_slice_route.png
 
