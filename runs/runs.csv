@@ -62,3 +62,4 @@ skate_pb_revb_place_3,skate_pb_revb,placement,39.5,0.0,,,,,skate_pb_revb_flow.rs
 skate_pb_revb_final_3,skate_pb_revb,ECO and fill,2.7,0.0,5.7,0,0,,skate_pb_revb_flow.rst
 pb_slice_signoff_5,pb_slice,sign-off,16.5,0.0,12.8,0,0,,release_1_0.rst
 skate_pb_signoff_2,skate_pb,sign-off,15.9,0.0,2.6,0,0,,release_1_0.rst
+skate_pb_revb_signoff_1,skate_pb_revb,sign-off,6.6,0.0,6.4,0,0,,release_1_0.rst
