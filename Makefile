@@ -165,7 +165,13 @@ signoff-slice: $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/synth.v
 # revisions on the netlists and parasitics that those runs wrote. Every step
 # runs even after a failing one; the target then names each failing step at
 # its end and exits non-zero. RECORD=1 writes each run's figures to
-# runs/signoff.csv, and RELEASE=1 applies the release bars.
+# runs/signoff.csv, and RELEASE=1 applies the release bars, which compare the
+# figures with that file. Sign-off writes the record only in a run of its
+# own, so the two are refused together: record, commit runs/signoff.csv, and
+# run the release from that commit.
+ifneq ($(and $(RECORD),$(RELEASE)),)
+$(error RECORD=1 and RELEASE=1 need runs of their own: sign-off writes the record only in a run without --release)
+endif
 SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
 SIGNOFF_STEPS := signoff-slice signoff-top signoff-top:revb checks checks:revb
 .PHONY: signoff

@@ -617,6 +617,43 @@ mirrored row would land below the die.
 
 The picture shows the routed top without fill and supply wires.
 
+Hold at the cluster outputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the register nearest the mean clock arrival.
+Sign-off times the slices by their views, so its candidates are the top's
+registers; the flat timing check reads the slices as netlists, so its
+candidates include the slices' registers, and the one it picks may lie in
+any slice. The flat check's timer then times an output's hold against that
+register's late arrival and credits only the clock path that it shares with
+the launching register, while sign-off's timer takes the register's early
+arrival. A cluster output of a slice on the other side of the trunk's
+west/east split than the flat reference gets no credit beyond the trunk
+ahead of the split.
+
+The two readings therefore differ at the cluster outputs. On the release
+1.0 layouts sign-off read up to 45.2 ps more hold slack than the flat check
+on the first revision (``c5_hdr_rsp_data[205]``) and up to 43.4 ps more on
+the second. The cluster inputs read +27.7 ps or more flat on both, and are
+not at risk. A cluster output meets hold flat only where sign-off's
+reading keeps that margin, about 46 ps. Sign-off's worst top hold, +2.6 ps
+in release 1.0, is not a cluster output: it is the ingress register
+``u_ingress.head_eop`` from ``in_valid``, an input whose reference is taken
+at its early arrival in both readings, and there the flat check read 1.0 ps
+less (+2.0 ps against +3.0 ps on the layouts of release 1.0.1). The 46 ps
+margin does not hold at that endpoint and is not needed there; it holds at
+every cluster output of release 1.0.1, where sign-off reads +52.9 ps or more
+on the first revision and +56.4 ps or more on the second (``signoff run
+--only timing`` on the ECO's layouts).
+
+The ECO closes the outputs by timing each slice's cluster outputs for hold
+against the top register nearest the mean on the other side of the split,
+the least credit that any flat reference can give, and repairing them with
+its margin of 4 ps (793 buffers on the first revision, 912 on the second).
+The slice's output stage and its views stay as they are. The run record
+"Release 1.0.1, flat fast hold and the whole sign-off" gives the path term
+by term.
+
 Second revision
 ===============
 
