@@ -93,6 +93,22 @@ chain showed -606 ps of setup slack on a path that ``scan_en`` at 0 blocks.
 - A clock whose port net reaches more than 64 pins has no tree, and the
   check fails on it.
 - The memories' clock pins are printed but not held to the limits.
+- In the functional mode the worst hold slack at each slice's cluster
+  outputs and from its cluster inputs is written on a line of its own, 16
+  in all, and each must be 0 or more. A report without all 16 fails. On the
+  release 1.0 netlists the check failed the outputs of slices 1 and 5
+  (-0.52 ps and -1.12 ps), and on the release 1.0 reports, which lack the
+  lines, it failed with 0 of 16 (run record "Release 1.0.1, flat fast hold
+  and the whole sign-off").
+- The port budgets' reference is the register nearest the mean, picked
+  among all registers read flat, so it may lie inside a slice. The timer
+  times an output's hold against its late arrival, less the clock path that
+  it shares with the launching register, which makes this reading stricter
+  than sign-off's at the cluster outputs (Top floorplan, Hold at the cluster
+  outputs).
+
+``make signoff`` runs ``make -k checks`` for both revisions after the three
+sign-off runs, and fails, naming the step, when any check fails.
 
 Cell mix
 ~~~~~~~~
