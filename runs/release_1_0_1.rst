@@ -185,3 +185,81 @@ that only the checks judged), it ended with::
    make signoff: FAIL in checks checks:revb
 
 and exit status 2, in 7.0 minutes.
+
+Whole sign-off with the release bars
+------------------------------------
+
+A fresh clone of commit bed8469 was placed beside the locked limits, the
+way the working checkout stands, with an empty build folder, and ran
+``make signoff RELEASE=1``. Sign-off refuses ``--record`` together with
+``--release`` ("CI and releases compare figures with the record; write it in
+a run of your own", seen on the first attempt, which was stopped), so
+``make signoff`` now refuses ``RECORD=1`` with ``RELEASE=1``, and the release
+run compared its figures with the record of release 1.0 in
+``runs/signoff.csv``: every level's ``record`` check passed (23 of 23 items
+for the slice, 24 of 24 for each top), so that file keeps the release 1.0
+figures, all within 2% of these.
+
+====================================== ============ ======================================
+Step                                   Time         Result
+====================================== ============ ======================================
+``make signoff RELEASE=1``, whole      11,752 s     PASS for every sign-off run and
+(slice, top, second revision, own                   own check, exit 0
+checks of both revisions)
+Top DRC ``--seed 2``                   11,535 s     PASS, 510 more windows
+Top DRC ``--seed 3``                   11,182 s     PASS, 510 more windows
+Second revision DRC ``--seed 2``       10,909 s     PASS, 486 more windows
+Second revision DRC ``--seed 3``       10,934 s     PASS, 486 more windows
+====================================== ============ ======================================
+
+The DRC seeds ran in the working build, four at a time beside the release
+run, each with its own output folder. Its layouts are those of the clone:
+the final DEF of the slice and of both tops compared equal, and the merged
+GDS differ only in their time stamps (864 bytes in 213 MB, same size). No
+DRC run reported a judged marker.
+
+Verdicts::
+
+   SIGNOFF PASS pb_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS skate_pb: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS skate_pb_revb: 32 passed; not applicable: antenna, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       24 of 24 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 4534 s        (skate_pb, 510 windows)
+   PASS  drc          3 of 3 items passed, 4850 s        (skate_pb_revb, 486 windows)
+   PASS  frozen       3 of 3 items passed, 336 s         (skate_pb_revb)
+   scan flush pb_slice: PASS        scan flush skate_pb: PASS     (each revision)
+   reset from X pb_slice: PASS      reset from X skate_pb: PASS   (each revision)
+   clock figures skate_pb: PASS                                   (each revision)
+   cell mix: PASS                                                 (each revision)
+   make signoff: PASS (every sign-off run and own check)
+
+Worst paths (sign-off's timing reports)::
+
+   pb_slice       func  SS setup xr_link_valid[0] -> u_gather.u_walker.link_valid_q[0]           +16.5 ps
+   pb_slice       func  FF hold  u_header.ready_q -> u_arbiter.last[0] (SI)                      +12.8 ps
+   skate_pb       func  SS setup in_cluster[1] -> u_ingress.beat_cluster[1]                      +16.6 ps
+   skate_pb       func  FF hold  in_valid -> u_ingress.head_eop                                   +3.0 ps
+   skate_pb       shift SS setup u_config_sync.snapshot_bus[76] -> snap_frame_errors[4]         +643.8 ps
+   skate_pb_revb  func  SS setup in_bytes[5] -> u_ingress.head_in_range                           +9.5 ps
+   skate_pb_revb  func  FF hold  u_write_bus.wr_data_far[338] -> wr_data_far[325] (SI)            +6.4 ps
+   skate_pb_revb  shift SS setup u_config_sync.config_bus[13] -> cfg_tail_threshold[1]          +629.0 ps
+
+Own checks, flat, on the run's netlists and parasitics:
+
+=============================== ====================== ======================
+Figure                          First revision         Second revision
+=============================== ====================== ======================
+Insertion delay, slow / fast    544.8 / 434.7 ps       542.0 / 432.9 ps
+Skew, slow                      30.4 ps                30.0 ps
+Port registers from the mean    10.4 ps SS, 12.2 FF    9.9 ps SS, 11.0 FF
+Fast hold, every endpoint       +1.99 ps               +6.43 ps
+Fast hold, cluster outputs      +10.23 ps (c4)         +32.13 ps (c3)
+SLVT share of the block         1.2%                   1.2%
+=============================== ====================== ======================
+
+Other figures of the run: sign-off clock latency 482.8 ps and 479.9 ps,
+drop 1.10% on both tops, power 410.8 mW and 410.7 mW, cell area 9,921 um2
+and 9,956 um2 (9,862 um2 in release 1.0). The top's hold buffers are now
+13,207 (12,414 in release 1.0, the 793 of the cluster outputs added), and
+13,093 on the second revision.

@@ -67,3 +67,6 @@ skate_pb_final_6,skate_pb,ECO and fill,5.9,0.0,7.5,0,0,,release_1_0_1.rst
 skate_pb_revb_final_4,skate_pb_revb,ECO and fill,1.0,0.0,6.9,0,0,,release_1_0_1.rst
 skate_pb_slack_8,skate_pb,sign-off timing,16.6,0.0,3.0,,,,release_1_0_1.rst
 skate_pb_revb_slack_1,skate_pb_revb,sign-off timing,9.5,0.0,6.4,,,,release_1_0_1.rst
+pb_slice_signoff_6,pb_slice,sign-off,16.5,0.0,12.8,0,0,,release_1_0_1.rst
+skate_pb_signoff_3,skate_pb,sign-off,16.6,0.0,3.0,0,0,,release_1_0_1.rst
+skate_pb_revb_signoff_2,skate_pb_revb,sign-off,9.5,0.0,6.4,0,0,,release_1_0_1.rst
