@@ -85,9 +85,13 @@ set_false_path -setup -through [get_pins {u_slice*/scan_out[*]}]
 # Both resets are asynchronous at the pins and only feed the first stage of
 # their synchronizer. The bound of one period keeps the wire short, and hold
 # is meaningless for an input with no clock.
+# rst_n reaches its synchronizer within one clk period.
 set_max_delay 943 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no clock, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
+# hresetn reaches its synchronizer within one hclk period.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
+# hresetn has no clock, so it has no hold check.
 set_false_path -hold -from [get_ports hresetn]
 
 # CLOCK CROSSINGS
@@ -95,7 +99,11 @@ set_false_path -hold -from [get_ports hresetn]
 # behind a toggle that passes a two-flop synchronizer. A bound of one clk
 # period lets every bus bit settle before the toggle can be seen, and hold
 # does not apply between asynchronous clocks.
+# The configuration bus settles within one clk period on its way to clk.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# No hold check from hclk to clk, which are asynchronous.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# The snapshot bus settles within one clk period on its way to hclk.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# No hold check from clk to hclk, which are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

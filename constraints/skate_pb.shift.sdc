@@ -54,14 +54,20 @@ set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
 # RESETS
 # The resets only feed the first stage of their synchronizer, which is off
 # the chains. They have no clock, so they keep a bound and no hold check.
+# Both resets reach their synchronizers within one shift period.
 set_max_delay 2500 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# The resets have no clock, so they have no hold check.
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # CLOCK CROSSINGS
 # No chain crosses between the clocks, and the functional crossings carry no
 # data while scan_en is high. They keep the functional bound, and no hold
 # check, because the two clock trees are not balanced against each other.
+# The functional bound from hclk to clk stands in this mode too.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# No hold check from hclk to clk, whose trees are not balanced together.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# The functional bound from clk to hclk stands in this mode too.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# No hold check from clk to hclk, whose trees are not balanced together.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
