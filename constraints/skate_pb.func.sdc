@@ -9,6 +9,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The slices' timing views are written from the slice's own constraints, so
+# their arcs already carry its 5% derates. Their cell delays are taken as they
+# stand rather than derated a second time; the nets into and out of the
+# slices keep the derates above, and the views' checks are not derated here.
+set_timing_derate -early 1.0 -cell_delay [get_cells -filter "ref_name == pb_slice" *]
+set_timing_derate -late 1.0 -cell_delay [get_cells -filter "ref_name == pb_slice" *]
 
 # SCAN
 # Scan shift is off in functional mode.

@@ -51,6 +51,39 @@ One SPEF serves every corner. The kit's extraction rules hold a single model
 give the same file. Sign-off extracts again with its own via resistances, so
 its figures can differ from ours by a few picoseconds.
 
+Timing views and on-chip variation
+----------------------------------
+
+Each timing view is written from its level's own constraints, so its arcs
+and checks already carry that level's on-chip variation: 5% early and late
+on cells and nets, and 10% on the memories inside the slice. The arcs from
+the clock pin to the outputs and the checks at the inputs are timed with
+those derates on the block's own clock and data paths (the fast view's
+arc to ``gth_data[123]`` is 152.0 ps, its early path inside the slice). A
+level that reads such a view must not derate its cell delays again.
+
+The top reads the slices this way. Its constraints keep 5% early and late
+on every cell and net of the top, and set the cell-delay derate of the
+``pb_slice`` instances to 1.0, early and late. The nets into and out of the
+slices keep the top's 5%, and the views' checks are not derated at the top,
+which derates no checks. Derated a second time, the slices' arcs read every
+slice-to-top path about 5% of its arc short at the fast corner (7.3 ps on a
+cluster output's 139 ps arc) and long at the slow one, and the top's hold
+repair bought that difference with about 3,000 buffers (run record "Top
+hold buffers").
+
+The other choice, a view written without derates for the top to derate,
+would leave the checks at the slices' inputs with no variation at all,
+since a derate of cell delays does not reach a library check. The views
+therefore keep their derates.
+
+The neighbours read the top's views in the same way: they are written from
+the top's functional constraints, so a chip that places ``skate_pb`` sets
+the cell-delay derate of that instance to 1.0 and derates only the nets
+around it. The flat timing check, which reads the slices as netlists with
+their own parasitics and derates every cell once, judges the reading; its
+figures stand in the run record.
+
 The memories have no layout in the kit. They stay black boxes in the GDS,
 and the LEF of each memory comes from the kit.
 

@@ -24,6 +24,14 @@ gds = "build/pb_slice/final.gds"
 lib = { slow = "build/pb_slice/pb_slice_slow.lib", typical = "build/pb_slice/pb_slice_typical.lib", fast = "build/pb_slice/pb_slice_fast.lib" }
 report = "build/signoff/pb_slice/report.json"
 
+# SLICE DERATES
+# The slices' timing views carry the slice's own 5% derates (10% on its
+# memories), so the constraints take the pb_slice instances' cell delays at
+# 1.0 and keep 5% on the nets around them (integration notes, Timing views
+# and on-chip variation).
+[timing]
+depth_derates = "the pb_slice instances' cell-delay derate is 1.0 because their timing views are written from the slice's own constraints and already carry its 5% derates (10% on its memories); the nets into and out of the slices keep the top's 5%"
+
 # MEMORIES
 # The kit's models OR each write into the old word, so simulation takes the
 # project's overwrite models with the kit's pins.
