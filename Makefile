@@ -154,6 +154,18 @@ $(SLICE)/pb_slice_slow.lib: $(SLICE)/views.stamp
 	  VIEW_CORNER=$$corner $(PNR) -log $(SLICE)/logs/views_$$corner.log flow/pb_slice/views.tcl > /dev/null || exit 1; \
 	done
 
+# MEAN CLOCK LATENCY
+# The slice's registers' mean clock latency behind its pin, at each corner,
+# for the top's ECO.
+$(SLICE)/clock_means.stamp: $(SLICE)/final.odb FORCE
+	@$(call stamp,$< $(SLICE)/final.spef $(SLICE_SETUP) flow/pb_slice/clock_means.tcl,$(PNR))
+
+$(SLICE)/clock_means.txt: $(SLICE)/clock_means.stamp $(SLICE)/pb_slice_slow.lib
+	for corner in slow fast; do \
+	  MEANS_CORNER=$$corner $(PNR) -log $(SLICE)/logs/clock_means_$$corner.log flow/pb_slice/clock_means.tcl > /dev/null || exit 1; \
+	done
+	cat $(SLICE)/clock_means_slow.txt $(SLICE)/clock_means_fast.txt > $@
+
 # SLICE SIGN-OFF
 # The whole run, on eight pinned cores. It empties its output folder first.
 signoff-slice: $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/synth.v

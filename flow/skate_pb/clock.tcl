@@ -166,10 +166,16 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 # Hold keeps 8 ps in hand at the fast corner, for the margin that flat timing
-# takes from the slices' inputs.
+# takes from the slices' inputs. Most of the delay that hold needs stands on
+# the ports: an input's budget counts from the early clock arrival of its
+# reference register, with no credit for the clock path shared with the
+# capturing register, so the tree's whole early-to-late spread (about 85 ps
+# at the fast corner) stands against every input. The delay cells of
+# repair_hold carry it in one to three cells a port (run record "Top hold
+# buffers").
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 8
+repair_hold -hold_margin 8
 
 # SCAN WIRES
 # scan_en reaches the output gates of chains 16 to 18 straight from its port
@@ -213,7 +219,7 @@ foreach chain {16 17 18} {
 # repair with scan_en held high. Left free there, scan_en itself would be
 # timed as data into every flop, against a tree of about 600 ps.
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 8
+repair_hold -hold_margin 8
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement

@@ -134,9 +134,9 @@ set_case_analysis 0 [get_ports scan_en]
 # but timed in full it ended at -21.6 ps and was taken back, so every cell
 # may be sized.
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin 4 {*}[hold_misses_only]
+repair_hold -hold_margin 4 {*}[hold_misses_only]
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 4 {*}[hold_misses_only]
+repair_hold -hold_margin 4 {*}[hold_misses_only]
 set_case_analysis 0 [get_ports scan_en]
 
 # FLAT HOLD AT THE CLUSTER OUTPUTS
@@ -164,10 +164,43 @@ foreach slice [get_cells -filter "ref_name == pb_slice" *] {
 }
 with_output_to_variable text {report_checks -path_delay min -to $cluster_out -format end -scene fast}
 puts "cluster outputs before: $text"
-repair_timing -hold -hold_margin 4 {*}[hold_misses_only]
+repair_hold -hold_margin 4 {*}[hold_misses_only]
 with_output_to_variable text {report_checks -path_delay min -to $cluster_out -format end -scene fast}
 puts "cluster outputs after: $text"
 set_output_delay {*}$core_edge -min 0 $cluster_out
+
+# FLAT HOLD AT THE INPUTS
+# An input's hold counts from its reference register's early arrival, with
+# no shared clock path to credit, so it moves with the register taken. With
+# both corners in one session, the constraints take the register whose
+# larger gap from the mean, over both corners, is least. Sign-off and the
+# flat check time one corner at a time and take the register nearest that
+# corner's mean: sign-off over the top's registers, the flat check over all
+# the block's registers, the slices' too, whose mean lay 5.4 ps before the
+# top's at the fast corner on the second revision (run record "Top hold
+# buffers"). The inputs timed from clk are therefore repaired against
+# whichever of these registers arrives earliest at the fast corner: each
+# side's register nearest the top's mean, and the top register nearest the
+# mean over all registers, and then timed against the constraints' own
+# reference again.
+set candidates [dict values $references]
+lappend candidates [lindex [flat_reference clk fast $slice_build/clock_means.txt] 0]
+set earliest {}
+foreach pin $candidates {
+  set early [lindex [rise_arrival $pin clk fast] 0]
+  if {$earliest eq "" || $early < [lindex $earliest 0]} {
+    set earliest [list $early $pin]
+  }
+}
+set clk_inputs [concat $ingress_in [get_ports desc_ready] $cluster_in [get_ports $core_scan_in]]
+puts "inputs of clk: [llength $clk_inputs] against [get_full_name [lindex $earliest 1]] (early [format %.1f [lindex $earliest 0]] ps)"
+set_input_delay 0 -clock clk -min -reference_pin [lindex $earliest 1] $clk_inputs
+with_output_to_variable text {report_checks -path_delay min -from $clk_inputs -format end -scene fast}
+puts "inputs before: $text"
+repair_hold -hold_margin 4 {*}[hold_misses_only]
+with_output_to_variable text {report_checks -path_delay min -from $clk_inputs -format end -scene fast}
+puts "inputs after: $text"
+set_input_delay {*}$core_edge -min 0 $clk_inputs
 
 # Only new and resized cells may move.
 set held {}

@@ -30,9 +30,9 @@ repair_timing -setup {*}[failing_paths_only]
 # The tree's repair kept 8 ps of hold in hand on estimated wires. Here only
 # ends under 2 ps are repaired, and ends that meet that get no padding, which
 # alone took 7,500 buffers, most of them on cluster outputs.
-repair_timing -hold -hold_margin 2 {*}[hold_misses_only]
+repair_hold -hold_margin 2 {*}[hold_misses_only]
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 2 {*}[hold_misses_only]
+repair_hold -hold_margin 2 {*}[hold_misses_only]
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement

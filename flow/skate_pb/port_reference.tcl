@@ -50,10 +50,9 @@ proc rise_arrival {pin clock corner} {
   list $early $late
 }
 
-# {west PIN east PIN}: for each side, the clock pin of the top register whose
-# mid arrival (between early and late) lies nearest the mean of all top
-# registers at the corner. Clock gates and macros are no candidates.
-proc side_references {clock corner} {
+# {{MID PIN} ...}: the mid arrival (between early and late) of clock at
+# each top register at the corner. Clock gates and macros are no registers.
+proc top_register_mids {clock corner} {
   set mids {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
@@ -64,8 +63,15 @@ proc side_references {clock corner} {
     lappend mids [list [expr {($early + $late) / 2.0}] $pin]
   }
   if {![llength $mids]} {
-    error "side_references: $clock reaches no top register"
+    error "top_register_mids: $clock reaches no top register"
   }
+  return $mids
+}
+
+# {west PIN east PIN}: for each side, the clock pin of the top register whose
+# mid arrival lies nearest the mean of all top registers at the corner.
+proc side_references {clock corner} {
+  set mids [top_register_mids $clock $corner]
   set mean [expr {[tcl::mathop::+ {*}[lmap item $mids {lindex $item 0}]] / [llength $mids]}]
   set ranked [lsort -real -index 0 [lmap item $mids {
     list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1]
@@ -82,4 +88,37 @@ proc side_references {clock corner} {
     }
   }
   error "side_references: no top register on both sides of the split"
+}
+
+# FLAT REFERENCE
+# The flat timing check takes the register nearest the mean over all the
+# block's registers, the slices' too, whose registers are clocked the slice's
+# mean latency (clock_means.txt of the slice) after its clock pin. This proc
+# returns {PIN MEAN}: the top register whose mid arrival lies nearest that
+# mean at the corner, and the mean.
+proc flat_reference {clock corner means_file} {
+  set file [open $means_file]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^$corner registers (\\d+) mean (\\S+)\$" $text -> count latency]} {
+    error "flat_reference: no $corner line in $means_file"
+  }
+  set mids [top_register_mids $clock $corner]
+  set sum [tcl::mathop::+ {*}[lmap item $mids {lindex $item 0}]]
+  set total [llength $mids]
+  set slices [get_pins -of_objects [get_cells -filter "ref_name == pb_slice" *] -filter "name == $clock"]
+  if {![llength $slices]} {
+    error "flat_reference: no slice clock pins"
+  }
+  foreach pin $slices {
+    lassign [rise_arrival $pin $clock $corner] early late
+    set sum [expr {$sum + $count * (($early + $late) / 2.0 + $latency)}]
+    incr total $count
+  }
+  set mean [expr {$sum / $total}]
+  set best [lindex [lsort -real -index 0 [lmap item $mids {
+    list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1]
+  }]] 0]
+  puts "flat reference: [get_full_name [lindex $best 1]], [format %.1f [lindex $best 0]] ps from the flat mean [format %.1f $mean] ps at $corner"
+  list [lindex $best 1] $mean
 }

@@ -39,6 +39,20 @@ foreach corner $corners {
   }
 }
 
+# HOLD DELAY CELLS
+# The kit's delay cells (HB1 to HB4, RVT) give about 15 to 50 ps at the fast
+# corner in one cell, where its smallest buffer gives about 12 ps. They stay
+# out of the netlist with the other fractional drives and are freed only
+# while hold is repaired, so that a path that needs 40 to 80 ps of delay
+# takes one to three cells rather than three to seven buffers. Every hold
+# repair of the top goes through this proc.
+proc repair_hold {args} {
+  set cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+  unset_dont_use $cells
+  repair_timing -hold {*}$args
+  set_dont_use $cells
+}
+
 # Opens the database of an earlier stage with its constraints.
 proc open_stage {stage} {
   global build

@@ -86,8 +86,8 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 
 # The ECO works on the routed database, so that the earlier stages stay as
 # they are and their results repeat.
-$(TOP)/eco.stamp: $(TOP)/route.odb FORCE
-	@$(call stamp,$< $(TOP_SETUP) flow/skate_pb/eco.tcl flow/skate_pb/port_reference.tcl,$(PNR))
+$(TOP)/eco.stamp: $(TOP)/route.odb $(SLICE)/clock_means.txt FORCE
+	@$(call stamp,$< $(SLICE)/clock_means.txt $(TOP_SETUP) flow/skate_pb/eco.tcl flow/skate_pb/port_reference.tcl,$(PNR))
 
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(PNR) -log $(TOP)/logs/eco.log flow/skate_pb/eco.tcl > /dev/null
@@ -189,10 +189,13 @@ $(eval $(call revb_stage,place,scan,,cat $(REVB)/reports/place_summary.txt))
 $(eval $(call revb_stage,clock,place,flow/skate_pb/clock_report.tcl,cat $(REVB)/reports/clock_summary.txt))
 $(eval $(call revb_stage,grt,clock,flow/skate_pb/clock_report.tcl,cat $(REVB)/reports/grt_summary.txt))
 $(eval $(call revb_stage,route,grt,,grep -h "Number of violations" $(REVB)/logs/route.log | tail -1))
-$(eval $(call revb_stage,eco,route,flow/skate_pb/port_reference.tcl,cat $(REVB)/reports/eco_summary.txt; grep -h "Number of violations" $(REVB)/logs/eco.log | tail -1))
+$(eval $(call revb_stage,eco,route,flow/skate_pb/port_reference.tcl $(SLICE)/clock_means.txt,cat $(REVB)/reports/eco_summary.txt; grep -h "Number of violations" $(REVB)/logs/eco.log | tail -1))
 $(eval $(call revb_stage,final,eco,flow/skate_pb/clock_report.tcl,cat $(REVB)/reports/final_summary.txt))
 
 $(REVB)/final.def $(REVB)/final.v $(REVB)/final.spef: $(REVB)/final.odb
+
+# The ECO reads the slice's mean clock latency (eco.tcl).
+$(REVB)/eco.stamp: $(SLICE)/clock_means.txt
 
 $(REVB)/gds.stamp: $(REVB)/final.def FORCE
 	@test -f $(SLICE)/final.gds
