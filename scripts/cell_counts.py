@@ -45,8 +45,9 @@ def classify(name, master):
     return "logic"
 
 
-def count_def(path):
-    counts = {}
+def def_components(path):
+    """(name, master) of each component of a DEF, the name unescaped."""
+    components = []
     with open(path) as handle:
         inside = False
         for line in handle:
@@ -54,12 +55,19 @@ def count_def(path):
                 inside = line.startswith("COMPONENTS ")
                 continue
             if line.startswith("END COMPONENTS"):
-                return counts
+                return components
             fields = line.split()
             if len(fields) >= 3 and fields[0] == "-":
-                kind = classify(fields[1].replace("\\", ""), fields[2])
-                counts[kind] = counts.get(kind, 0) + 1
+                components.append((fields[1].replace("\\", ""), fields[2]))
     raise ValueError(f"{path}: no COMPONENTS section")
+
+
+def count_def(path):
+    counts = {}
+    for name, master in def_components(path):
+        kind = classify(name, master)
+        counts[kind] = counts.get(kind, 0) + 1
+    return counts
 
 
 def checksum(path):

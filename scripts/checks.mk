@@ -114,3 +114,28 @@ check-cells:
 	  test $$? -eq 1 && grep -q "^FAIL pb_slice: SLVT" $(CHECKS)/cell_mix_bad.log && \
 	  grep -q "^FAIL pb_slice: utilization" $(CHECKS)/cell_mix_bad.log
 	@echo "cell mix fails on tests/cases/cell_mix_bad.def, as it should"
+
+# HOLD BUFFER TRACE
+# Not a check: the table of the top's hold buffers by the repair that
+# inserted them, the class of their ends and the terms of those ends' paths,
+# and of its repair and port buffers by net class (run record "Top hold
+# buffers"). It reads the final layout as built, and the clock-tree stage as
+# built and with its hold buffers taken out, and fails on anything it cannot
+# read.
+TRACE := $(TOP_OUT)/trace
+
+.PHONY: hold-trace
+hold-trace: private CPUS = $(CHECK_CPUS)
+hold-trace: private THREADS = 2
+hold-trace:
+	test -f $(TOP_OUT)/final.odb && test -f $(TOP_OUT)/clock.odb
+	mkdir -p $(TRACE)
+	TRACE_BUILD=$(TOP_OUT) TRACE_STAGE=final TRACE_OUT=$(TRACE)/final \
+	  $(PNR) scripts/hold_trace.tcl > $(TRACE)/final.log 2>&1
+	TRACE_BUILD=$(TOP_OUT) TRACE_STAGE=clock TRACE_OUT=$(TRACE)/clock \
+	  $(PNR) scripts/hold_trace.tcl > $(TRACE)/clock.log 2>&1
+	cut -f 7 $(TRACE)/clock/chains.tsv | tail -n +2 | tr ',' '\n' | sed 's/:[^:]*$$//' | sort -u > $(TRACE)/ends.txt
+	TRACE_BUILD=$(TOP_OUT) TRACE_STAGE=clock TRACE_BEFORE=1 TRACE_ENDS=$(TRACE)/ends.txt TRACE_OUT=$(TRACE)/before \
+	  $(PNR) scripts/hold_trace.tcl > $(TRACE)/before.log 2>&1
+	python3 scripts/hold_trace.py --build $(TOP_OUT) --final $(TRACE)/final --before $(TRACE)/before \
+	  --out $(TRACE)/table.txt
