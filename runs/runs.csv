@@ -70,3 +70,13 @@ skate_pb_revb_slack_1,skate_pb_revb,sign-off timing,9.5,0.0,6.4,,,,release_1_0_1
 pb_slice_signoff_6,pb_slice,sign-off,16.5,0.0,12.8,0,0,,release_1_0_1.rst
 skate_pb_signoff_3,skate_pb,sign-off,16.6,0.0,3.0,0,0,,release_1_0_1.rst
 skate_pb_revb_signoff_2,skate_pb_revb,sign-off,9.5,0.0,6.4,0,0,,release_1_0_1.rst
+skate_pb_final_7,skate_pb,ECO and fill,0.5,0.0,6.7,0,0,,top_hold_buffers.rst
+skate_pb_final_8,skate_pb,ECO and fill,5.0,0.0,6.6,0,0,,top_hold_buffers.rst
+skate_pb_final_9,skate_pb,ECO and fill,-162.9,-499.4,4.1,0,0,,top_hold_buffers.rst
+skate_pb_final_10,skate_pb,ECO and fill,0.8,0.0,7.4,0,0,,top_hold_buffers.rst
+skate_pb_final_11,skate_pb,ECO and fill,1.2,0.0,4.3,0,0,,top_hold_buffers.rst
+skate_pb_final_12,skate_pb,ECO and fill,4.8,0.0,4.2,0,0,,top_hold_buffers.rst
+skate_pb_final_13,skate_pb,ECO and fill,4.8,0.0,6.8,0,0,,top_hold_buffers.rst
+skate_pb_revb_final_5,skate_pb_revb,ECO and fill,0.1,0.0,7.9,0,0,,top_hold_buffers.rst
+skate_pb_slack_9,skate_pb,sign-off timing,7.4,0.0,2.8,,,,top_hold_buffers.rst
+skate_pb_revb_slack_2,skate_pb_revb,sign-off timing,3.2,0.0,4.6,,,,top_hold_buffers.rst

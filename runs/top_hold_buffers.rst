@@ -49,7 +49,9 @@ the final database.
 Trace of the first revision (release 1.0.1)
 -------------------------------------------
 
-Every hold buffer came from a functional-mode repair except 371 from the
+"Cluster requests, credits" are the cluster inputs that enter a slice
+(``hdr_req_*``, ``gth_req_*`` and ``gth_credit``). Every hold buffer came
+from a functional-mode repair except 371 from the
 shift-mode pass of the clock-tree stage. By stage: clock tree 12,381 (27 in
 the setup repair's own hold step, 11,983 functional, 371 shift), global
 route 33, ECO 793 (the cluster-output pass).
@@ -66,8 +68,8 @@ Cluster outputs               8,106   4,505 ``u_slice7/hdr_rsp_data[487]`` to   
 Ingress                       4,105   636   ``in_data[94]`` to                        -68.2 ps     input budget: early reference against late
                                             ``u_ingress.g_entry[1].data[94]``         (worst       capture with no shared credit (4,084); later
                                                                                       -85.1)       stages (16); padding (5)
-Cluster requests into slices  749     216   ``c3_gth_req_head[6]`` to                 -28.8 ps     input budget (749)
-(with ``gth_credit``)                       ``u_slice3/gth_req_head[6]``              (worst
+Cluster requests, credits     749     216   ``c3_gth_req_head[6]`` to                 -28.8 ps     input budget (749)
+                                            ``u_slice3/gth_req_head[6]``              (worst
                                                                                       -42.8)
 Scan Q to SI, top flops       169     161   ``u_distributor.queue_read[2][1]`` to     +7.1 ps      skew of the mean arrivals (68); padding (52);
                                             ``u_ingress.g_entry[0].in_range`` SI      (worst       spread beyond the shared credit (44); later
@@ -75,8 +77,8 @@ Scan Q to SI, top flops       169     161   ``u_distributor.queue_read[2][1]`` t
 Descriptor                    57      25    ``desc_ready`` to                         -15.2 ps     input budget (56); later stages (1)
                                             ``u_desc.desc_length[2]``                 (worst
                                                                                       -58.3)
-Slice outputs into the        11      11    ``u_slice4/xq_index[8]`` to an arbiter    +9.5 ps      padding (8); the slice view derated a second
-crossbar                                    register                                               time (2); skew (1)
+Slice outputs to crossbar     11      11    ``u_slice4/xq_index[8]`` to an arbiter    +9.5 ps      padding (8); the slice view derated a second
+                                            register                                               time (2); skew (1)
 Scan ports                    5       1     ``scan_in[16]`` to a distributor SI       -58.2 ps     input budget (5)
 Top register to register      4       2     a spine supply stage to the next          +23.3 ps     spread beyond the shared credit (3); padding (1)
 AHB side                      1       1     ``hwdata[0]`` to ``u_ahb``                +4.0 ps      input budget (1)
@@ -130,15 +132,15 @@ Cluster outputs               8,056   4,801 ``u_slice4/hdr_rsp_data[41]`` to    
 Ingress                       4,050   639   ``in_data[67]`` to                        -68.3 ps     input budget (4,042); later stages (3);
                                             ``u_ingress.g_entry[1].data[67]``         (worst       padding (1); no path before repair (4)
                                                                                       -82.3)
-Cluster requests into slices  768     232   ``c2_hdr_req_index[6]`` to                -28.1 ps     input budget (768)
-(with ``gth_credit``)                       ``u_slice2/hdr_req_index[6]``             (worst
+Cluster requests, credits     768     232   ``c2_hdr_req_index[6]`` to                -28.1 ps     input budget (768)
+                                            ``u_slice2/hdr_req_index[6]``             (worst
                                                                                       -39.8)
 Descriptor                    93      31    ``desc_ready`` to                         -26.8 ps     input budget (88); padding (3); later stages
                                             ``u_desc.desc_length[6]``                 (worst       (2)
                                                                                       -69.3)
 Scan Q to SI, top flops       90      79    an arbiter register to the next one's SI  +6.6 ps      spread (46); padding (25); skew (18); later (1)
-Slice outputs into the        17      16    ``u_slice*/xq_*`` to an arbiter register  +6.6 ps      the slice view derated a second time (7);
-crossbar                                                                                           padding (4); later stages (4); skew (1)
+Slice outputs to crossbar     17      16    ``u_slice*/xq_*`` to an arbiter register  +6.6 ps      the slice view derated a second time (7);
+                                                                                                   padding (4); later stages (4); skew (1)
 Top register to register      10      7                                               +5.5 ps      spread (6); padding (3); skew (1)
 Scan ports                    7       1     ``scan_in[16]`` to a distributor SI                    input budget (7)
 AHB side                      2       2                                                            input budget, later stage
@@ -202,8 +204,7 @@ Write bus into the slices         1,263  7,298   440.8       16.6
 Cluster ports (one each)          5,400  5,400   25.7
 Top logic                         2,476  3,625   212.7       17.0
 Scan enable and chains            31     797     14.1        56.6
-Ingress, AHB, descriptor, slice   316    452     22.4
-control pins
+Ingress, AHB, descriptor, other   316    452     22.4
 ================================= ====== ======= =========== ============
 
 The spine's count follows from its wire lengths and bus widths: the
@@ -280,15 +281,110 @@ where it took 6.5 buffers (4,105 on 636).
 Flat hold at the inputs
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Run F left the second revision's ingress at +1.5 ps in the flat check on
-the flow's parasitics and -4.6 ps on sign-off's (the slices' registers were
-clocked 5.4 ps before the top's at the fast corner there, so the flat
-check's reference register, nearest the mean over all registers, lay 5 ps
-earlier than the top's), while sign-off read +1.1 ps. The ECO now repairs
-the inputs that count from ``clk`` against the earliest of three registers:
-each side's register nearest the top's mean at the fast corner, and the top
+Run F read +0.4 ps in the flat check on sign-off's parasitics of the first
+revision (the flat check run by hand on the netlist and SPEF of a ``signoff
+run --only timing``). A first input pass in the ECO, against each side's
+register nearest the top's mean at the fast corner, brought the first
+revision to +4.4 ps, but left the second at -4.6 ps there (sign-off read
++1.1 ps): on the second revision the slices' registers were clocked 5.4 ps
+before the top's at the fast corner, so the flat check's reference, the
+register nearest the mean over all registers, lay 5 ps earlier than any
+that the top's registers alone give. The ECO therefore repairs the inputs
+that count from ``clk`` against the earliest of three registers: each
+side's register nearest the top's mean at the fast corner, and the top
 register nearest the mean over all the block's registers, the slices' taken
 at their clock pin's arrival plus the slice's mean register latency (104.4
-ps at the fast corner, 151.2 ps at the slow one, from
-``flow/pb_slice/clock_means.tcl``). That added 2 cells on the first
-revision and 14 on the second.
+ps at the fast corner and 151.2 ps at the slow one, from
+``flow/pb_slice/clock_means.tcl``). That pass added 2 cells on the first
+revision and 14 on the second (run H), and the flat check on sign-off's
+parasitics then read +6.3 and +3.4 ps.
+
+Checks of the script
+~~~~~~~~~~~~~~~~~~~~
+
+``hold_trace.py`` stopped on run H's stage log before its list of repair
+calls was brought up to date ("eco.log: 5 repair calls, the stage script
+makes 4"), and on a register of ``hclk`` and a clock gate that its arrival
+file first left out; each was mended in the script and the run repeated.
+
+After
+-----
+
+Run H at commit c8f1be4, rebuilt from that commit's files in the working
+build (the same DEF as the first build of run H). The figures of sign-off
+are from ``signoff run --only timing`` on those layouts; the whole sign-off
+run follows in its own record.
+
+Hold buffers by class:
+
+=================================== ============ ============ ============ ============
+Class                               First, 1.0.1 First, now   Second,      Second, now
+                                                              1.0.1
+=================================== ============ ============ ============ ============
+Cluster outputs                     8,106        1,791        8,056        3,426
+Ingress                             4,105        1,738        4,050        2,074
+Cluster requests into the slices    749          371          768          371
+Scan Q to SI, top flops             169          168          90           59
+Descriptor                          57           44           93           80
+Others                              21           17           36           27
+All                                 13,207       4,129        13,093       6,037
+=================================== ============ ============ ============ ============
+
+The hold cells now are 797 HB1, 910 HB2, 1,247 HB3, 628 HB4 and 547
+buffers on the first revision, and 1,626 HB1, 2,041 HB2, 1,103 HB3, 491
+HB4 and 776 buffers on the second.
+
+Placed cells by kind (``scripts/cell_counts.py``; the second revision
+counted against the first revision's synthesis, which it reads):
+
+================================ ============ ============ ============ ============
+Cells                            First, 1.0.1 First, now   Second,      Second, now
+                                                           1.0.1
+================================ ============ ============ ============ ============
+Synthesized                      32,089       32,029       32,089       32,029
+Flops                            8,927        8,927        8,927        8,927
+Clock gates                      277          277          277          277
+Other logic                      22,971       22,876       22,990       23,152
+Tie cells                        28           28           28           28
+Clock tree buffers and inverters 719          755          641          681
+Hold buffers                     13,207       4,129        13,093       6,037
+Repair and port buffers          30,967       30,881       30,853       29,748
+Placed                           77,096       67,873       76,809       68,850
+================================ ============ ============ ============ ============
+
+The synthesized count changed with the constraints (the slices' derate is
+read by synthesis too).
+
+=================================== ============== ============== ============== ==============
+Figure                              First, 1.0.1   First, now     Second, 1.0.1  Second, now
+=================================== ============== ============== ============== ==============
+Top cell area (without fill, taps)  9,921 um2      9,054 um2      9,956 um2      9,130 um2
+Routed wirelength                   2,310,147 um   2,283,287 um   2,323,214 um   2,231,631 um
+Sign-off setup, worst (SS)          +16.6 ps       +7.4 ps        +9.5 ps        +3.2 ps
+Sign-off hold, worst (FF)           +3.0 ps        +2.8 ps        +6.4 ps        +4.6 ps
+Flat fast hold, flow's parasitics   +4.0 ps        +7.3 ps        +6.9 ps        +7.9 ps
+Flat fast hold, sign-off's SPEF     +2.1 ps        +6.3 ps        not run        +3.4 ps
+Flat cluster outputs (flow's)       +14.0 ps       +15.1 ps       +24.4 ps       +40.4 ps
+Flat slow setup (flow's)            +14.8 ps       +10.1 ps       +14.3 ps       +15.9 ps
+=================================== ============== ============== ============== ==============
+
+The 1.0.1 columns are the release run's where it gave the figure (cell
+area, sign-off slacks) and the rebuilt layouts' otherwise (wirelength, flat
+figures). The top cell area of the layouts is summed from the kit's LEF
+sizes, which gives the release run's 9,956 um2 on the rebuilt second
+revision.
+
+The worst sign-off paths are inputs now: setup at the slow corner from
+``in_bytes[6]`` to ``u_ingress.head_bytes[6]`` (first revision) and from
+``desc_ready`` to ``u_desc.desc_length[13]`` (second), which carry delay
+cells for hold; hold at the fast corner from ``in_data[202]`` and
+``in_data[37]`` to the ingress entries. The setup slack of these input
+paths fell with the delay that hold puts on them (+16.6 to +7.4 ps, +9.5
+to +3.2 ps): a delay cell is slower at the slow corner, relative to its
+fast delay, than the buffers were.
+
+Not run in this record
+----------------------
+
+Power, the whole sign-off run and the own checks other than the flat
+timing: they come from the whole sign-off run of the layout commit.
