@@ -29,19 +29,19 @@ skate_pb,bench_gather_solo_pct,100
 skate_pb,bench_write_pct,100
 skate_pb,bench_write_short_pct,100
 skate_pb,bench_write_single_pct,100
-skate_pb,cell_area_um2,9861.87
+skate_pb,cell_area_um2,9054.08
 skate_pb,core_area_um2,249930
 skate_pb,die_area_um2,251162
 skate_pb,excepted_endpoints,708
 skate_pb,exceptions,18
-skate_pb,hold_slack_ns,0.002572
+skate_pb,hold_slack_ns,0.002813
 skate_pb,max_delays_ns,3.443
 skate_pb,period_ns,0.943
-skate_pb,power_mw,410.829
-skate_pb,setup_slack_ns,0.015856
-skate_pb,synth_cells,32089
+skate_pb,power_mw,410.073
+skate_pb,setup_slack_ns,0.007352
+skate_pb,synth_cells,32029
 skate_pb,timed_endpoints,61275
-skate_pb,wire_length_um,2.30877e+06
+skate_pb,wire_length_um,2.28329e+06
 skate_pb_revb,bench_cycles,6371
 skate_pb_revb,bench_gather_one_slice_min_pct,100
 skate_pb_revb,bench_gather_pct,97.2
@@ -51,16 +51,16 @@ skate_pb_revb,bench_gather_solo_pct,100
 skate_pb_revb,bench_write_pct,100
 skate_pb_revb,bench_write_short_pct,100
 skate_pb_revb,bench_write_single_pct,100
-skate_pb_revb,cell_area_um2,9886.87
+skate_pb_revb,cell_area_um2,9130.07
 skate_pb_revb,core_area_um2,237411
 skate_pb_revb,die_area_um2,238604
 skate_pb_revb,excepted_endpoints,708
 skate_pb_revb,exceptions,18
-skate_pb_revb,hold_slack_ns,0.006442
+skate_pb_revb,hold_slack_ns,0.004636
 skate_pb_revb,max_delays_ns,3.443
 skate_pb_revb,period_ns,0.943
-skate_pb_revb,power_mw,410.735
-skate_pb_revb,setup_slack_ns,0.006554
-skate_pb_revb,synth_cells,32089
+skate_pb_revb,power_mw,409.426
+skate_pb_revb,setup_slack_ns,0.003184
+skate_pb_revb,synth_cells,32029
 skate_pb_revb,timed_endpoints,61275
-skate_pb_revb,wire_length_um,2.3219e+06
+skate_pb_revb,wire_length_um,2.23163e+06
