@@ -649,7 +649,12 @@ on the first revision and +56.4 ps or more on the second (``signoff run
 The ECO closes the outputs by timing each slice's cluster outputs for hold
 against the top register nearest the mean on the other side of the split,
 the least credit that any flat reference can give, and repairing them with
-its margin of 4 ps (793 buffers on the first revision, 912 on the second).
+its margin of 4 ps (793 buffers on the first revision, 912 on the second
+in release 1.0.1; 88 and 933 at commit c8f1be4, where the repair takes the
+kit's delay cells and the slices' views are derated once). The ECO then
+repairs the inputs that count from ``clk`` against the earliest-arriving of
+the registers that sign-off and the flat check may take as their reference
+(run record "Top hold buffers", Flat hold at the inputs).
 The slice's output stage and its views stay as they are. The run record
 "Release 1.0.1, flat fast hold and the whole sign-off" gives the path term
 by term.

@@ -80,3 +80,6 @@ skate_pb_final_13,skate_pb,ECO and fill,4.8,0.0,6.8,0,0,,top_hold_buffers.rst
 skate_pb_revb_final_5,skate_pb_revb,ECO and fill,0.1,0.0,7.9,0,0,,top_hold_buffers.rst
 skate_pb_slack_9,skate_pb,sign-off timing,7.4,0.0,2.8,,,,top_hold_buffers.rst
 skate_pb_revb_slack_2,skate_pb_revb,sign-off timing,3.2,0.0,4.6,,,,top_hold_buffers.rst
+pb_slice_signoff_7,pb_slice,sign-off,16.5,0.0,12.8,0,0,,top_hold_buffers.rst
+skate_pb_signoff_4,skate_pb,sign-off,7.4,0.0,2.8,0,0,,top_hold_buffers.rst
+skate_pb_revb_signoff_3,skate_pb_revb,sign-off,3.2,0.0,4.6,0,0,,top_hold_buffers.rst

@@ -313,7 +313,7 @@ After
 Run H at commit c8f1be4, rebuilt from that commit's files in the working
 build (the same DEF as the first build of run H). The figures of sign-off
 are from ``signoff run --only timing`` on those layouts; the whole sign-off
-run follows in its own record.
+run of the same layouts follows below and gave the same slacks.
 
 Hold buffers by class:
 
@@ -383,8 +383,72 @@ paths fell with the delay that hold puts on them (+16.6 to +7.4 ps, +9.5
 to +3.2 ps): a delay cell is slower at the slow corner, relative to its
 fast delay, than the buffers were.
 
-Not run in this record
-----------------------
+Whole sign-off run of the layout commit
+---------------------------------------
 
-Power, the whole sign-off run and the own checks other than the flat
-timing: they come from the whole sign-off run of the layout commit.
+``make signoff RECORD=1`` in the working checkout at commit fcc2499 (layout
+inputs those of c8f1be4; later commits change docs, records and the trace
+script only), beside the locked limits, 11,004 s::
+
+   SIGNOFF PASS pb_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS skate_pb: 30 passed; not applicable: frozen, antenna, faults, record
+   SIGNOFF PASS skate_pb_revb: 31 passed; not applicable: antenna, faults, record
+   PASS  drc          3 of 3 items passed, 4388 s     (skate_pb, 510 windows)
+   PASS  drc          3 of 3 items passed, 4888 s     (skate_pb_revb, 486 windows)
+   PASS  frozen       3 of 3 items passed, 252 s      (skate_pb_revb)
+   PASS  gatesim      24 of 24 items passed           (both tops)
+   make signoff: PASS (every sign-off run and own check)
+
+Top DRC with other draws of windows, each ``signoff run --only drc --seed
+N`` with its own output folder, beside the recording run on the same
+layouts, two cores each:
+
+================================ ============ ============== ================
+Run                              Time         Windows        Result
+================================ ============ ============== ================
+First revision, ``--seed 2``     9,842 s      510 more       PASS, 3 of 3
+First revision, ``--seed 3``     9,746 s      510 more       PASS, 3 of 3
+Second revision, ``--seed 2``    9,435 s      486 more       PASS, 3 of 3
+Second revision, ``--seed 3``    running      486 more       not finished
+================================ ============ ============== ================
+
+The 1.0.1 columns give release 1.0.1's run where its record names the
+figure (slacks, cell area, power) and the record of release 1.0 otherwise
+(wire length), which that run matched within 2%. The record check is not
+applicable in a recording run; the run wrote its
+figures to ``runs/signoff.csv``, committed alone as b5a8ae3. The slice's
+figures equal those of release 1.0.
+
+============================== ============== ============== ============== ==============
+Figure (sign-off)              First, 1.0.1   First, now     Second, 1.0.1  Second, now
+============================== ============== ============== ============== ==============
+Setup, worst (SS)              +16.6 ps       +7.4 ps        +9.5 ps        +3.2 ps
+Hold, worst (FF)               +3.0 ps        +2.8 ps        +6.4 ps        +4.6 ps
+Cell area                      9,921 um2      9,054 um2      9,956 um2      9,130 um2
+Wire length                    2.309e6 um     2.283e6 um     2.322e6 um     2.232e6 um
+Power, typical                 410.8 mW       410.1 mW       410.7 mW       409.4 mW
+Synthesized cells              32,089         32,029         32,089         32,029
+============================== ============== ============== ============== ==============
+
+Power fell by only 0.2% and 0.3%: sign-off's typical power is mostly the
+slices', the clock's and the memories', and the hold cells that went were
+the smallest buffers. On the second revision, summed from the kit's LEF
+sizes, the hold cells covered 1,140 um2 in release 1.0.1 and cover 450 um2
+now, of a cell area that fell by 826 um2.
+
+Own checks in the same run (``make checks``, on sign-off's netlists and
+parasitics):
+
+================================ ====================== ======================
+Check                            First revision         Second revision
+================================ ====================== ======================
+Flat fast hold, worst            +6.60 ps               +4.51 ps
+Flat fast hold, cluster outputs  +13.43 ps or more      +38.52 ps or more
+Flat fast hold, cluster inputs   +39.17 ps or more      +37.06 ps or more
+Flat slow setup, worst           +13.7 ps               +18.1 ps
+Insertion delay, flat            538.5 ps SS, 429.1 FF  539.2 ps SS, 431.0 FF
+Clock skew, flat (SS)            27.9 ps                34.7 ps
+Port registers from the mean     10.5 ps SS, 10.7 FF    13.5 ps SS, 13.3 FF
+SLVT share of the block          1.2%                   1.2%
+Scan flush, reset from X         pass                   pass
+================================ ====================== ======================
