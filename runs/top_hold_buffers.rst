@@ -409,8 +409,12 @@ Run                              Time         Windows        Result
 First revision, ``--seed 2``     9,842 s      510 more       PASS, 3 of 3
 First revision, ``--seed 3``     9,746 s      510 more       PASS, 3 of 3
 Second revision, ``--seed 2``    9,435 s      486 more       PASS, 3 of 3
-Second revision, ``--seed 3``    running      486 more       not finished
+Second revision, ``--seed 3``    not finished 486 more       not finished
 ================================ ============ ============== ================
+
+The second revision's ``--seed 3`` ran on one core and had written 263 of
+its 486 windows' reports when the session's time for landing came; it has
+no result and is to be run again with the release.
 
 The 1.0.1 columns give release 1.0.1's run where its record names the
 figure (slacks, cell area, power) and the record of release 1.0 otherwise
