@@ -83,3 +83,6 @@ skate_pb_revb_slack_2,skate_pb_revb,sign-off timing,3.2,0.0,4.6,,,,top_hold_buff
 pb_slice_signoff_7,pb_slice,sign-off,16.5,0.0,12.8,0,0,,top_hold_buffers.rst
 skate_pb_signoff_4,skate_pb,sign-off,7.4,0.0,2.8,0,0,,top_hold_buffers.rst
 skate_pb_revb_signoff_3,skate_pb_revb,sign-off,3.2,0.0,4.6,0,0,,top_hold_buffers.rst
+pb_slice_signoff_8,pb_slice,sign-off,16.5,0.0,12.8,0,0,,release_1_1.rst
+skate_pb_signoff_5,skate_pb,sign-off,7.4,0.0,2.8,0,0,,release_1_1.rst
+skate_pb_revb_signoff_4,skate_pb_revb,sign-off,3.2,0.0,4.6,0,0,,release_1_1.rst

@@ -414,7 +414,8 @@ Second revision, ``--seed 3``    not finished 486 more       not finished
 
 The second revision's ``--seed 3`` ran on one core and had written 263 of
 its 486 windows' reports when the session's time for landing came; it has
-no result and is to be run again with the release.
+no result. It was run again beside the release run, on two cores, and
+passed in 10,112 s (run record "Release 1.1, the top's hold buffers cut").
 
 The 1.0.1 columns give release 1.0.1's run where its record names the
 figure (slacks, cell area, power) and the record of release 1.0 otherwise
