@@ -68,7 +68,7 @@ $(SLICE)/scan.odb: $(SLICE)/scan.stamp
 	$(PNR) -log $(SLICE)/logs/scan.log flow/pb_slice/scan.tcl > /dev/null
 
 $(SLICE)/place.stamp: $(SLICE)/scan.odb FORCE
-	@$(call stamp,$< $(SLICE_SETUP) flow/scan/stitch.tcl flow/pb_slice/place.tcl tools/hooks/timing_aim.tcl,$(PNR))
+	@$(call stamp,$< $(SLICE_SETUP) flow/scan/stitch.tcl flow/spares/spares.tcl flow/pb_slice/place.tcl tools/hooks/timing_aim.tcl,$(PNR))
 
 $(SLICE)/place.odb: $(SLICE)/place.stamp
 	$(PNR) -log $(SLICE)/logs/place.log flow/pb_slice/place.tcl > /dev/null

@@ -183,6 +183,70 @@ it has a plain budget and no exception. In shift mode every port has a
 quarter of the 10 ns period, and the spine and link inputs keep their 30 ps
 minimum.
 
+Spare cells
+-----------
+
+Once the base layers are released, a late fix must be made in metal alone,
+so the slice carries groups of spare cells for it. The content of a group
+follows from the fixes that the units invite: a compare or select in the
+free map or the walker's control, a flag in a FIFO, a register bit, or a
+hold or slew fix on a channel's memory inputs.
+
+============= ======================== ====== ================================
+Spare         Cell                     Count  Serves
+============= ======================== ====== ================================
+``nand2_*``   NAND2x1                  2      compares, enables
+``nor2_*``    NOR2x1                   2      compares, flags
+``inv_*``     INVx2                    2      polarity, a mux select, a pair
+                                              on one net
+``aoi22``     AOI22x1                  1      two-way select
+``oai22``     OAI22x1                  1      two-way select
+``ao22``      AO22x1                   1      two-input multiplexer, with an
+                                              inverter on the select
+``xor2``      XOR2x1                   1      compare, parity
+``buf_2``     BUFx2                    1      slew or hold fix
+``buf_4``     BUFx4                    1      slew fix on a longer net
+``delay``     HB2xp67                  1      hold fix
+``flop``      DFFHQNx1                 1      register bit
+``flop_rst``  DFFASRHQNx1              1      register bit with asynchronous
+                                              reset
+``tielo``     TIELOx1                  1      ties every other input low
+``tiehi``     TIEHIx1                  1      ties ``flop_rst``'s SETN and
+                                              RESETN high (inactive)
+============= ======================== ====== ================================
+
+The kit has no two-input multiplexer cell, so AO22 and one of the group's
+inverters make one. A group is one row of 7.67 um, named ``spare_gNN_*``.
+Outputs are left open. The logic and the tie cells are dont_touch. The two
+flops are not, because the tree builder stops on a dont_touch flop, but
+their clock pins are tied low, so they are off the tree, and they are plain
+flops, so no chain takes them. The scan check lists them by name
+(``spare_g*_flop*``) as spares.
+
+No placed cell may lie more than 40 um from a complete group, measured to
+the group's centre. We place one line of groups down the long axis of each
+region where the logic is, and derive the pitch from the region's width
+across it. A point across the line lies at most half the region's width plus
+half a group's row (4 um) from it, so the pitch is
+2 x sqrt(40^2 - (w/2 + 4)^2).
+
+================================ =============== ========= ======
+Region                           Across (um)     Pitch     Groups
+================================ =============== ========= ======
+Strip under the memories         11.0            77.7      3
+Data channels, each              25.6            72.6      2
+Middle, below the link memory    39.8            64.1      1
+Middle, beside the link memory   18.4            75.5      1 each
+================================ =============== ========= ======
+
+Each region stops 2.16 um short of the memories, as the rows do, and each
+group takes the free run of sites nearest its centre among the rows within
+20 um. The groups are set after global placement and the scan stitch and
+before any repair, and are fixed, so that legalization and the tree build
+around them. That gives 10 groups of 17 cells, 170 in all (1.05% of the
+placed standard cells), and the farthest cell lies 30.5 um from a group
+(floorplan check on the placed slice).
+
 Clock tree
 ----------
 
@@ -493,6 +557,35 @@ as did a grid of M7 pairs every 5.4 um (151%). The port strips have no room
 to spare, and a moved M7 grid moves the detours there, so the M7 grid stays
 as it was and the slice carries the fix.
 
+Spare cells
+-----------
+
+The top carries the slice's groups (Slice floorplan, Spare cells), where
+its own late fixes would fall: an arbiter term in the crossbar, a compare in
+the distributor's threshold and rotation logic, a register bit or read
+multiplexer bit in the AHB slave, a flag in the descriptor queue's control,
+and hold or slew fixes on the ports. Lines of groups run along the regions
+that hold the top's cells, with the pitch derived as in the slice.
+
+================================ =============== ========= ======
+Region                           Across (um)     Pitch     Groups
+================================ =============== ========= ======
+Spine, south half                43.1            61.6      14
+Spine, north half                43.1            61.6      14
+West zone, south and north       36.1            66.8      2 each
+East zone, south and north       50.2            54.9      2 each
+Port strips, south and north     1.8             79.4      10 each
+================================ =============== ========= ======
+
+The spine has one line in each half, at about 21 um from its centre line,
+so that the clock trunk, which runs along that line, keeps its room. The
+west zone's lines and the spine's west ends sit among the ingress, the
+distributor and the AHB slave, and the east zone's among the descriptor
+queue. The port strips' lines serve the cluster ports' buffers, which lie
+more than 100 um from the spine. That gives 56 groups of 17 cells, 952 in
+all (1.35% of the placed standard cells), and the farthest cell, a cluster
+port buffer, lies 37.8 um from a group (floorplan check on the placed top).
+
 Clock tree
 ----------
 
@@ -720,6 +813,16 @@ Logic is not compared with the first layout, since the scan chains are
 stitched by location and the timing repair rebuilds some gates. The
 equivalence checks prove the final netlist against the synthesis that both
 revisions share, and against the RTL.
+
+Spare cells
+-----------
+
+The same script places the groups on the narrower outline. The east zone is
+8.0 um wide there, so its lines keep two groups each at a pitch of 78.4 um,
+and the spine's lines end at the new core edge. The second revision holds
+56 groups of 17 cells, 952 in all (1.35% of its placed standard cells), with
+the farthest cell 37.8 um from a group (floorplan check on the placed
+second revision).
 
 Flow
 ----

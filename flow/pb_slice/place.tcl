@@ -14,6 +14,46 @@ set scan_chains 2
 source flow/scan/stitch.tcl
 global_connect
 
+# SPARE CELLS
+# Lines of groups where the logic is: the strip under the memories, each data
+# channel, the middle below the link memory and the middle on either side of
+# it (the floorplan notes, Spare cells). Each region stops 2.16 um short of
+# the memories, as the rows do.
+source flow/spares/spares.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+  expr {double($value) / $dbu}
+}] core_left core_bottom core_right core_top
+set keep 2.16
+set data_boxes {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set box [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 { lappend data_boxes $box }
+    fakeram7_256x32 { set link_box $box }
+  }
+}
+set data_boxes [lsort -real -index 0 $data_boxes]
+set macro_bottom [tcl::mathfunc::min {*}[lmap box $data_boxes { lindex $box 1 }]]
+lassign $link_box link_left link_bottom link_right
+set channel {}
+foreach {left right} {0 1 2 3} {
+  lappend channel [list [expr {[lindex $data_boxes $left 2] + $keep}] [expr {[lindex $data_boxes $right 0] - $keep}]]
+}
+set middle_left [expr {[lindex $data_boxes 1 2] + $keep}]
+set middle_right [expr {[lindex $data_boxes 2 0] - $keep}]
+set centres [concat \
+  [spare_line $core_left $core_bottom $core_right [expr {$macro_bottom - $keep}]] \
+  [spare_line [lindex $channel 0 0] $macro_bottom [lindex $channel 0 1] $core_top] \
+  [spare_line $middle_left $macro_bottom $middle_right [expr {$link_bottom - $keep}]] \
+  [spare_line $middle_left $link_bottom [expr {$link_left - $keep}] $core_top] \
+  [spare_line [expr {$link_right + $keep}] $link_bottom $middle_right $core_top] \
+  [spare_line [lindex $channel 1 0] $macro_bottom [lindex $channel 1 1] $core_top]]
+insert_spares $centres $out/reports/spares.txt
+
 # REPAIR
 # scan_en is held by case analysis in the functional mode, and its net still
 # needs a buffer tree.

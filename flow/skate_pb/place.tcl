@@ -172,6 +172,46 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE CELLS
+# Two lines of groups along the spine, one in each half so that the trunk's
+# centre line stays clear; lines down the west zone (ingress, distributor and
+# AHB slave) and the east zone (descriptor queue) above and below the spine;
+# and a line in each port strip (the floorplan notes, Spare cells). Each
+# region stops where the rows do: 2 um from the slices along the spine and
+# the strips, and 3.54 um from their east and west edges.
+source flow/spares/spares.tcl
+lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+  expr {double($value) / $dbu}
+}] core_left core_bottom core_right core_top
+set south_top 0
+set north_bottom Inf
+set north_top 0
+set south_bottom Inf
+foreach box $slice_boxes {
+  if {[$box yMin] > [$core yMin] + ([$core yMax] - [$core yMin]) / 2} {
+    set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
+    set north_top [expr {max($north_top, [$box yMax] / double($dbu))}]
+  } else {
+    set south_top [expr {max($south_top, [$box yMax] / double($dbu))}]
+    set south_bottom [expr {min($south_bottom, [$box yMin] / double($dbu))}]
+  }
+}
+set spine_low [expr {$south_top + 2.0}]
+set spine_high [expr {$north_bottom - 2.0}]
+set spine_middle [expr {($spine_low + $spine_high) / 2}]
+set zone_west [expr {double($west_edge) / $dbu}]
+set zone_east [expr {double($east_edge) / $dbu}]
+set centres [concat \
+  [spare_line $core_left $spine_low $core_right $spine_middle] \
+  [spare_line $core_left $spine_middle $core_right $spine_high] \
+  [spare_line $core_left $core_bottom $zone_west $spine_low] \
+  [spare_line $core_left $spine_high $zone_west $core_top] \
+  [spare_line $zone_east $core_bottom $core_right $spine_low] \
+  [spare_line $zone_east $spine_high $core_right $core_top] \
+  [spare_line $zone_west $core_bottom $zone_east [expr {$south_bottom - 2.0}]] \
+  [spare_line $zone_west [expr {$north_top + 2.0}] $zone_east $core_top]]
+insert_spares $centres $build/reports/spares.txt
+
 # PORT BUFFERS
 # Each port gets its own buffer. Those of the cluster ports land in the port
 # strips, beside the slice pins that they drive or read.

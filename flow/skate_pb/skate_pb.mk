@@ -55,7 +55,7 @@ $(TOP)/scan.odb: $(TOP)/scan.stamp
 
 # Placement times the slices by their slow-corner view once it exists.
 $(TOP)/place.stamp: $(TOP)/scan.odb FORCE
-	@$(call stamp,$< $(wildcard $(SLICE)/pb_slice_slow.lib) $(TOP_SETUP) flow/skate_pb/place.tcl,$(PNR))
+	@$(call stamp,$< $(wildcard $(SLICE)/pb_slice_slow.lib) $(TOP_SETUP) flow/spares/spares.tcl flow/skate_pb/place.tcl,$(PNR))
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	$(PNR) -log $(TOP)/logs/place.log flow/skate_pb/place.tcl > /dev/null
@@ -185,7 +185,7 @@ endef
 $(eval $(call revb_stage,pins,floorplan,,))
 $(eval $(call revb_stage,pdn,pins,,))
 $(eval $(call revb_stage,scan,pdn,flow/scan/swap.tcl,))
-$(eval $(call revb_stage,place,scan,,cat $(REVB)/reports/place_summary.txt))
+$(eval $(call revb_stage,place,scan,flow/spares/spares.tcl,cat $(REVB)/reports/place_summary.txt))
 $(eval $(call revb_stage,clock,place,flow/skate_pb/clock_report.tcl,cat $(REVB)/reports/clock_summary.txt))
 $(eval $(call revb_stage,grt,clock,flow/skate_pb/clock_report.tcl,cat $(REVB)/reports/grt_summary.txt))
 $(eval $(call revb_stage,route,grt,,grep -h "Number of violations" $(REVB)/logs/route.log | tail -1))
