@@ -233,8 +233,9 @@ lint:
 
 # CONTINUOUS INTEGRATION
 # The benches and mutants of both levels, the slice's flow through placement
-# with its equivalence and floorplan checks, and the early sign-off of both
-# levels. Each sign-off run has its own output folder, since a run empties it.
+# with its equivalence, floorplan and spare checks, and the early sign-off of
+# both levels. Each sign-off run has its own output folder, since a run
+# empties it.
 SIGNOFF ?= signoff
 CI := $(BUILD)/signoff/ci
 .PHONY: test test-bench-slice test-bench-top test-flow check-place-slice
@@ -260,7 +261,9 @@ test-flow: check-place-slice $(TOP)/synth.v
 	$(SIGNOFF) run signoff/skate_pb.toml --early $(TOP)/synth.v --out $(CI)/skate_pb.early
 	$(EQUIV) pb_slice place
 	python3 scripts/check_floorplan.py pb_slice $(SLICE)/place.def
+	python3 scripts/check_floorplan.py pb_slice $(SLICE)/place.def --self-test-spares
 	python3 scripts/check_floorplan.py skate_pb tests/cases/floorplan_bad.def --lef tests/cases/floorplan_bad_slice.lef \
-	  > $(CI)/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(CI)/check_bad_case.log
+	  --no-spares > $(CI)/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(CI)/check_bad_case.log
 -include scripts/checks.mk
 include scripts/handoff.mk
+include flow/spares/spares.mk

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
+import fnmatch
 import glob
+import io
+import math
 import os
 import re
 import sys
+import tempfile
 import tomllib
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
@@ -19,12 +24,36 @@ TOP = {
     "strip_share": 0.05,
     "utilization_max": 0.70,
     "chains": 19,
+    "trunk_keep": 3.0,         # spare cells from the trunk's line along the middle of the spine
 }
 SLICE = {
     "utilization_min": 0.45,
     "utilization_max": 0.56,   # 50% at the start, 56% in the revision without the east strip
     "chains": 2,
 }
+
+# SPARE PLAN
+SPARE_KINDS = {
+    "nand2_0": "NAND2x1_ASAP7_75t_R",
+    "nand2_1": "NAND2x1_ASAP7_75t_R",
+    "nor2_0": "NOR2x1_ASAP7_75t_R",
+    "nor2_1": "NOR2x1_ASAP7_75t_R",
+    "inv_0": "INVx2_ASAP7_75t_R",
+    "inv_1": "INVx2_ASAP7_75t_R",
+    "aoi22": "AOI22x1_ASAP7_75t_R",
+    "oai22": "OAI22x1_ASAP7_75t_R",
+    "ao22": "AO22x1_ASAP7_75t_R",
+    "xor2": "XOR2x1_ASAP7_75t_R",
+    "buf_2": "BUFx2_ASAP7_75t_R",
+    "buf_4": "BUFx4_ASAP7_75t_R",
+    "delay": "HB2xp67_ASAP7_75t_R",
+    "flop": "DFFHQNx1_ASAP7_75t_R",
+    "flop_rst": "DFFASRHQNx1_ASAP7_75t_R",
+}
+SPARE_TIES = {"tielo": ("TIELOx1_ASAP7_75t_R", "L", "lo"), "tiehi": ("TIEHIx1_ASAP7_75t_R", "H", "hi")}
+SPARE_HIGH = {"flop_rst": ("RESETN", "SETN")}  # set and reset held inactive, every other input low
+SPARE_REACH = 40.0                             # cell centre to a complete group's centre
+SPARE_FLOPS = "spare_g*_flop*"
 
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
@@ -168,6 +197,8 @@ class Netlist:
                     self.loads[net].append((component, pin))
 
     def master(self, component):
+        if component not in self.components:
+            raise Failure(f"a net connects {component}, which is not among the components")
         return self.components[component]["master"]
 
     def direction(self, component, pin):
@@ -350,8 +381,13 @@ def check_scan(report, design, masters, chains, slice_master, pre_stitch, expect
     scan_flops = {name for name, component in design["components"].items() if is_scan_flop(component["master"])}
     plain = [name for name, component in design["components"].items()
              if is_flop(component["master"]) and not is_scan_flop(component["master"])]
+    spares = [name for name in plain if fnmatch.fnmatchcase(name, SPARE_FLOPS)]
+    plain = [name for name in plain if name not in spares]
     report.check(all(".meta$" in name for name in plain),
                  f"{len(plain)} plain flops, all first stages of synchronizers")
+    if spares:
+        report.note(f"{len(spares)} plain flops named {SPARE_FLOPS} left out: they are spares, tied off and "
+                    f"outside every chain")
 
     self_looped = sum(1 for flop in scan_flops
                       if netlist.net_of.get((flop, "SI")) == netlist.net_of.get((flop, "QN")))
@@ -595,30 +631,326 @@ def check_slice(report, design, masters, args):
     report.check(not wrong, f"{count - len(wrong)} of {count} pins on their edge" + (f", first wrong {wrong[:3]}" if wrong else ""))
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan targets.")
-    parser.add_argument("level", choices=["skate_pb", "pb_slice"])
-    parser.add_argument("def_file", metavar="DEF")
-    parser.add_argument("--lef", action="append", default=[], help="abstracts beyond the kit's (the slice's at the top)")
-    parser.add_argument("--limits", help="locked limits; default signoff/LEVEL.limits.toml")
-    parser.add_argument("--flow", help="folder of the level's layout scripts; default flow/LEVEL")
-    parser.add_argument("--pre-stitch", action="store_true", help="the DEF is from before the scan chains are stitched")
-    parser.add_argument("--given-up", type=float, metavar="UM",
-                        help="width of the east strip that this revision has given up (the second revision)")
-    args = parser.parse_args()
+def overlaps(box, area):
+    return box[0] < area[2] - 1e-3 and box[2] > area[0] + 1e-3 and box[1] < area[3] - 1e-3 and box[3] > area[1] + 1e-3
 
+
+def is_standard_cell(master):
+    return master["class"].startswith("CORE") and master["class"] not in ("CORE WELLTAP", "CORE SPACER")
+
+
+def check_spares(report, design, masters, level):
+    components = design["components"]
+    netlist = Netlist(design, masters)
+
+    # Groups by name
+    groups = defaultdict(dict)
+    strays = []
+    for name in components:
+        if not re.match(r"spare_g\d", name):
+            continue
+        match = re.fullmatch(r"spare_g(\d\d)_(\w+)", name)
+        if match and (match.group(2) in SPARE_KINDS or match.group(2) in SPARE_TIES):
+            groups[int(match.group(1))][match.group(2)] = name
+        else:
+            strays.append(name)
+    report.check(not strays, f"{len(strays)} cells named spare_g* outside the plan"
+                 + (f", first {strays[0]}" if strays else ""))
+    if not groups:
+        report.check(False, "no spare groups (spare_gNN_KIND) in the DEF")
+        return
+    numbers = sorted(groups)
+    gaps = [f"g{number:02d}" for number in range(numbers[-1] + 1) if number not in groups]
+    report.check(not gaps, f"{len(groups)} spare groups, g00 to g{numbers[-1]:02d}"
+                 + (f", missing {', '.join(gaps[:3])}" + (f" and {len(gaps) - 3} more" if len(gaps) > 3 else "")
+                    if gaps else " without a gap"))
+    spares = [name for cells in groups.values() for name in cells.values()]
+
+    # Whole groups, each in one row
+    plan = dict(SPARE_KINDS, **{kind: tie[0] for kind, tie in SPARE_TIES.items()})
+    complete = {}
+    broken = []
+    for number, cells in sorted(groups.items()):
+        wrong = [kind for kind, master in plan.items()
+                 if kind not in cells or components[cells[kind]]["master"] != master]
+        rows = {components[name]["y"] for name in cells.values()}
+        if wrong:
+            broken.append(f"g{number:02d} without its {wrong[0]} ({plan[wrong[0]]})")
+        elif len(rows) != 1 or None in rows:
+            broken.append(f"g{number:02d} not in one row")
+        else:
+            boxes = [footprint(components[name], masters[components[name]["master"]]) for name in cells.values()]
+            complete[number] = (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                                max(box[2] for box in boxes), max(box[3] for box in boxes))
+    report.check(not broken, f"{len(complete)} of {len(groups)} groups complete ({len(plan)} cells), each in one row"
+                 + (f", first {broken[0]}" if broken else ""))
+
+    loose = [name for name in spares if components[name]["status"] != "FIXED"]
+    report.check(not loose, f"{len(spares) - len(loose)} of {len(spares)} spare cells fixed"
+                 + (f", first {loose[0]} {components[loose[0]]['status']}" if loose else ""))
+
+    # Tie-offs and open outputs
+    untied = []
+    driven = []
+    inputs = outputs = 0
+    for number, cells in sorted(groups.items()):
+        for kind, name in sorted(cells.items()):
+            if kind in SPARE_TIES:
+                continue
+            for pin, direction in masters[components[name]["master"]]["pins"].items():
+                net = netlist.net_of.get((name, pin))
+                if direction == "OUTPUT":
+                    outputs += 1
+                    if net is not None:
+                        driven.append(f"{name} {pin} on {net}")
+                    continue
+                if direction != "INPUT":
+                    continue
+                inputs += 1
+                tie = "tiehi" if pin in SPARE_HIGH.get(kind, ()) else "tielo"
+                _, output, suffix = SPARE_TIES[tie]
+                want = f"spare_g{number:02d}_{suffix}"
+                if net is None:
+                    untied.append(f"{name} {pin} floating")
+                elif net != want:
+                    untied.append(f"{name} {pin} on {net}, not {want}")
+                elif netlist.driver.get(net) != (cells.get(tie), output):
+                    untied.append(f"{name} {pin} on {net}, which spare_g{number:02d}_{tie} does not drive")
+    report.check(not untied, f"{inputs - len(untied)} of {inputs} spare inputs tied by their own group "
+                 f"({', '.join(sorted({pin for pins in SPARE_HIGH.values() for pin in pins}))} high, the rest low)"
+                 + (f", first {untied[0]}" if untied else ""))
+    report.check(not driven, f"{outputs - len(driven)} of {outputs} spare outputs open"
+                 + (f", first {driven[0]}" if driven else ""))
+
+    # Spare flops off the chains and the clock tree
+    flops = [(number, cells[kind]) for number, cells in sorted(groups.items())
+             for kind in SPARE_KINDS if kind in cells and is_flop(components[cells[kind]]["master"])]
+    clocked = []
+    for number, name in flops:
+        low = f"spare_g{number:02d}_lo"
+        clock = netlist.net_of.get((name, "CLK"))
+        domain = clock_domain(netlist, name)
+        if is_scan_flop(components[name]["master"]):
+            clocked.append(f"{name} is a scan flop")
+        elif clock != low or domain is not None:
+            clocked.append(f"{name} CLK on {clock}" + (f" from {domain}" if domain else ""))
+    report.check(not clocked, f"{len(flops) - len(clocked)} of {len(flops)} spare flops off the scan chains "
+                 f"and the clock tree (CLK on the group's low tie)"
+                 + (f", first {clocked[0]}" if clocked else ""))
+
+    # Keep-outs
+    blocks = [footprint(component, masters[component["master"]]) for component in components.values()
+              if masters[component["master"]]["class"].startswith("BLOCK") and component["x"] is not None]
+    placed = {name: footprint(components[name], masters[components[name]["master"]])
+              for name in spares if components[name]["x"] is not None}
+    covered = [name for name, box in placed.items()
+               if any(overlaps(box, area) for area in blocks + design["blockages"])]
+    report.check(not covered, f"{len(covered)} spare cells on a macro or a placement blockage"
+                 + (f", first {covered[0]}" if covered else ""))
+    if level == "skate_pb":
+        slices = {int(name[7:]): footprint(component, masters[component["master"]])
+                  for name, component in components.items() if re.fullmatch(r"u_slice\d+", name)}
+        north = [box for index, box in slices.items() if index < 4]
+        south = [box for index, box in slices.items() if index >= 4]
+        if north and south:
+            trunk = (max(box[3] for box in south) + min(box[1] for box in north)) / 2
+            keep = TOP["trunk_keep"]
+            near = [name for name, box in placed.items() if box[1] - keep < trunk < box[3] + keep]
+            report.check(not near, f"{len(near)} spare cells within {keep} um of the trunk line at y {trunk:.3f} um"
+                         + (f", first {near[0]}" if near else ""))
+        else:
+            report.check(False, "no slices north and south of the spine to find the trunk line from")
+
+    # Reach
+    spare_names = set(spares)
+    cells = [(name, component) for name, component in components.items()
+             if name not in spare_names and component["x"] is not None and is_standard_cell(masters[component["master"]])]
+    centres = {number: ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for number, box in complete.items()}
+    worst = (0.0, None, None)
+    for name, component in cells:
+        box = footprint(component, masters[component["master"]])
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance, number = min(((math.hypot(x - centre[0], y - centre[1]), number)
+                                for number, centre in centres.items()), default=(math.inf, None))
+        if distance > worst[0]:
+            worst = (distance, name, number)
+    distance, name, number = worst
+    report.check(distance <= SPARE_REACH,
+                 f"reach {distance:.1f} um at worst ({name}" + (f" to g{number:02d}" if number is not None else "")
+                 + f"), at most {SPARE_REACH} to a complete group")
+
+    # Summary
+    kinds = Counter(re.fullmatch(r"spare_g\d\d_(\w+)", name).group(1) for name in spares)
+    report.note(f"{len(groups)} spare groups, {len(spares)} cells: "
+                + ", ".join(f"{kind} {kinds[kind]}" for kind in list(SPARE_KINDS) + list(SPARE_TIES)))
+    total = len(cells) + len(placed)
+    report.note(f"spares {len(placed)} of {total} placed standard cells ({100 * len(placed) / max(total, 1):.2f}%), "
+                f"worst reach {distance:.1f} um at {name}")
+
+
+# SPARE SELF-TEST
+def edit_section(text, name, pattern, replacement):
+    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}", text, re.S | re.M)
+    if not match:
+        raise Failure(f"the DEF has no {name} section")
+    body, edits = re.subn(pattern, replacement, match.group(2), flags=re.M)
+    if not edits:
+        raise Failure(f"nothing in {name} matches {pattern}")
+    statements = r"^\s*- "
+    count = int(match.group(1)) - len(re.findall(statements, match.group(2), re.M)) \
+        + len(re.findall(statements, body, re.M))
+    return text[:match.start()] + f"{name} {count} ;\n" + body + text[match.end(2):], edits
+
+
+def drop_groups(text, pattern):
+    text, _ = edit_section(text, "COMPONENTS", rf"^\s*- spare_{pattern}_\w+ [^;]*;\n", "")
+    text, _ = edit_section(text, "NETS", rf"^\s*- spare_{pattern}_\w+ [^;]*;\n", "")
+    return text
+
+
+def float_input(text, group):
+    text, _ = edit_section(text, "NETS", rf"\( spare_{group}_nand2_0 A \) ?", "")
+    return text
+
+
+def unfix(text, group):
+    text, _ = edit_section(text, "COMPONENTS", rf"^(\s*- spare_{group}_xor2 \S+ \+ )FIXED", r"\1PLACED")
+    return text
+
+
+def clock_flop(text, group, clock):
+    text, _ = edit_section(text, "NETS", rf"\( spare_{group}_flop CLK \) ?", "")
+    text, _ = edit_section(text, "NETS", rf"^(\s*- {re.escape(clock)} )", rf"\1( spare_{group}_flop CLK ) ")
+    return text
+
+
+def move_group(text, group, dx, dy):
+    def shift(match):
+        return f"{match.group(1)}{int(match.group(2)) + dx} {int(match.group(3)) + dy}"
+    text, _ = edit_section(text, "COMPONENTS", rf"^(\s*- spare_{group}_\w+ \S+ \+ FIXED \( )(-?\d+) (-?\d+)", shift)
+    return text
+
+
+def quiet_check(args, def_file):
+    with contextlib.redirect_stdout(io.StringIO()):
+        return run_check(args, def_file)
+
+
+def self_test_spares(args):
     report = Report()
+    print(f"{args.level}: spare self-test on {args.def_file}")
     try:
-        masters = {}
-        lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-        lefs += [os.path.join(PLATFORM, "lef", name) for name in ("fakeram_256x128.lef", "fakeram7_256x32.lef")]
-        for path in lefs + args.lef:
-            if not os.path.exists(path):
-                raise Failure(f"missing LEF {path}")
-            read_lef(path, masters)
         if not os.path.exists(args.def_file):
             raise Failure(f"missing DEF {args.def_file}")
+        text = open(args.def_file).read()
+        baseline = quiet_check(args, args.def_file)
+        if baseline.spare_failures is None:
+            raise Failure(f"the spare check did not run on {args.def_file}: {baseline.failures[-1:]}")
+        report.check(not baseline.spare_failures, "the placed DEF meets the spare plan"
+                     + (f", not: {baseline.spare_failures[0]}" if baseline.spare_failures else ""))
+        groups = sorted(set(re.findall(r"^\s*- spare_(g\d\d)_tielo ", text, re.M)))
+        clock = re.search(r"^\s*- clk \+ NET (\S+)", text, re.M)
+        if not groups or not clock:
+            raise Failure("the DEF has no spare groups or no clk port to break")
+        group = groups[len(groups) // 2]
+        clock = clock.group(1)
+
+        # Targets to move the group onto: the first macro, and at the top the
+        # trunk line along the middle of the spine
+        masters = read_masters(args.lef)
         design = read_def(args.def_file)
+        scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        components = design["components"]
+        origin = min((components[name]["x"], components[name]["y"]) for name in components
+                     if name.startswith(f"spare_{group}_"))
+        row_height = masters[components[f"spare_{group}_tielo"]["master"]]["height"]
+        blocks = sorted((name, footprint(component, masters[component["master"]]))
+                        for name, component in components.items()
+                        if masters[component["master"]]["class"].startswith("BLOCK"))
+        if not blocks:
+            raise Failure("the DEF has no macro to move a spare group onto")
+        macro, box = blocks[0]
+        onto_macro = (round(((box[0] + box[2]) / 2 - origin[0]) * scale),
+                      round(((box[1] + box[3]) / 2 - origin[1]) * scale))
+        macro_lines = {"pb_slice": r"^\d+ cells on a macro, first spare_",
+                       "skate_pb": r"^\d+ cells on a slice or in a channel"}
+
+        # Each copy must fail on every pattern of the first list and may fail
+        # on those of the second. One group gone need not break the reach,
+        # since neighbouring groups overlap, so the last case keeps a single
+        # group to see the reach fail.
+        last = groups[-1]
+        cases = [
+            (f"{group} removed", lambda: drop_groups(text, group),
+             [rf"spare groups, .* missing {group}\b"], [r"^reach "]),
+            (f"spare_{group}_nand2_0 A floating", lambda: float_input(text, group),
+             [rf"spare inputs tied .* first spare_{group}_nand2_0 A floating$"], []),
+            (f"spare_{group}_xor2 placed, not fixed", lambda: unfix(text, group),
+             [rf"spare cells fixed, first spare_{group}_xor2 PLACED$"], []),
+            (f"spare_{group}_flop CLK on {clock}", lambda: clock_flop(text, group, clock),
+             [rf"spare inputs tied .* first spare_{group}_flop CLK on {re.escape(clock)}, not spare_{group}_lo$",
+              rf"spare flops off .* first spare_{group}_flop CLK on {re.escape(clock)} from "], []),
+            (f"every group but {last} removed", lambda: drop_groups(text, rf"(?!{last})g\d\d"),
+             [r"spare groups, .* missing g00\b", r"^reach .* to " + last], []),
+            (f"{group} moved onto {macro}", lambda: move_group(text, group, *onto_macro),
+             [rf"spare cells on a macro or a placement blockage, first spare_{group}_", macro_lines[args.level]],
+             [r"^reach "]),
+        ]
+        if args.level == "skate_pb":
+            slices = {int(name[7:]): footprint(component, masters[component["master"]])
+                      for name, component in components.items() if re.fullmatch(r"u_slice\d+", name)}
+            if sorted(slices) != list(range(TOP["slices"])):
+                raise Failure("the DEF lacks slices to find the trunk line from")
+            trunk = (max(box[3] for index, box in slices.items() if index >= 4)
+                     + min(box[1] for index, box in slices.items() if index < 4)) / 2
+            onto_trunk = round((trunk - row_height / 2 - origin[1]) * scale)
+            cases.append((f"{group} moved onto the trunk line", lambda: move_group(text, group, 0, onto_trunk),
+                          [rf"spare cells within .* of the trunk line .* first spare_{group}_"], [r"^reach "]))
+        with tempfile.TemporaryDirectory(prefix="spares_") as folder:
+            for index, (title, breaker, required, allowed) in enumerate(cases):
+                path = os.path.join(folder, f"broken_{index}.def")
+                with open(path, "w") as handle:
+                    handle.write(breaker())
+                result = quiet_check(args, path)
+                fresh = list((Counter(result.failures) - Counter(baseline.failures)).elements())
+                hits = [[line for line in fresh if re.search(pattern, line)] for pattern in required]
+                unexpected = [line for line in fresh
+                              if not any(re.search(pattern, line) for pattern in required + allowed)]
+                met = all(len(lines) == 1 for lines in hits) and not unexpected
+                report.check(met, f"{title}: fails on {len(fresh)} line(s), wants {len(required)}"
+                             + (f" (and at most {len(allowed)} more)" if allowed else ""))
+                for line in fresh:
+                    print(f"      FAIL  {line}")
+    except (Failure, OSError) as error:
+        print(f"FAIL  {error}")
+        return 1
+
+    if report.failures:
+        print(f"{len(report.failures)} failed")
+        return 1
+    print("spare self-test passed: every broken copy failed on exactly its fault")
+    return 0
+
+
+def read_masters(extra):
+    masters = {}
+    lefs = sorted(glob.glob(os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    lefs += [os.path.join(PLATFORM, "lef", name) for name in ("fakeram_256x128.lef", "fakeram7_256x32.lef")]
+    for path in lefs + extra:
+        if not os.path.exists(path):
+            raise Failure(f"missing LEF {path}")
+        read_lef(path, masters)
+    return masters
+
+
+def run_check(args, def_file):
+    report = Report()
+    report.spare_failures = None
+    try:
+        masters = read_masters(args.lef)
+        if not os.path.exists(def_file):
+            raise Failure(f"missing DEF {def_file}")
+        design = read_def(def_file)
         missing = sorted({component["master"] for component in design["components"].values()} - set(masters))
         if missing:
             raise Failure(f"no LEF for {missing}")
@@ -629,7 +961,7 @@ def main():
         if not routing or "top_layer" not in routing or "top_supply_layer" not in routing:
             raise Failure(f"{limits_path} has no [routing] top_layer and top_supply_layer")
 
-        print(f"{args.level}: {args.def_file}")
+        print(f"{args.level}: {def_file}")
         if args.level == "skate_pb":
             slice_master = check_top(report, design, masters, args)
             domains = {16: "clk", 17: "clk", 18: "hclk"}
@@ -637,16 +969,45 @@ def main():
         else:
             check_slice(report, design, masters, args)
             check_scan(report, design, masters, SLICE["chains"], None, args.pre_stitch, {0: "clk", 1: "clk"})
+        if args.no_spares:
+            report.note("no spare cells asked of this DEF")
+        else:
+            first = len(report.failures)
+            check_spares(report, design, masters, args.level)
+            report.spare_failures = report.failures[first:]
         check_layers(report, design, masters, args.level, routing["top_layer"], routing["top_supply_layer"],
                      args.flow or f"flow/{args.level}")
     except (Failure, OSError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL  {error}")
-        return 1
+        report.failures.append(str(error))
+    return report
 
+
+def main():
+    parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan, scan and spare targets.")
+    parser.add_argument("level", choices=["skate_pb", "pb_slice"])
+    parser.add_argument("def_file", metavar="DEF")
+    parser.add_argument("--lef", action="append", default=[], help="abstracts beyond the kit's (the slice's at the top)")
+    parser.add_argument("--limits", help="locked limits; default signoff/LEVEL.limits.toml")
+    parser.add_argument("--flow", help="folder of the level's layout scripts; default flow/LEVEL")
+    parser.add_argument("--pre-stitch", action="store_true", help="the DEF is from before the scan chains are stitched")
+    parser.add_argument("--given-up", type=float, metavar="UM",
+                        help="width of the east strip that this revision has given up (the second revision)")
+    parser.add_argument("--no-spares", action="store_true",
+                        help="the DEF is a hand-written floorplan case without spare cells")
+    parser.add_argument("--self-test-spares", action="store_true",
+                        help="break copies of the DEF's spares and fail unless the check catches each exactly")
+    args = parser.parse_args()
+
+    if args.self_test_spares:
+        if args.no_spares:
+            parser.error("--self-test-spares needs the spares that --no-spares leaves out")
+        return self_test_spares(args)
+    report = run_check(args, args.def_file)
     if report.failures:
         print(f"{len(report.failures)} failed")
         return 1
-    print("floorplan and scan targets met")
+    print("floorplan, scan and spare targets met")
     return 0
 
 

@@ -127,16 +127,20 @@ doc/images/skate_pb_place.png: $(TOP)/place.odb flow/skate_pb/image.tcl
 doc/images/skate_pb_route.png: $(TOP)/final.def flow/skate_pb/image_route.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -no_splash -exit flow/skate_pb/image_route.tcl > $(TOP)/logs/image_route.log 2>&1
 
-# FLOORPLAN AND SCAN CHECK
+# FLOORPLAN, SCAN AND SPARE CHECK
 # Both levels' placed layouts, and a broken top that must fail on exactly its
 # four faults (a south slice not mirrored, ingress on the east edge, a
-# cluster pin in the east strip, an hclk chain on clk).
+# cluster pin in the east strip, an hclk chain on clk). The broken top is
+# drawn without spares. The spare check is seen to fail on broken copies of
+# each placed layout, which the self-test writes and judges itself.
 ifeq ($(REVISION),a)
 check-top: $(SLICE)/place.odb $(TOP)/place.odb
 	python3 scripts/check_floorplan.py pb_slice $(SLICE)/place.def
+	python3 scripts/check_floorplan.py pb_slice $(SLICE)/place.def --self-test-spares
 	python3 scripts/check_floorplan.py skate_pb $(TOP)/place.def --lef $(SLICE)/pb_slice.lef
+	python3 scripts/check_floorplan.py skate_pb $(TOP)/place.def --lef $(SLICE)/pb_slice.lef --self-test-spares
 	python3 scripts/check_floorplan.py skate_pb tests/cases/floorplan_bad.def --lef tests/cases/floorplan_bad_slice.lef \
-	  > $(TOP)/logs/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(TOP)/logs/check_bad_case.log
+	  --no-spares > $(TOP)/logs/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(TOP)/logs/check_bad_case.log
 endif
 
 # SIGN-OFF
@@ -210,13 +214,16 @@ $(REVB)/final.gds: $(REVB)/gds.stamp
 # the east zone keeps 12 um. Its broken top has three faults (a die that is
 # not the first one less 5%, an east zone under 12 um, a cluster pin beyond
 # the east edge), and must fail on exactly four lines, because the pin also
-# stands outside its slice.
+# stands outside its slice. Like the first revision's, it has no spares, and
+# the spare self-test breaks copies of the placed layout instead.
 ifeq ($(REVISION),revb)
 check-top: $(REVB)/place.odb
 	python3 scripts/check_floorplan.py skate_pb $(REVB)/place.def --lef $(SLICE)/pb_slice.lef \
 	  --given-up $(REVB_GIVEN_UP) --limits signoff/skate_pb_revb.limits.toml
+	python3 scripts/check_floorplan.py skate_pb $(REVB)/place.def --lef $(SLICE)/pb_slice.lef \
+	  --given-up $(REVB_GIVEN_UP) --limits signoff/skate_pb_revb.limits.toml --self-test-spares
 	python3 scripts/check_floorplan.py skate_pb tests/cases/floorplan_bad_revb.def --lef tests/cases/floorplan_bad_slice.lef \
-	  --given-up $(REVB_GIVEN_UP) --limits signoff/skate_pb_revb.limits.toml \
+	  --given-up $(REVB_GIVEN_UP) --limits signoff/skate_pb_revb.limits.toml --no-spares \
 	  > $(REVB)/logs/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(REVB)/logs/check_bad_case.log
 
 signoff-top: $(REVB)/final.gds $(REVB)/final.def
