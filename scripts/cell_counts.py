@@ -9,6 +9,7 @@ import sys
 # Taken from the instance name that the flow gives a cell, then from its
 # master. The first match wins.
 BY_NAME = [
+    ("spare", re.compile(r"^spare_g\d+_")),
     ("clock", re.compile(r"^(clkbuf|clkload|clock_trunk|clock_tap|u_slice\d+_clock_offset)")),
     ("hold", re.compile(r"^hold\d")),
     ("repair", re.compile(r"^(rebuffer|load_slew|max_length|max_cap|split|wire|input|output|input_buffer|"
@@ -31,8 +32,9 @@ ROWS = [
     ("clock", "Clock tree buffers and inverters"),
     ("hold", "Hold buffers"),
     ("repair", "Repair and port buffers"),
+    ("spare", "Spare cells and their ties"),
 ]
-SPARE = [("macro", "Memories"), ("tap", "Taps"), ("fill", "Fill and decaps")]
+PHYSICAL = [("macro", "Memories"), ("tap", "Taps"), ("fill", "Fill and decaps")]
 
 
 def classify(name, master):
@@ -101,6 +103,8 @@ def main():
     parser = argparse.ArgumentParser(description="Print the synthesized and placed cell counts of both levels.")
     parser.add_argument("--slice", default="build/pb_slice", help="the slice's build folder")
     parser.add_argument("--top", default="build/skate_pb", help="the top's build folder")
+    parser.add_argument("--top-synth", help="the top's synthesis results, if not in its build folder "
+                        "(the second revision reads the first one's)")
     parser.add_argument("--slices", type=int, default=8)
     arguments = parser.parse_args()
 
@@ -109,7 +113,10 @@ def main():
         synth = {}
         for level, folder in (("slice", arguments.slice), ("top", arguments.top)):
             placed[level] = count_def(os.path.join(folder, "final.def"))
-            synth[level] = synthesized(os.path.join(folder, "synth_results.txt"))
+            results = os.path.join(folder, "synth_results.txt")
+            if level == "top" and arguments.top_synth:
+                results = arguments.top_synth
+            synth[level] = synthesized(results)
     except (OSError, ValueError) as error:
         print(f"cell_counts: {error}", file=sys.stderr)
         return 1
@@ -134,7 +141,7 @@ def main():
                      number(whole(kind))))
     rows.append(("Placed", number(total["slice"]), number(total["top"]),
                  number(total["top"] + arguments.slices * total["slice"])))
-    for kind, label in SPARE:
+    for kind, label in PHYSICAL:
         rows.append((label, number(placed["slice"].get(kind, 0)), number(placed["top"].get(kind, 0)),
                      number(whole(kind))))
 

@@ -1,8 +1,8 @@
 # HAND-OFF
 # Each level and revision gets a folder build/handoff/NAME with its GDS,
-# abstract, timing views, final netlist, parasitics, constraints, pin orders
-# and a manifest. The second revision of the top joins once its layout is
-# built, with REVISION=revb, or when HANDOFF_TOPS names it.
+# abstract, timing views, final netlist, parasitics, constraints, pin orders,
+# spare list and a manifest. The second revision of the top joins once its
+# layout is built, with REVISION=revb, or when HANDOFF_TOPS names it.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_TOPS ?= skate_pb $(if $(or $(filter revb,$(REVISION)),$(wildcard $(BUILD)/skate_pb_revb/final.odb)),skate_pb_revb)
@@ -23,7 +23,7 @@ LOCAL_CHANGES = $(shell git status --porcelain --untracked-files=no -- rtl const
 handoff: $(foreach name,$(HANDOFF_NAMES),$(HANDOFF)/$(name)/MANIFEST)
 
 handoff_files = $(1).gds $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
-  $(1).func.sdc $(1).shift.sdc $(foreach edge,$(EDGES),$(1)_$(edge).pins)
+  $(1).func.sdc $(1).shift.sdc $(foreach edge,$(EDGES),$(1)_$(edge).pins) $(1)_spares.txt
 
 # COMMON FILES
 # $(1) is the name, $(2) the build folder and $(3) the module, whose
@@ -49,6 +49,10 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(3).%.sdc
 $(addprefix $(HANDOFF)/$(1)/$(1)_,$(addsuffix .pins,$(EDGES))) &: $(2)/final.def scripts/pin_order.py
 	mkdir -p $$(@D)
 	python3 scripts/pin_order.py $(2)/final.def --name $(1) --out $$(@D) --by "$(COMMITTED_BY)" > /dev/null
+
+$(HANDOFF)/$(1)/$(1)_spares.txt: $(2)/final.def scripts/spare_list.py
+	mkdir -p $$(@D)
+	python3 scripts/spare_list.py $(2)/final.def --name $(1) --out $$(@D) --by "$(COMMITTED_BY)" > /dev/null
 
 $(HANDOFF)/$(1)/MANIFEST: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) FORCE
 	cd $$(@D) && { \
@@ -101,15 +105,16 @@ endef
 $(foreach name,$(HANDOFF_TOPS),$(eval $(call handoff_top,$(name))))
 
 # COMMITTED VIEWS
-# The abstracts and pin orders stand in views/NAME, where the rebuilt check of
+# The abstracts, pin orders and spare lists stand in views/NAME, where the rebuilt check of
 # sign-off holds them to the hand-off. This rebuilds the hand-off, copies
 # them and commits views/ alone.
 views-commit: handoff
 	$(foreach name,$(HANDOFF_NAMES),mkdir -p $(VIEWS)/$(name) && \
-	  cp $(HANDOFF)/$(name)/$(name).lef $(HANDOFF)/$(name)/$(name)_*.pins $(VIEWS)/$(name)/ &&) true
+	  cp $(HANDOFF)/$(name)/$(name).lef $(HANDOFF)/$(name)/$(name)_*.pins \
+	    $(HANDOFF)/$(name)/$(name)_spares.txt $(VIEWS)/$(name)/ &&) true
 	git add -- $(addprefix $(VIEWS)/,$(HANDOFF_NAMES))
 	git diff --cached --quiet -- $(VIEWS) || git commit -q \
-	  -m "Commit the abstracts and pin orders of $(strip $(HANDOFF_NAMES)) as handed off from commit $(COMMIT), so that sign-off holds the views to these layouts" \
+	  -m "Commit the abstracts, pin orders and spare lists of $(strip $(HANDOFF_NAMES)) as handed off from commit $(COMMIT), so that sign-off holds the views to these layouts" \
 	  -- $(addprefix $(VIEWS)/,$(HANDOFF_NAMES))
 
 # Sign-off's rebuilt check compares views/ with the hand-off, so a whole run

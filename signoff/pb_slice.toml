@@ -107,3 +107,7 @@ built = "build/handoff/pb_slice/pb_slice.lef"
 [[rebuilt]]
 committed = "views/pb_slice/pb_slice_*.pins"
 built = "build/handoff/pb_slice/pb_slice_*.pins"
+
+[[rebuilt]]
+committed = "views/pb_slice/pb_slice_spares.txt"
+built = "build/handoff/pb_slice/pb_slice_spares.txt"

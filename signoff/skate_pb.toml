@@ -93,3 +93,7 @@ built = "build/handoff/skate_pb/skate_pb.lef"
 [[rebuilt]]
 committed = "views/skate_pb/skate_pb_*.pins"
 built = "build/handoff/skate_pb/skate_pb_*.pins"
+
+[[rebuilt]]
+committed = "views/skate_pb/skate_pb_spares.txt"
+built = "build/handoff/skate_pb/skate_pb_spares.txt"

@@ -108,3 +108,7 @@ built = "build/handoff/skate_pb_revb/skate_pb_revb.lef"
 [[rebuilt]]
 committed = "views/skate_pb_revb/skate_pb_revb_*.pins"
 built = "build/handoff/skate_pb_revb/skate_pb_revb_*.pins"
+
+[[rebuilt]]
+committed = "views/skate_pb_revb/skate_pb_revb_spares.txt"
+built = "build/handoff/skate_pb_revb/skate_pb_revb_spares.txt"
