@@ -37,11 +37,14 @@ NAME.func.sdc,           the constraints of each mode, as sign-off reads them
 NAME.shift.sdc
 NAME_north.pins (and     the pins of each edge in order along it, with
 east, south, west)       direction, layer and position
+NAME_spares.txt          the spare cells: group, instance, master, lower left
+                         corner (um) and orientation
 MANIFEST                 the SHA-256 of every file and the commit of the
                          checkout (``sha256sum -c MANIFEST`` checks it)
 ======================== ======================================================
 
-The abstracts and pin orders are also committed, in ``views/NAME``.
+The abstracts, pin orders and spare lists are also committed, in
+``views/NAME``.
 Sign-off's rebuilt check holds them to the hand-off, and ``make
 views-commit`` rebuilds the hand-off and commits them again after a layout
 changes.
@@ -350,6 +353,40 @@ What they leave out:
 - The constraints source the sign-off command's ``sdc.tcl`` for
   ``at_mean_arrival``. A chip flow without it sets the same budgets against
   the block's mean clock arrival from the table above.
+
+Spare cells
+-----------
+
+Every level holds groups of spare cells in its base layers, so that a late
+fix can be made in metal alone (the floorplan notes, Spare cells). A group
+is one fixed row of 15 cells (two NAND2, two NOR2, two inverters, AOI22,
+OAI22, AO22, XOR2, BUFx2, BUFx4, the HB2 delay cell, a flop and a flop with
+asynchronous set and reset) and two tie cells. Every input is tied by the
+group's own tie cells and every output is open, so an unused spare only
+leaks. ``NAME_spares.txt`` lists them.
+
+============= ====== ===== ===========================================
+Level         Groups Cells Farthest placed cell from a group
+============= ====== ===== ===========================================
+``pb_slice``  10     170   30.5 um
+``skate_pb``  56     952   37.8 um, in both revisions
+============= ====== ===== ===========================================
+
+A later change uses them as follows.
+
+- Write the change as a script of calls to ``spare_chain``, which puts the
+  nearest free spares of the given kinds in series ahead of some loads of
+  one net (``flow/spares/trial_pb_slice.tcl`` is an example). A spare is
+  free while its output is open. Other rewiring uses the same odb calls.
+- ``make metal-eco ECO_LEVEL=NAME ECO_CHANGE=SCRIPT`` wires the change into
+  a copy of the routed database, routes only the changed nets and the tie
+  nets that lost a load, and writes ``build/metal_eco/NAME``. It stops if a
+  cell was added, removed or moved.
+- ``make metal-eco-signoff ECO_LEVEL=NAME`` runs sign-off's frozen check
+  with the base layers held, equivalence and timing on the result.
+- A functional change is synthesized from the new RTL first, and its
+  changed cones are mapped onto spares by hand. The spare flops take a new
+  clock from the nearest leaf of the tree, which the change must time.
 
 Open items
 ----------

@@ -1,10 +1,14 @@
 include = "signoff/pb_slice.limits.toml"
 design = "designs/pb_slice.json"
 
+# The routed layout; a metal-only trial names its own (-D layout=...).
+[vars]
+layout = "build/pb_slice/final"
+
 [files]
 synth = "build/pb_slice/synth.v"
-def = "build/pb_slice/final.def"
-gds = "build/pb_slice/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MODES
 [[mode]]

@@ -2,10 +2,14 @@ include = "signoff/skate_pb.limits.toml"
 design = "designs/skate_pb.json"
 patience = 3
 
+# The routed layout; a metal-only trial names its own (-D layout=...).
+[vars]
+layout = "build/skate_pb/final"
+
 [files]
 synth = "build/skate_pb/synth.v"
-def = "build/skate_pb/final.def"
-gds = "build/skate_pb/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MODES
 [[mode]]
