@@ -134,6 +134,58 @@ set_case_analysis 0 [get_ports scan_en]
 # but timed in full it ended at -21.6 ps and was taken back, so every cell
 # may be sized.
 repair_timing -setup -skip_buffer_removal
+
+# SETUP AT THE INPUTS
+# An input's setup counts from its reference register's late arrival. With
+# both corners in one session the constraints take the register whose larger
+# gap from the mean is least. On the first revision with spare cells that
+# register arrived at 499.9 ps at the slow corner, and the one that sign-off
+# takes at that corner alone at 509.4 ps in this timer, so the ingress inputs
+# met setup here and missed it by 5.9 to 9.4 ps in sign-off. The inputs timed
+# from clk are therefore repaired for setup against whichever of each side's
+# register nearest the top's mean and the flat check's pick arrives latest at
+# the slow corner, with the budgets of the constraints' own lines.
+source flow/skate_pb/port_reference.tcl
+set late_candidates [dict values [side_references clk slow]]
+lappend late_candidates [lindex [flat_reference clk slow $slice_build/clock_means.txt] 0]
+set latest {}
+foreach pin $late_candidates {
+  set late [lindex [rise_arrival $pin clk slow] 1]
+  if {$latest eq "" || $late > [lindex $latest 0]} {
+    set latest [list $late $pin]
+  }
+}
+set input_budgets {}
+set file [open constraints/skate_pb.func.sdc]
+foreach line [split [read $file] \n] {
+  if {[regexp {^set_input_delay \{\*\}\$core_edge -max (\S+) (.+)$} $line -> delay ports]} {
+    lappend input_budgets $delay [uplevel #0 [list subst $ports]]
+  }
+}
+close $file
+if {![llength $input_budgets]} {
+  error "no input budget of clk found in the constraints"
+}
+set budget_ports [concat {*}[dict values $input_budgets]]
+puts "input setup: [llength $budget_ports] inputs against [get_full_name [lindex $latest 1]] (late [format %.1f [lindex $latest 0]] ps)"
+
+# The input budgets stay at that register through the hold passes below, so
+# that those passes, which keep setup as they find it, do not spend the
+# slack that this repair wins, and the inputs are repaired for setup once
+# more after them.
+foreach {delay ports} $input_budgets {
+  set_input_delay $delay -clock clk -max -reference_pin [lindex $latest 1] $ports
+}
+proc repair_input_setup {stage} {
+  global budget_ports
+  with_output_to_variable text {report_checks -path_delay max -from $budget_ports -format end -scene slow}
+  puts "input setup $stage, before: $text"
+  repair_timing -setup -skip_buffer_removal
+  with_output_to_variable text {report_checks -path_delay max -from $budget_ports -format end -scene slow}
+  puts "input setup $stage, after: $text"
+}
+repair_input_setup "after the setup repair"
+
 repair_hold -hold_margin 4 {*}[hold_misses_only]
 set_case_analysis 1 [get_ports scan_en]
 repair_hold -hold_margin 4 {*}[hold_misses_only]
@@ -148,7 +200,6 @@ set_case_analysis 0 [get_ports scan_en]
 # constraints' own reference again. This reading is about 6 ps below the flat
 # one on the outputs of the first revision's slices 1 and 5 (run record
 # "Release 1.0.1"), so the margin of 4 ps leaves them near 10 ps flat.
-source flow/skate_pb/port_reference.tcl
 set references [side_references clk fast]
 set cluster_out [get_ports -filter "direction == output" {c?_*}]
 foreach slice [get_cells -filter "ref_name == pb_slice" *] {
@@ -201,6 +252,10 @@ repair_hold -hold_margin 4 {*}[hold_misses_only]
 with_output_to_variable text {report_checks -path_delay min -from $clk_inputs -format end -scene fast}
 puts "inputs after: $text"
 set_input_delay {*}$core_edge -min 0 $clk_inputs
+repair_input_setup "after the hold repair"
+foreach {delay ports} $input_budgets {
+  set_input_delay {*}$core_edge -max $delay $ports
+}
 
 # Only new and resized cells may move.
 set held {}
