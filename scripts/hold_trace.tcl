@@ -272,7 +272,13 @@ set_case_analysis 0 [get_ports scan_en]
 # Early and late arrival of the rising clock edge at every register clock
 # pin, clock gate and slice clock pin, so that a path's clock terms split into the skew of
 # the two registers' mean arrivals and the early-to-late spread.
-set clock_pins [get_pins -of_objects [all_registers -cells] -filter "is_clock"]
+# The spare flops' clock pins are tied, so they have no arrival.
+set clock_pins {}
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
+  if {![string match spare_g* [get_full_name $pin]]} {
+    lappend clock_pins $pin
+  }
+}
 foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
   lappend clock_pins [get_pins "[get_full_name $gate]/CLK"]
 }
