@@ -203,7 +203,7 @@ doc/images/pb_slice_place.png: $(SLICE)/place.odb flow/pb_slice/image.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -no_splash -exit flow/pb_slice/image.tcl > $(SLICE)/logs/image.log 2>&1
 
-doc/images/pb_slice_route.png: $(SLICE)/final.def flow/pb_slice/image_route.tcl
+doc/images/pb_slice_route.png: $(SLICE)/final.def flow/pb_slice/image_route.tcl flow/spares/markers.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -no_splash -exit flow/pb_slice/image_route.tcl > $(SLICE)/logs/image_route.log 2>&1
 
 # TOP SYNTHESIS

@@ -124,7 +124,7 @@ image-top: doc/images/skate_pb_place.png doc/images/skate_pb_route.png
 doc/images/skate_pb_place.png: $(TOP)/place.odb flow/skate_pb/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -no_splash -exit flow/skate_pb/image.tcl > $(TOP)/logs/image.log 2>&1
 
-doc/images/skate_pb_route.png: $(TOP)/final.def flow/skate_pb/image_route.tcl
+doc/images/skate_pb_route.png: $(TOP)/final.def flow/skate_pb/image_route.tcl flow/spares/markers.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE=$@ openroad -no_splash -exit flow/skate_pb/image_route.tcl > $(TOP)/logs/image_route.log 2>&1
 
 # FLOORPLAN, SCAN AND SPARE CHECK
