@@ -6,10 +6,28 @@ set block [ord::get_db_block]
 # CONSTRAINTS
 # An SDC name that matches nothing is only a warning here, so the Makefile
 # fails on it from the log.
+# The spare flops' clock pins are tied by design, so a list of unclocked
+# pins that holds nothing else is left out of the gaps.
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks > $out/reports/check_setup.txt
-if {[file size $out/reports/check_setup.txt] > 0} {
+set file [open $out/reports/check_setup.txt]
+set gaps {}
+set spare_clocks 0
+set in_unclocked 0
+foreach line [split [string trimright [read $file]] \n] {
+  if {[regexp {^Warning: There are \d+ unclocked register/latch pins\.$} $line]} {
+    set in_unclocked 1
+  } elseif {$in_unclocked && [regexp {^  spare_g\d+_flop(_rst)?/CLK$} $line]} {
+    incr spare_clocks
+  } else {
+    set in_unclocked 0
+    lappend gaps $line
+  }
+}
+close $file
+if {[llength $gaps] > 0} {
   error "constraints leave gaps, see $out/reports/check_setup.txt"
 }
+puts "check_setup: no gaps but the $spare_clocks tied clock pins of the spare flops"
 
 # MACROS
 set die [$block getDieArea]
