@@ -145,11 +145,15 @@ endif
 
 # SIGN-OFF
 # The whole run of the top. The slice's own whole run must have passed on the
-# same GDS and RTL, which the levels check reads from its report.
+# same GDS and RTL, which the levels check reads from its report. It runs on
+# eleven pinned cores, since its design rule check, which works window by
+# window, is most of the run; the other four stay free for checks beside it.
+TOP_SIGNOFF_CPUS ?= 0-10
+TOP_SIGNOFF_THREADS := 11
 .PHONY: signoff-top
 ifeq ($(REVISION),a)
 signoff-top: $(TOP)/final.gds $(TOP)/final.def $(TOP)/synth.v
-	$(PIN) $(SIGNOFF) run signoff/skate_pb.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skate_pb
+	taskset -c $(TOP_SIGNOFF_CPUS) $(SIGNOFF) run signoff/skate_pb.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skate_pb
 endif
 
 # SECOND REVISION
@@ -227,5 +231,5 @@ check-top: $(REVB)/place.odb
 	  > $(REVB)/logs/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(REVB)/logs/check_bad_case.log
 
 signoff-top: $(REVB)/final.gds $(REVB)/final.def
-	$(PIN) $(SIGNOFF) run signoff/skate_pb_revb.toml -j 6 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skate_pb_revb
+	taskset -c $(TOP_SIGNOFF_CPUS) $(SIGNOFF) run signoff/skate_pb_revb.toml -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/skate_pb_revb
 endif
