@@ -17,13 +17,33 @@ import sys
 from cell_counts import def_components
 
 # REPAIR CALLS
-# The repair_timing calls of each stage script, in order, with the mode in
-# which each one runs. A stage log must show exactly this many calls.
-STAGE_CALLS = {
-    "clock": ["setup func", "hold func", "hold shift"],
-    "grt": ["setup func", "hold func", "hold shift"],
-    "eco": ["setup func", "hold func", "hold shift", "hold func (cluster outputs)", "hold func (inputs)"],
+# The repair_timing calls of each stage script, in order, found in its log by
+# the lines that the stage scripts print around them and by the repairer's
+# own messages: a hold repair opens with RSZ-0046 or RSZ-0033, and every
+# hold buffer counts in an RSZ-0032 line. A setup repair may run a hold
+# repair of its own inside it, so the hold calls of a segment are its last
+# hold openings, and everything before them belongs to the segment's setup
+# call. Each segment: the line that opens it (None: the log's start), the
+# line that closes it (None: the log's end), its setup call or None, and its
+# hold calls.
+SEGMENTS = {
+    "clock": [(None, None, "setup func", ["hold func", "hold shift"])],
+    "grt": [(None, None, "setup func", ["hold func", "hold shift"])],
+    "eco": [
+        (None, "input setup: ", "setup func", []),
+        ("input setup after the setup repair, before:", "input setup after the setup repair, after:",
+         "input setup", []),
+        ("input setup after the setup repair, after:", "cluster outputs before:", None, ["hold func", "hold shift"]),
+        ("cluster outputs before:", "cluster outputs after:", None, ["hold func (cluster outputs)"]),
+        ("inputs before:", "inputs after:", None, ["hold func (inputs)"]),
+        ("input setup after the hold repair, before:", "input setup after the hold repair, after:",
+         "input setup (after hold)", []),
+    ],
 }
+STAGE_CALLS = {stage: [call for _, _, setup, holds in segments for call in ([setup] if setup else []) + holds]
+               for stage, segments in SEGMENTS.items()}
+# Hold buffers that a stage's DEF adds beyond those its log counts.
+UNLOGGED = "not counted in the log"
 STAGES = ["clock", "grt", "eco"]
 HOLD_NAME = re.compile(r"^hold(\d+)$")
 MARGIN = {"clock": 8.0, "grt": 2.0, "eco": 4.0}
@@ -245,34 +265,65 @@ def stage_names(build, stage):
 
 
 def repair_calls(build, stage):
-    """Hold buffers inserted by each repair_timing call of a stage's log."""
+    """Hold buffers inserted by each repair call of a stage's log, in the
+    order of STAGE_CALLS."""
     path = os.path.join(build, "logs", f"{stage}.log")
-    calls = []
-    inserted = 0
     with open(path) as handle:
-        for line in handle:
-            found = re.search(r"RSZ-0032\] Inserted (\d+) hold buffers", line)
-            if found:
-                inserted += int(found.group(1))
-            if re.search(r"LPN-0001\] repair_timing:", line):
-                calls.append(inserted)
-                inserted = 0
-    if inserted:
-        raise ValueError(f"{path}: hold buffers inserted after the last repair call")
-    if len(calls) != len(STAGE_CALLS[stage]):
-        raise ValueError(f"{path}: {len(calls)} repair calls, the stage script makes {len(STAGE_CALLS[stage])}")
-    return calls
+        lines = handle.read().split("\n")
+    hold_open = re.compile(r"RSZ-00(46|33)\]")
+    inserted = re.compile(r"RSZ-0032\] Inserted (\d+) hold buffers")
+    markers = {marker for opening, closing, _, _ in SEGMENTS[stage] for marker in (opening, closing) if marker}
+    where = {}
+    for number, line in enumerate(lines):
+        for marker in markers:
+            if line.startswith(marker):
+                if marker in where:
+                    raise ValueError(f"{path}: the line '{marker}' stands twice")
+                where[marker] = number
+    missing = markers - set(where)
+    if missing:
+        raise ValueError(f"{path}: no line '{sorted(missing)[0]}'")
+    counts = []
+    covered = set()
+    for opening, closing, setup, holds in SEGMENTS[stage]:
+        first = where[opening] + 1 if opening else 0
+        last = where[closing] if closing else len(lines)
+        if first > last:
+            raise ValueError(f"{path}: '{opening}' stands after '{closing}'")
+        openings = [number for number in range(first, last) if hold_open.search(lines[number])]
+        if len(openings) < len(holds) or (setup is None and len(openings) != len(holds)):
+            raise ValueError(f"{path}: {len(openings)} hold repairs between '{opening}' and '{closing}', "
+                             f"the stage script makes {len(holds)}")
+        bounds = [first] + openings[len(openings) - len(holds):] + [last]
+        if setup is None:
+            bounds = bounds[1:]
+            if any(inserted.search(lines[number]) for number in range(first, bounds[0])):
+                raise ValueError(f"{path}: hold buffers inserted after '{opening}' ahead of its first hold repair")
+        for start, end in zip(bounds, bounds[1:]):
+            counts.append(sum(int(found.group(1)) for number in range(start, end)
+                              for found in [inserted.search(lines[number])] if found))
+        covered.update(range(first, last))
+    stray = [number for number, line in enumerate(lines) if inserted.search(line) and number not in covered]
+    if stray:
+        raise ValueError(f"{path}: hold buffers inserted outside every repair call, line {stray[0] + 1}")
+    if len(counts) != len(STAGE_CALLS[stage]):
+        raise ValueError(f"{path}: {len(counts)} repair calls, the stage script makes {len(STAGE_CALLS[stage])}")
+    return counts
 
 
-def assign_passes(build):
-    """Each hold buffer of the final layout: (stage, call)."""
+def assign_passes(build, notes):
+    """Each hold buffer of the final layout: (stage, call). Within a stage,
+    the new hold buffers take the calls in the order of their numbered names
+    and the counts of the log. Where the DEF adds more than the log counts,
+    the last of them by name stand as UNLOGGED, and a note says so; fewer
+    fails."""
     passes = {}
     seen = set()
     for stage in STAGES:
         names = stage_names(build, stage) - seen
         seen |= names
         calls = repair_calls(build, stage)
-        if sum(calls) != len(names):
+        if sum(calls) > len(names):
             raise ValueError(f"{stage}: the log inserts {sum(calls)} hold buffers, the DEF adds {len(names)}")
         ordered = sorted(names, key=lambda name: int(HOLD_NAME.match(name).group(1)))
         at = 0
@@ -280,6 +331,12 @@ def assign_passes(build):
             for name in ordered[at:at + count]:
                 passes[name] = (stage, call)
             at += count
+        for name in ordered[at:]:
+            passes[name] = (stage, UNLOGGED)
+        if at < len(ordered):
+            notes.append(f"{stage}: the DEF adds {len(ordered)} hold buffers, the log counts {at}; the last "
+                         f"{len(ordered) - at} by name stand as '{UNLOGGED}', so up to that many of each call "
+                         f"may stand under an earlier call")
     return passes
 
 
@@ -375,7 +432,8 @@ def main():
     args = parser.parse_args()
 
     chains = read_chains(os.path.join(args.final, "chains.tsv"))
-    passes = assign_passes(args.build)
+    notes = []
+    passes = assign_passes(args.build, notes)
     missing = set(chains) - set(passes)
     if missing:
         raise ValueError(f"{len(missing)} hold buffers of the final layout stand in no stage, e.g. {sorted(missing)[:3]}")
@@ -419,6 +477,7 @@ def main():
     out = []
     total = len(rows)
     out.append(f"hold buffers {total}")
+    out.extend(f"note: {note}" for note in notes)
     out.append("")
     out.append("by repair call")
     for (stage, call), count in sorted(collections.Counter((r["stage"], r["call"]) for r in rows).items(),
