@@ -8,18 +8,18 @@ pb_slice,bench_gather_solo_pct,100
 pb_slice,bench_write_pct,100
 pb_slice,bench_write_short_pct,100
 pb_slice,bench_write_single_pct,100
-pb_slice,cell_area_um2,3266.71
+pb_slice,cell_area_um2,3351.36
 pb_slice,core_area_um2,17567.7
 pb_slice,die_area_um2,18172.7
 pb_slice,excepted_endpoints,0
 pb_slice,exceptions,2
-pb_slice,hold_slack_ns,0.012757
+pb_slice,hold_slack_ns,0.010475
 pb_slice,period_ns,0.943
-pb_slice,power_mw,47.239
-pb_slice,setup_slack_ns,0.0165
+pb_slice,power_mw,47.2716
+pb_slice,setup_slack_ns,0.013948
 pb_slice,synth_cells,14590
 pb_slice,timed_endpoints,24244
-pb_slice,wire_length_um,225248
+pb_slice,wire_length_um,229055
 skate_pb,bench_cycles,6371
 skate_pb,bench_gather_one_slice_min_pct,100
 skate_pb,bench_gather_pct,97.2
@@ -29,19 +29,19 @@ skate_pb,bench_gather_solo_pct,100
 skate_pb,bench_write_pct,100
 skate_pb,bench_write_short_pct,100
 skate_pb,bench_write_single_pct,100
-skate_pb,cell_area_um2,9054.08
+skate_pb,cell_area_um2,9496.27
 skate_pb,core_area_um2,249930
 skate_pb,die_area_um2,251162
 skate_pb,excepted_endpoints,708
 skate_pb,exceptions,18
-skate_pb,hold_slack_ns,0.002813
+skate_pb,hold_slack_ns,0.006441
 skate_pb,max_delays_ns,3.443
 skate_pb,period_ns,0.943
-skate_pb,power_mw,410.073
-skate_pb,setup_slack_ns,0.007352
-skate_pb,synth_cells,32029
+skate_pb,power_mw,410.556
+skate_pb,setup_slack_ns,0.002776
+skate_pb,synth_cells,32064
 skate_pb,timed_endpoints,61275
-skate_pb,wire_length_um,2.28329e+06
+skate_pb,wire_length_um,2.26819e+06
 skate_pb_revb,bench_cycles,6371
 skate_pb_revb,bench_gather_one_slice_min_pct,100
 skate_pb_revb,bench_gather_pct,97.2
@@ -51,16 +51,16 @@ skate_pb_revb,bench_gather_solo_pct,100
 skate_pb_revb,bench_write_pct,100
 skate_pb_revb,bench_write_short_pct,100
 skate_pb_revb,bench_write_single_pct,100
-skate_pb_revb,cell_area_um2,9130.07
+skate_pb_revb,cell_area_um2,9145.25
 skate_pb_revb,core_area_um2,237411
 skate_pb_revb,die_area_um2,238604
 skate_pb_revb,excepted_endpoints,708
 skate_pb_revb,exceptions,18
-skate_pb_revb,hold_slack_ns,0.004636
+skate_pb_revb,hold_slack_ns,0.005927
 skate_pb_revb,max_delays_ns,3.443
 skate_pb_revb,period_ns,0.943
-skate_pb_revb,power_mw,409.426
-skate_pb_revb,setup_slack_ns,0.003184
-skate_pb_revb,synth_cells,32029
+skate_pb_revb,power_mw,409.651
+skate_pb_revb,setup_slack_ns,0.00354
+skate_pb_revb,synth_cells,32064
 skate_pb_revb,timed_endpoints,61275
-skate_pb_revb,wire_length_um,2.23163e+06
+skate_pb_revb,wire_length_um,2.27033e+06
