@@ -92,3 +92,6 @@ skate_pb_revb_slack_5,skate_pb_revb,sign-off slack only,3.5,0.0,5.9,,,,release_1
 pb_slice_metal_trial_1,pb_slice,metal-only trial,13.9,0.0,10.5,,0,,release_1_2.rst
 skate_pb_metal_trial_1,skate_pb,metal-only trial,2.8,0.0,6.4,,0,,release_1_2.rst
 skate_pb_revb_figures_5,skate_pb_revb,sign-off placement power routing only,,,,,,9145.2,release_1_2.rst
+pb_slice_signoff_10,pb_slice,sign-off,13.9,0.0,10.5,0,0,3351.4,release_1_2.rst
+skate_pb_signoff_6,skate_pb,sign-off,2.8,0.0,6.4,0,0,9496.3,release_1_2.rst
+skate_pb_revb_signoff_5,skate_pb_revb,sign-off,3.5,0.0,5.9,0,0,9145.2,release_1_2.rst
