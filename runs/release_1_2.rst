@@ -8,8 +8,8 @@ without touching the base layers. The RTL, the locked testbench, the
 constraints, the locked limits, the derates, the port budgets and the repair
 margins are unchanged. The layouts are those of commit 11cf8d7, which no
 later commit changed; the recording run started at 0b5a900 and its figures
-were committed alone at 1801d55, and the release run is made on a fresh
-clone of 1801d55.
+were committed alone at 1801d55, and the release run ran on a fresh clone
+of 1801d55.
 
 Plan
 ----
@@ -314,8 +314,8 @@ Run                              Time         Windows        Result
 ================================ ============ ============== ================
 First revision, ``--seed 2``     10,412 s     510 more       PASS, 3 of 3
 Second revision, ``--seed 2``    10,146 s     486 more       PASS, 3 of 3
-First revision, ``--seed 3``     not finished 510 more       running
-Second revision, ``--seed 3``    not run      486 more       not run
+First revision, ``--seed 3``     5,750 s      510 more       PASS, 3 of 3
+Second revision, ``--seed 3``    not finished 486 more       not finished
 ================================ ============ ============== ================
 
 Release run
@@ -337,18 +337,80 @@ draws' window files and old build folders were removed (71 GB free), and
 the whole release run was started again on a new fresh clone of 1801d55.
 
 The first revision's ``--seed 3`` draw, which ran beside the first release
-run, stopped with it and was started again beside the second.
+run, stopped with it and ran again in full beside the second (four cores);
+the second revision's ``--seed 3`` draw started after it and had not
+finished when this record was written. No finished draw reported a judged
+marker.
 
-The second release run had not finished when this record was written, so
-release 1.2 is not named yet and release 1.1 stays signed off.
+The second release run, on a new fresh clone of 1801d55 with an empty build
+folder and an empty HOME, built every layout from the committed files and
+ran sign-off with the release bars on each level, then the own checks of
+both revisions.
+
+====================================== ============== ======================================
+Step                                   Time           Result
+====================================== ============== ======================================
+``make signoff RELEASE=1``, whole      8,345 s        PASS for every sign-off run and own
+                                                      check, exit 0
+Slice: flow and sign-off               about 805 s    SIGNOFF PASS
+First revision: flow and sign-off      about 3,718 s  SIGNOFF PASS
+Second revision: flow and sign-off     about 3,192 s  SIGNOFF PASS
+Own checks of both revisions           about 630 s    PASS
+====================================== ============== ======================================
+
+The step times are read from the times at which each step wrote its report.
+The release clone's final DEFs of the slice and both revisions compared
+equal to the working build's, every sign-off figure of the three levels
+equalled the recording run's but the simulation time, and every flat
+figure of the own checks equalled the recording run's, so the worst paths
+and flat figures above stand for this run too.
+
+Verdicts::
+
+   SIGNOFF PASS pb_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS skate_pb: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS skate_pb_revb: 32 passed; not applicable: antenna, faults
+   PASS  lock         3 of 3 items passed, 0 s                  (each level)
+   PASS  rebuilt      6 of 6 items passed, 0 s                  (each level)
+   PASS  record       23 of 23 items passed, 0 s                (pb_slice)
+   PASS  record       24 of 24 items passed, 0 s                (skate_pb, skate_pb_revb)
+   PASS  drc          3 of 3 items passed, 673 s                (pb_slice)
+   PASS  drc          3 of 3 items passed, 3119 s               (skate_pb, 510 windows)
+   PASS  drc          3 of 3 items passed, 2851 s               (skate_pb_revb, 486 windows)
+   PASS  frozen       3 of 3 items passed, 355 s                (skate_pb_revb)
+   PASS  gatesim      24 of 24 items passed                     (each level)
+   PASS  mutants      2 of 2 items passed, 735 s / 857 s / 902 s
+   scan flush pb_slice: PASS        scan flush skate_pb: PASS   (each revision)
+   reset from X pb_slice: PASS      reset from X skate_pb: PASS (each revision)
+   clock figures skate_pb: PASS                                 (each revision)
+   cell mix: PASS                                               (each revision)
+   make signoff: PASS (every sign-off run and own check)
+
+The layout pictures of the slice and the top in ``doc/images`` were drawn,
+with the spare groups marked, from the working build's final DEFs of
+11cf8d7, which equal the release clone's; they were not drawn again from
+the clone.
+
+Verdict
+-------
+
+Release 1.2 is commit 1801d55 for its layouts and sign-off inputs: the
+whole release run passed on all three levels with every own check of both
+revisions; every level holds its planned spares within 40 um of each placed
+cell; the trial's frozen check, holding the base layers, passed on the
+slice and on the first revision's top; and the top holds 2,536 hold buffers
+in the first revision and 3,698 in the second, against the aim of at most
+6,600 each.
 
 Open
 ----
 
-- The second release run on a fresh clone of 1801d55, and top DRC with
-  ``--seed 3`` on both revisions.
+- Top DRC with ``--seed 3`` on the second revision had not finished when
+  this record was written.
 - The slice's own clock tree reads 172.5 ps against the plan's 150 ps
   (166.8 ps in release 1.1; pending row aim-slice-tree).
 - Setup slack fell against release 1.1 by 2.6 ps on the slice and by
   4.6 ps on the first revision's top; the first revision's cell area rose
   4.9%, most of it from a last sizing step of its clock-tree stage.
+- ``make hold-trace`` lists 7 hold buffers of the first revision's
+  clock-tree stage apart, since its log does not count them.

@@ -95,3 +95,6 @@ skate_pb_revb_figures_5,skate_pb_revb,sign-off placement power routing only,,,,,
 pb_slice_signoff_10,pb_slice,sign-off,13.9,0.0,10.5,0,0,3351.4,release_1_2.rst
 skate_pb_signoff_6,skate_pb,sign-off,2.8,0.0,6.4,0,0,9496.3,release_1_2.rst
 skate_pb_revb_signoff_5,skate_pb_revb,sign-off,3.5,0.0,5.9,0,0,9145.2,release_1_2.rst
+pb_slice_signoff_11,pb_slice,sign-off,13.9,0.0,10.5,0,0,3351.4,release_1_2.rst
+skate_pb_signoff_7,skate_pb,sign-off,2.8,0.0,6.4,0,0,9496.3,release_1_2.rst
+skate_pb_revb_signoff_6,skate_pb_revb,sign-off,3.5,0.0,5.9,0,0,9145.2,release_1_2.rst
