@@ -315,7 +315,7 @@ Run                              Time         Windows        Result
 First revision, ``--seed 2``     10,412 s     510 more       PASS, 3 of 3
 Second revision, ``--seed 2``    10,146 s     486 more       PASS, 3 of 3
 First revision, ``--seed 3``     5,750 s      510 more       PASS, 3 of 3
-Second revision, ``--seed 3``    not finished 486 more       not finished
+Second revision, ``--seed 3``    5,360 s      486 more       PASS, 3 of 3
 ================================ ============ ============== ================
 
 Release run
@@ -338,9 +338,8 @@ the whole release run was started again on a new fresh clone of 1801d55.
 
 The first revision's ``--seed 3`` draw, which ran beside the first release
 run, stopped with it and ran again in full beside the second (four cores);
-the second revision's ``--seed 3`` draw started after it and had not
-finished when this record was written. No finished draw reported a judged
-marker.
+the second revision's ``--seed 3`` draw ran after it (four cores) and
+passed. No draw reported a judged marker.
 
 The second release run, on a new fresh clone of 1801d55 with an empty build
 folder and an empty HOME, built every layout from the committed files and
@@ -405,8 +404,6 @@ in the first revision and 3,698 in the second, against the aim of at most
 Open
 ----
 
-- Top DRC with ``--seed 3`` on the second revision had not finished when
-  this record was written.
 - The slice's own clock tree reads 172.5 ps against the plan's 150 ps
   (166.8 ps in release 1.1; pending row aim-slice-tree).
 - Setup slack fell against release 1.1 by 2.6 ps on the slice and by
