@@ -178,12 +178,17 @@ Offset  Name             Acc  Reset   Fields
 0x03C   FREE_COUNT7      RO   256     [8:0] free count of slice 7
 ======= ================ ==== ======= =========================================
 
-Unused bits read 0. The four counters live in the ``clk`` domain, wrap at
-65,536 and are cleared by ``rst_n`` only. FREE_COUNT and the counters are read
-from a snapshot that the ``clk`` side refreshes at least every 64 ``clk``
-cycles plus 8 ``hclk`` cycles. STATUS[0] is 1 from a write to ENABLE or a
-threshold until the ``clk`` side has taken the new values. Software that needs
-a write in force polls it to 0.
+Unused bits read 0. The four counters live in the ``clk`` domain and are
+cleared by ``rst_n`` only. DROPS stops at 65,535 (0xFFFF) and holds there until
+``rst_n`` clears it, while FRAME_ERRORS, DOUBLE_FREES and DISCARDS wrap at
+65,536. DROPS is the one counter that can advance in every cycle at line rate.
+A stream of dropped single-beat packets wraps a 16-bit count in about 62 us,
+so a wrap between two reads would hide a burst of drops.
+
+FREE_COUNT and the counters are read from a snapshot that the ``clk`` side
+refreshes at least every 64 ``clk`` cycles plus 8 ``hclk`` cycles. STATUS[0]
+is 1 from a write to ENABLE or a threshold until the ``clk`` side has taken the
+new values. Software that needs a write in force polls it to 0.
 
 The free count of a slice is the number of its chunks that hold no packet data
 and are not yet chosen for a chunk: 256 after ``rst_n``, one less when the
@@ -367,3 +372,12 @@ cycles after ``rst_n`` rises, and ``hreadyout`` is high with
 no transfer taken during ``hresetn``. ``desc_valid``, every response and beat
 valid are low during ``rst_n``. A transfer accepted in the cycles before a
 reset takes effect is lost with the block's contents.
+
+Layouts
+-------
+
+This page describes the layouts with the first metal-only change, the
+levels skate_pb_eco1 and skate_pb_revb_eco1 of release 1.3. The base
+layouts of both revisions (skate_pb and skate_pb_revb, release 1.2) differ
+in one point only: their DROPS wraps at 65,536 like the other counters.
+Ports, pins, registers and every other behaviour are the same in all four.
