@@ -233,6 +233,63 @@ gather_credit_after_reset        ``test=reset_core``,   In two rounds the block 
                                                         one at a time.
 ================================ ====================== ==============================================
 
+DROPS saturation (first metal-only change)
+------------------------------------------
+
+With the first metal-only change DROPS stops at 65,535 and holds there until
+``rst_n`` clears it, while FRAME_ERRORS, DOUBLE_FREES and DISCARDS still wrap
+(Skate-PB interface, Registers). The bench in ``tb/`` stays as it is. The
+change is a patch, ``eco/eco1_tb.patch``, which the build applies to copies of
+the bench, so the phase below runs only on the patched copies. In them the
+model counts drops up to 65,535 and no further.
+
+The phase is the last one of ``+test=registers +seed=7``. That run already
+reads the counters over AHB, and it ends with the default settings and an
+empty buffer, so the model is exact and a core reset at its end disturbs no
+other phase. It was also the shortest run, so the extended run stays close to
+the longest one (``+test=single``, 56,968 cycles) instead of doubling it.
+
+Checked at the ports:
+
+- With slice 5 disabled, single-beat packets (SOP and EOP, 1 byte) for
+  cluster 5 are sent back to back until 65,535 drops have been counted. The
+  65,532 beats after the run's earlier drops were taken in 65,533 cycles.
+- After the snapshot wait, DROPS reads exactly 0xFFFF, and the other counters
+  and every FREE_COUNT match the model.
+- An admitted 200-byte packet, 300 more drops, a beat outside a packet and a
+  packet closed by a framing error follow. Once the buffer has drained, DROPS
+  reads 0xFFFF again while FRAME_ERRORS and DISCARDS have each counted one.
+- After ``rst_n`` alone (8 cycles) and the snapshot wait, all four counters
+  read 0.
+
+With the patched bench on the base RTL, this run failed at the read past the
+limit and the other eleven passed (sign-off bench check):
+
+.. code-block:: text
+
+   65532 drops in 65533 cycles
+   [64563000] %Error: pb_model.sv:38: Assertion failed in pb_model_pkg.fail: BENCH FAIL DROPS past its limit: DROPS reads 299, expected 65535
+
+With the RTL patch applied as well, all twelve runs ended with BENCH PASS,
+and sign-off's bench check on skate_pb_eco1 passed them on the final RTL
+patch (16 of 16 items).
+The RTL simulation of all runs together took 12.6 s, against 10.3 s for the
+base bench on the base RTL.
+
+=============================== ============ ===============================
+``+test=registers +seed=7``     Base bench   Patched bench on patched RTL
+=============================== ============ ===============================
+cycles                          2,176        68,683
+simulated time                  2.05 us      64.8 us
+RTL wall time                   0.12 s       3.6 s
+gate simulation, per start      0.8 s        24 s (estimate)
+=============================== ============ ===============================
+
+The gate simulation times are estimates at 2.7 us of simulated time per
+second, not runs. Eight starts (two netlists, four starts each) come to
+about 190 s for this run. The wrap of FRAME_ERRORS, DOUBLE_FREES and DISCARDS
+at 65,536 is still not checked, because each would take another 62 us.
+
 Readings of the specification
 -----------------------------
 
