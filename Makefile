@@ -172,9 +172,10 @@ signoff-slice: $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/synth.v
 	$(PIN) $(SIGNOFF) run signoff/pb_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pb_slice
 
 # WHOLE SIGN-OFF
-# The slice, then the top's first and second revisions, each after its own
-# layout and hand-off, one at a time, and then the own checks of both
-# revisions on the netlists and parasitics that those runs wrote. Every step
+# The slice, then the top's first and second revisions and the metal-only
+# change on each, each after its own layout and hand-off, one at a time, and
+# then the own checks of all four tops on the netlists and parasitics that
+# those runs wrote. Every step
 # runs even after a failing one; the target then names each failing step at
 # its end and exits non-zero. RECORD=1 writes each run's figures to
 # runs/signoff.csv, and RELEASE=1 applies the release bars, which compare the
@@ -185,7 +186,8 @@ ifneq ($(and $(RECORD),$(RELEASE)),)
 $(error RECORD=1 and RELEASE=1 need runs of their own: sign-off writes the record only in a run without --release)
 endif
 SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
-SIGNOFF_STEPS := signoff-slice signoff-top signoff-top:revb checks checks:revb
+SIGNOFF_STEPS := signoff-slice signoff-top signoff-top:revb signoff-top:eco1 signoff-top:revb_eco1 \
+  checks checks:revb checks:eco1 checks:revb_eco1
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -223,6 +225,7 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	@grep -h -E "^(cells|registers|area|worst slack)" $(TOP)/synth_results.txt || true
 
 -include flow/skate_pb/skate_pb.mk
+include eco/eco1.mk
 
 # CHECKS
 model:
@@ -230,6 +233,14 @@ model:
 
 lint:
 	$(LINT) --top skate_pb $(RTL)
+
+# SHARED SIGN-OFF SETTINGS
+# The base levels' configurations take their common part from an include of
+# their own; resolved, each must equal its state at release 1.2.
+.PHONY: check-configs
+check-configs:
+	python3 scripts/config_resolved.py signoff/skate_pb.toml signoff/skate_pb_revb.toml signoff/skate_pb_trial.toml \
+	  --against 1801d55
 
 # CONTINUOUS INTEGRATION
 # The benches and mutants of both levels, the slice's flow through placement
@@ -251,9 +262,11 @@ test: test-bench-slice test-bench-top test-flow
 test-bench-slice:
 	$(SIGNOFF) run signoff/pb_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/pb_slice
 
-test-bench-top:
+test-bench-top: eco1-sources
 	$(SIGNOFF) run signoff/skate_pb.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/skate_pb
 	$(SIGNOFF) run signoff/skate_pb_revb.toml --only lock,design -j 4 --out $(CI)/skate_pb_revb
+	$(SIGNOFF) run signoff/skate_pb_eco1.toml --only lock,design,bench -j 4 --out $(CI)/skate_pb_eco1
+	$(SIGNOFF) run signoff/skate_pb_revb_eco1.toml --only lock,design,bench -j 4 --out $(CI)/skate_pb_revb_eco1
 
 test-flow: check-place-slice $(TOP)/synth.v
 	mkdir -p $(CI)
