@@ -6,14 +6,24 @@ TOP_CPUS ?= 8-11
 # REVISIONS
 # REVISION=revb selects the second revision, whose outline gives up the east
 # strip (make final-top REVISION=revb). Its stages run in their own folder.
+# REVISION=eco1 and revb_eco1 select the first metal-only change on either
+# (eco/eco1.mk), whose layout starts from its base's routed database.
 REVISION ?= a
 REVB := $(BUILD)/skate_pb_revb
 ifeq ($(REVISION),a)
 TOP_OUT := $(TOP)
+TOP_BASE := $(TOP)
 else ifeq ($(REVISION),revb)
 TOP_OUT := $(REVB)
+TOP_BASE := $(REVB)
+else ifeq ($(REVISION),eco1)
+TOP_OUT := $(BUILD)/skate_pb_eco1
+TOP_BASE := $(TOP)
+else ifeq ($(REVISION),revb_eco1)
+TOP_OUT := $(BUILD)/skate_pb_revb_eco1
+TOP_BASE := $(REVB)
 else
-$(error REVISION is a or revb, not $(REVISION))
+$(error REVISION is a, revb, eco1 or revb_eco1, not $(REVISION))
 endif
 
 .PHONY: floorplan-top place-top clock-top route-top final-top gds-top image-top check-top

@@ -32,3 +32,31 @@ proc mark_spare_groups {size width} {
     }
   }
 }
+
+# A ring of size um on M8 around each named instance.
+proc mark_cells {names size width} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set half [expr {round($size / 2.0 * $dbu)}]
+  set width [expr {round($width * $dbu)}]
+  set marker [odb::dbNet_create $block cell_marker]
+  $marker setSpecial
+  set ring [odb::dbSWire_create $marker ROUTED]
+  set layer [[ord::get_db_tech] findLayer M8]
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "mark_cells: no instance $name"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {x1 y1 x2 y2} [list \
+      [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y - $half + $width}] \
+      [expr {$x - $half}] [expr {$y + $half - $width}] [expr {$x + $half}] [expr {$y + $half}] \
+      [expr {$x - $half}] [expr {$y - $half}] [expr {$x - $half + $width}] [expr {$y + $half}] \
+      [expr {$x + $half - $width}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]] {
+      odb::dbSBox_create $ring $layer $x1 $y1 $x2 $y2 STRIPE
+    }
+  }
+}

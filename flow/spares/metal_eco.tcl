@@ -1,10 +1,12 @@
 # METAL-ONLY ECO
 # Wires spare cells into a copy of a routed level and routes the nets that
-# changed. No cell is added, removed or moved, and the fill stays, so the base
-# layers are those of the start database. The change is a script of its own
-# (ECO_CHANGE) that calls spare_chain below.
+# changed. No cell is added, removed, resized or moved, and the fill stays, so
+# the base layers are those of the start database. The change is a script of
+# its own (ECO_CHANGE) that calls the procs below. ECO_STEM names the outputs
+# (eco for a trial, final for a level of its own).
 set level $::env(ECO_LEVEL)
 set eco_out $::env(ECO_OUT)
+set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "eco"}]
 set corners {slow fast}
 if {$level eq "pb_slice"} {
   source flow/pb_slice/setup.tcl
@@ -18,7 +20,7 @@ if {$level eq "pb_slice"} {
   set sdc constraints/skate_pb.func.sdc
 }
 set ::clock_tree_built 1
-read_db $eco_out/start.odb
+read_db [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "$eco_out/start.odb"}]
 read_sdc $sdc
 source flow/common/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -54,6 +56,144 @@ proc free_spare {pattern x y} {
     error "no free spare matches $pattern"
   }
   return $best
+}
+
+# A spare is used once any pin leaves its group's ties.
+proc spare_used {inst} {
+  set group [lindex [split [$inst getName] _] 1]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        return 1
+      }
+    } elseif {$net eq "NULL" || [$net getName] ni [list spare_${group}_lo spare_${group}_hi]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The nearest group to (x, y), in database units, that holds a free spare of
+# one of the kinds, and the first free kind of the list in that group. A
+# picked spare is reserved until it is wired.
+set reserved {}
+proc pick_spare {kinds x y} {
+  global block reserved
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(g\d+)_(\w+)$} [$inst getName] -> group kind]} continue
+    lassign [$inst getLocation] cell_x cell_y
+    dict lappend groups $group [list $kind $inst $cell_x $cell_y]
+  }
+  set best {}
+  set nearest Inf
+  dict for {group cells} $groups {
+    set xs [lmap cell $cells { lindex $cell 2 }]
+    set ys [lmap cell $cells { lindex $cell 3 }]
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+    if {$distance >= $nearest} continue
+    foreach kind $kinds {
+      set found {}
+      foreach cell $cells {
+        lassign $cell cell_kind inst
+        if {$cell_kind eq $kind && $inst ni $reserved && ![spare_used $inst]} {
+          set found $inst
+          break
+        }
+      }
+      if {$found ne ""} {
+        set best $found
+        set nearest $distance
+        break
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "pick_spare: no free spare of $kinds"
+  }
+  lappend reserved $best
+  return $best
+}
+
+# Wires a picked spare: each named input to a net (a dbNet, or lo or hi for
+# its group's tie nets) and its output to a new net of the given name. Inputs
+# not named keep their ties. Returns the new net.
+set wired {}
+proc wire_spare {inst inputs output_name} {
+  global block wired
+  set group [lindex [split [$inst getName] _] 1]
+  $inst setDoNotTouch 0
+  dict for {pin net} $inputs {
+    if {$net in {lo hi}} {
+      set net [$block findNet spare_${group}_$net]
+    }
+    set iterm [$inst findITerm $pin]
+    set tie [$iterm getNet]
+    note_touched $tie
+    $tie setDoNotTouch 0
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch $held
+    $tie setDoNotTouch 1
+    note_touched $net
+  }
+  set output [odb::dbNet_create $block $output_name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  $inst setDoNotTouch 1
+  note_touched $output
+  lappend wired $inst
+  return $output
+}
+
+# Moves load pins (dbITerms) to another net. A spare and its tie net keep
+# their dont_touch.
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set old [$iterm getNet]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {$old ne "NULL"} {
+      note_touched $old
+      set old_held [$old isDoNotTouch]
+      $old setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
+    if {$old ne "NULL"} {
+      $old setDoNotTouch $old_held
+    }
+    $inst setDoNotTouch $held
+  }
+  note_touched $net
+}
+
+# Centre of some pins or instances, in database units.
+proc centre {objects} {
+  set sum_x 0
+  set sum_y 0
+  foreach object $objects {
+    if {[string match *dbITerm* $object]} {
+      lassign [$object getAvgXY] found x y
+    } else {
+      set box [$object getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $objects]}] [expr {$sum_y / [llength $objects]}]]
 }
 
 proc note_touched {net} {
@@ -124,6 +264,7 @@ proc spare_chain {load_names kinds} {
     $tie setDoNotTouch 1
     note_touched $next
     set previous $next
+    lappend ::wired $spare
     lappend used [$spare getName]
     incr index
   }
@@ -137,9 +278,13 @@ proc spare_chain {load_names kinds} {
 
 # CHANGE
 set cells_before [llength [$block getInsts]]
-set places_before [lmap inst [$block getInsts] { list [$inst getName] [$inst getLocation] [$inst getOrient] }]
+set places_before [lmap inst [$block getInsts] { list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] }]
 global_route -start_incremental
 source $::env(ECO_CHANGE)
+if {[info exists ::env(ECO_MAP_ONLY)]} {
+  puts "eco: mapping only, nothing written"
+  exit
+}
 
 # ROUTING
 # Only the changed nets lose their wires. The router may still move
@@ -150,18 +295,33 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $eco_out/eco_drc.rpt -droute_end_iter 40 -verbose 1
+detailed_route -output_drc $eco_out/${stem}_drc.rpt -droute_end_iter 40 -verbose 1
 global_connect
 
-set places_after [lmap inst [$block getInsts] { list [$inst getName] [$inst getLocation] [$inst getOrient] }]
+set places_after [lmap inst [$block getInsts] { list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] }]
 if {[llength [$block getInsts]] != $cells_before || $places_after ne $places_before} {
-  error "the ECO added, removed or moved a cell"
+  error "the ECO added, removed, resized or moved a cell"
 }
 puts "eco: [llength $touched] nets rerouted: [lmap net $touched { $net getName }]"
 
+# USED SPARES
+# Each spare that the change wired, with every signal pin's net.
+set used_file [open $eco_out/spares_used.tsv w]
+puts $used_file "# instance\tmaster\tconnections"
+foreach inst [lsort -unique $wired] {
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    lappend connections "[[$iterm getMTerm] getName]:[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+  }
+  puts $used_file "[$inst getName]\t[[$inst getMaster] getName]\t[join $connections { }]"
+}
+close $used_file
+
 # DATABASE, DEF AND NETLIST
-write_db $eco_out/eco.odb
-write_def $eco_out/eco.def
+write_db $eco_out/${stem}.odb
+write_def $eco_out/${stem}.def
 set physical {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -169,24 +329,25 @@ foreach inst [$block getInsts] {
     lappend physical $master
   }
 }
-write_verilog -remove_cells $physical $eco_out/eco.v
+write_verilog -remove_cells $physical $eco_out/${stem}.v
 
 # TIMING
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_out/eco.spef
+write_spef $eco_out/${stem}.spef
 foreach corner $corners {
-  read_spef -corner $corner $eco_out/eco.spef
+  read_spef -corner $corner $eco_out/${stem}.spef
 }
-set summary [open $eco_out/eco_summary.txt w]
+set summary [open $eco_out/${stem}_summary.txt w]
 foreach corner $corners {
   puts $summary "$corner wns [format %.1f [worst_slack -max -corner $corner]]"
   puts $summary "$corner hold [format %.1f [worst_slack -min -corner $corner]]"
 }
 close $summary
+file delete -force $eco_out/${stem}_paths.txt
 foreach net $touched {
   if {[$net getSigType] eq "SIGNAL" && ![string match spare_g* [$net getName]]} {
-    report_checks -through [get_nets [$net getName]] -path_delay max -corner slow >> $eco_out/eco_paths.txt
-    report_checks -through [get_nets [$net getName]] -path_delay min -corner fast >> $eco_out/eco_paths.txt
+    report_checks -through [get_nets [$net getName]] -path_delay max -corner slow >> $eco_out/${stem}_paths.txt
+    report_checks -through [get_nets [$net getName]] -path_delay min -corner fast >> $eco_out/${stem}_paths.txt
   }
 }
