@@ -4,22 +4,22 @@
 # sign-off writes once they exist, and until then from a netlist and estimated
 # wires written from its newest layout (CHECK_PLACED=1 keeps to these). The
 # layouts are read as they stand and never rebuilt from here, so the checks
-# run beside the flow. REVISION=revb checks the second revision's top, in a
-# folder of its own.
+# run beside the flow. REVISION=revb checks the second revision's top, and
+# eco1 and revb_eco1 the metal-only changes, each in a folder of its own.
 CHECK_CPUS ?= 14
 SIGNOFF_OUT := $(BUILD)/signoff
-ifeq ($(REVISION),revb)
-CHECKS := $(REVB)/checks
-RUN_skate_pb := skate_pb_revb
-else
+ifeq ($(REVISION),a)
 CHECKS := $(BUILD)/checks
 RUN_skate_pb := skate_pb
+else
+CHECKS := $(TOP_OUT)/checks
+RUN_skate_pb := $(notdir $(TOP_OUT))
 endif
 RUN_pb_slice := pb_slice
 
 .PHONY: checks check-inputs check-scan check-reset check-clock check-clock-no-tree check-cells
 
-checks: check-scan check-reset check-clock check-clock-no-tree check-cells
+checks: check-scan check-reset check-clock check-clock-no-tree check-cells $(if $(filter eco1 revb_eco1,$(REVISION)),check-eco-spares)
 
 # INPUTS
 newest = $(firstword $(shell ls -t $(wildcard $(1)) 2>/dev/null) $(lastword $(1)))
@@ -91,10 +91,10 @@ NO_TREE := $(CHECKS)/no_tree
 
 check-clock-no-tree:
 	mkdir -p $(NO_TREE)
-	test -f $(TOP_OUT)/place.def && test -f $(SLICE_LAYOUT)
+	test -f $(TOP_BASE)/place.def && test -f $(SLICE_LAYOUT)
 	CHECK_DESIGN=pb_slice CHECK_DEF=$(SLICE_LAYOUT) CHECK_OUT=$(NO_TREE) \
 	  $(PNR) scripts/export_placed.tcl > $(NO_TREE)/pb_slice.log 2>&1
-	CHECK_DESIGN=skate_pb CHECK_DEF=$(TOP_OUT)/place.def CHECK_OUT=$(NO_TREE) \
+	CHECK_DESIGN=skate_pb CHECK_DEF=$(TOP_BASE)/place.def CHECK_OUT=$(NO_TREE) \
 	  $(PNR) scripts/export_placed.tcl > $(NO_TREE)/skate_pb.log 2>&1
 	FLAT_DESIGN=skate_pb FLAT_MODE=func FLAT_CORNER=slow FLAT_REPORT=$(NO_TREE)/func_slow.txt \
 	FLAT_NETLIST=$(NO_TREE)/skate_pb.v FLAT_SLICE_NETLIST=$(NO_TREE)/pb_slice.v \
@@ -114,6 +114,17 @@ check-cells:
 	  test $$? -eq 1 && grep -q "^FAIL pb_slice: SLVT" $(CHECKS)/cell_mix_bad.log && \
 	  grep -q "^FAIL pb_slice: utilization" $(CHECKS)/cell_mix_bad.log
 	@echo "cell mix fails on tests/cases/cell_mix_bad.def, as it should"
+
+# SPARES OF A METAL-ONLY CHANGE
+# The used spares are exactly those that the change script wired, every other
+# spare is tied, fixed and in its place as in the base layout, and the
+# level's spare list marks the used ones with their nets. The check also runs
+# on broken copies that it makes itself, and fails unless those fail.
+.PHONY: check-eco-spares
+check-eco-spares:
+	test -f $(TOP_OUT)/spares_used.tsv
+	python3 scripts/eco_spares.py --base $(TOP_BASE)/final.def --eco $(TOP_OUT)/final.def \
+	  --used $(TOP_OUT)/spares_used.tsv --list $(HANDOFF)/$(RUN_skate_pb)/$(RUN_skate_pb)_spares.txt --self-test
 
 # HOLD BUFFER TRACE
 # Not a check: the table of the top's hold buffers by the repair that

@@ -5,18 +5,26 @@
 # layout is built, with REVISION=revb, or when HANDOFF_TOPS names it.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
-HANDOFF_TOPS ?= skate_pb $(if $(or $(filter revb,$(REVISION)),$(wildcard $(BUILD)/skate_pb_revb/final.odb)),skate_pb_revb)
+HANDOFF_TOPS ?= skate_pb $(if $(or $(filter revb,$(REVISION)),$(wildcard $(BUILD)/skate_pb_revb/final.odb)),skate_pb_revb) \
+  $(foreach level,$(ECO1_LEVELS),$(if $(or $(filter $(level),skate_pb_$(REVISION)),$(wildcard $(BUILD)/$(level)/final.odb)),$(level)))
 HANDOFF_NAMES := pb_slice $(HANDOFF_TOPS)
 VIEW_CORNERS := slow typical fast
 EDGES := north east south west
 VIEWS := views
+
+# A metal-only change keeps its base's abstract and pin orders, which name
+# the base. Its spare list marks the spares that the change wired.
+VIEW_NAME_skate_pb_eco1 := skate_pb
+VIEW_NAME_skate_pb_revb_eco1 := skate_pb_revb
+view_name = $(or $(VIEW_NAME_$(1)),$(1))
+spares_used = $(if $(filter $(1),$(ECO1_LEVELS)),$(BUILD)/$(1)/spares_used.tsv)
 COMMITTED_BY := make handoff, committed by make views-commit
 COMMIT = $(shell git rev-parse --short=12 HEAD)
 
 # The manifest is written again on every run, with the commit of the checkout
 # and the tracked inputs of the flow that differ from it, since a layout may
 # have been built from them.
-LOCAL_CHANGES = $(shell git status --porcelain --untracked-files=no -- rtl constraints flow tools scripts designs Makefile | cut -c4- | tr '\n' ' ')
+LOCAL_CHANGES = $(shell git status --porcelain --untracked-files=no -- rtl constraints flow tools scripts designs eco Makefile | cut -c4- | tr '\n' ' ')
 
 .PHONY: handoff views-commit
 
@@ -48,11 +56,13 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(3).%.sdc
 
 $(addprefix $(HANDOFF)/$(1)/$(1)_,$(addsuffix .pins,$(EDGES))) &: $(2)/final.def scripts/pin_order.py
 	mkdir -p $$(@D)
-	python3 scripts/pin_order.py $(2)/final.def --name $(1) --out $$(@D) --by "$(COMMITTED_BY)" > /dev/null
+	python3 scripts/pin_order.py $(2)/final.def --name $(call view_name,$(1)) --out $$(@D) --by "$(COMMITTED_BY)" > /dev/null
+	$(if $(VIEW_NAME_$(1)),for edge in $(EDGES); do mv $$(@D)/$(VIEW_NAME_$(1))_$$$$edge.pins $$(@D)/$(1)_$$$$edge.pins; done)
 
-$(HANDOFF)/$(1)/$(1)_spares.txt: $(2)/final.def scripts/spare_list.py
+$(HANDOFF)/$(1)/$(1)_spares.txt: $(2)/final.def scripts/spare_list.py $(call spares_used,$(1))
 	mkdir -p $$(@D)
-	python3 scripts/spare_list.py $(2)/final.def --name $(1) --out $$(@D) --by "$(COMMITTED_BY)" > /dev/null
+	python3 scripts/spare_list.py $(2)/final.def --name $(1) --out $$(@D) --by "$(COMMITTED_BY)" \
+	  $(if $(call spares_used,$(1)),--used $(call spares_used,$(1))) > /dev/null
 
 $(HANDOFF)/$(1)/MANIFEST: $(addprefix $(HANDOFF)/$(1)/,$(call handoff_files,$(1))) FORCE
 	cd $$(@D) && { \
@@ -87,7 +97,7 @@ $(HANDOFF)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb flow/handoff/abstract.tcl
 	mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)
 	ABSTRACT_LEF=$(HANDOFF_WORK)/$(1)/abstract.lef TOP_BUILD=$(BUILD)/$(1) \
 	  $$(PNR) -log $(HANDOFF_WORK)/$(1)/abstract.log flow/handoff/abstract.tcl > /dev/null
-	{ echo "# Generated from the final database of $(1) by flow/handoff/abstract.tcl ($(COMMITTED_BY)). Do not edit."; \
+	{ echo "# Generated from the final database of $(call view_name,$(1)) by flow/handoff/abstract.tcl ($(COMMITTED_BY)). Do not edit."; \
 	  grep -v "^# generated-by:" $(HANDOFF_WORK)/$(1)/abstract.lef; } > $$@
 
 $(HANDOFF_WORK)/$(1)/view.sdc: constraints/skate_pb.func.sdc
@@ -110,7 +120,7 @@ $(foreach name,$(HANDOFF_TOPS),$(eval $(call handoff_top,$(name))))
 # them and commits views/ alone.
 views-commit: handoff
 	$(foreach name,$(HANDOFF_NAMES),mkdir -p $(VIEWS)/$(name) && \
-	  cp $(HANDOFF)/$(name)/$(name).lef $(HANDOFF)/$(name)/$(name)_*.pins \
+	  cp $(if $(VIEW_NAME_$(name)),,$(HANDOFF)/$(name)/$(name).lef $(HANDOFF)/$(name)/$(name)_*.pins) \
 	    $(HANDOFF)/$(name)/$(name)_spares.txt $(VIEWS)/$(name)/ &&) true
 	git add -- $(addprefix $(VIEWS)/,$(HANDOFF_NAMES))
 	git diff --cached --quiet -- $(VIEWS) || git commit -q \
@@ -120,4 +130,4 @@ views-commit: handoff
 # Sign-off's rebuilt check compares views/ with the hand-off, so a whole run
 # of either level makes that level's hand-off first.
 signoff-slice: $(HANDOFF)/pb_slice/MANIFEST
-signoff-top: $(HANDOFF)/skate_pb$(if $(filter revb,$(REVISION)),_revb)/MANIFEST
+signoff-top: $(HANDOFF)/$(notdir $(TOP_OUT))/MANIFEST
