@@ -13,7 +13,8 @@ EDGES := north east south west
 VIEWS := views
 
 # A metal-only change keeps its base's abstract and pin orders, which name
-# the base. Its spare list marks the spares that the change wired.
+# the base and keep its file names. Its spare list marks the spares that the
+# change wired.
 VIEW_NAME_skate_pb_eco1 := skate_pb
 VIEW_NAME_skate_pb_revb_eco1 := skate_pb_revb
 view_name = $(or $(VIEW_NAME_$(1)),$(1))
@@ -31,7 +32,7 @@ LOCAL_CHANGES = $(shell git status --porcelain --untracked-files=no -- rtl const
 handoff: $(foreach name,$(HANDOFF_NAMES),$(HANDOFF)/$(name)/MANIFEST)
 
 handoff_files = $(1).gds $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) $(1).v $(1).spef \
-  $(1).func.sdc $(1).shift.sdc $(foreach edge,$(EDGES),$(1)_$(edge).pins) $(1)_spares.txt
+  $(1).func.sdc $(1).shift.sdc $(foreach edge,$(EDGES),$(call view_name,$(1))_$(edge).pins) $(1)_spares.txt
 
 # COMMON FILES
 # $(1) is the name, $(2) the build folder and $(3) the module, whose
@@ -54,10 +55,9 @@ $(HANDOFF)/$(1)/$(1).%.sdc: constraints/$(3).%.sdc
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(addprefix $(HANDOFF)/$(1)/$(1)_,$(addsuffix .pins,$(EDGES))) &: $(2)/final.def scripts/pin_order.py
+$(addprefix $(HANDOFF)/$(1)/$(call view_name,$(1))_,$(addsuffix .pins,$(EDGES))) &: $(2)/final.def scripts/pin_order.py
 	mkdir -p $$(@D)
 	python3 scripts/pin_order.py $(2)/final.def --name $(call view_name,$(1)) --out $$(@D) --by "$(COMMITTED_BY)" > /dev/null
-	$(if $(VIEW_NAME_$(1)),for edge in $(EDGES); do mv $$(@D)/$(VIEW_NAME_$(1))_$$$$edge.pins $$(@D)/$(1)_$$$$edge.pins; done)
 
 $(HANDOFF)/$(1)/$(1)_spares.txt: $(2)/final.def scripts/spare_list.py $(call spares_used,$(1))
 	mkdir -p $$(@D)

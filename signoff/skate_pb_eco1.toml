@@ -50,7 +50,7 @@ built = "build/handoff/skate_pb_eco1/skate_pb_eco1.lef"
 
 [[rebuilt]]
 committed = "views/skate_pb/skate_pb_*.pins"
-built = "build/handoff/skate_pb_eco1/skate_pb_eco1_*.pins"
+built = "build/handoff/skate_pb_eco1/skate_pb_*.pins"
 
 [[rebuilt]]
 committed = "views/skate_pb_eco1/skate_pb_eco1_spares.txt"

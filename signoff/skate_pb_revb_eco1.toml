@@ -50,7 +50,7 @@ built = "build/handoff/skate_pb_revb_eco1/skate_pb_revb_eco1.lef"
 
 [[rebuilt]]
 committed = "views/skate_pb_revb/skate_pb_revb_*.pins"
-built = "build/handoff/skate_pb_revb_eco1/skate_pb_revb_eco1_*.pins"
+built = "build/handoff/skate_pb_revb_eco1/skate_pb_revb_*.pins"
 
 [[rebuilt]]
 committed = "views/skate_pb_revb_eco1/skate_pb_revb_eco1_spares.txt"
