@@ -249,7 +249,7 @@ check-configs:
 # empties it.
 SIGNOFF ?= signoff
 CI := $(BUILD)/signoff/ci
-.PHONY: test test-bench-slice test-bench-top test-flow check-place-slice
+.PHONY: test test-bench-slice test-bench-top test-bench-eco test-flow check-place-slice
 
 # The placed slice: constraints complete and every name matched, macros
 # inside the die and apart, cells legal, every supply pin on a joined grid.
@@ -257,16 +257,20 @@ check-place-slice: $(SLICE)/place.odb
 	CHECK_STAGE=place $(PNR) -log $(SLICE)/logs/checks.log flow/pb_slice/checks.tcl > /dev/null
 	! $(UNMATCHED_SDC) $(SLICE)/logs/checks.log
 
-test: test-bench-slice test-bench-top test-flow
+test: test-bench-slice test-bench-top test-bench-eco test-flow
 
 test-bench-slice:
 	$(SIGNOFF) run signoff/pb_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/pb_slice
 
-test-bench-top: eco1-sources
+test-bench-top:
 	$(SIGNOFF) run signoff/skate_pb.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/skate_pb
 	$(SIGNOFF) run signoff/skate_pb_revb.toml --only lock,design -j 4 --out $(CI)/skate_pb_revb
+
+# Both ECO levels read the same design file and patched bench, so the bench
+# runs once, on the first.
+test-bench-eco: eco1-sources
 	$(SIGNOFF) run signoff/skate_pb_eco1.toml --only lock,design,bench -j 4 --out $(CI)/skate_pb_eco1
-	$(SIGNOFF) run signoff/skate_pb_revb_eco1.toml --only lock,design,bench -j 4 --out $(CI)/skate_pb_revb_eco1
+	$(SIGNOFF) run signoff/skate_pb_revb_eco1.toml --only lock,design -j 4 --out $(CI)/skate_pb_revb_eco1
 
 test-flow: check-place-slice $(TOP)/synth.v
 	mkdir -p $(CI)
