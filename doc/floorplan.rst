@@ -586,6 +586,22 @@ more than 100 um from the spine. That gives 56 groups of 17 cells, 952 in
 all (1.35% of the placed standard cells), and the farthest cell, a cluster
 port buffer, lies 37.8 um from a group (floorplan check on the placed top).
 
+The reach bounds the distance to one group, not the cells that a change
+finds there. The first metal-only change (release 1.3) needed 20 spares for
+a 17-input compare, a flag flop and its gate, among them ten NAND-like cells
+and three AO22. The two groups within 40 um of the DROPS registers hold
+eight NAND-like cells and two AO22, so the change took 14 spares from them
+and six from a third group 52 um away. Two limits of the plan stay open,
+since the base layers are frozen:
+
+- A metal-only hold fix at the ingress found its nearest spare 20 um away,
+  and the wire added 137 ps at the slow corner. The ingress inputs hold most
+  of the top's hold buffers, so that is where such fixes would fall.
+- A change of more than a few gates spreads over several groups, and wires
+  of 30 to 60 um between them cost 100 to 160 ps at the slow corner on x1
+  spares. A detector of the DROPS count in front of the counter's carry
+  chain missed setup by 243 ps that way (run record Release 1.3).
+
 Clock tree
 ----------
 

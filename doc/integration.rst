@@ -374,19 +374,47 @@ Level         Groups Cells Farthest placed cell from a group
 
 A later change uses them as follows.
 
-- Write the change as a script of calls to ``spare_chain``, which puts the
-  nearest free spares of the given kinds in series ahead of some loads of
-  one net (``flow/spares/trial_pb_slice.tcl`` is an example). A spare is
-  free while its output is open. Other rewiring uses the same odb calls.
+- Write the change as a script of calls to the stage's procs
+  (``flow/spares/metal_eco.tcl``). ``spare_chain`` puts the nearest free
+  spares of the given kinds in series ahead of some loads of one net
+  (``flow/spares/trial_pb_slice.tcl`` is an example). ``pick_spare`` takes
+  the nearest group to a point that still has a free spare of the kinds
+  given, ``wire_spare`` joins its inputs to nets or to the group's other tie
+  net, and ``move_loads`` moves pins to a new net. A spare is free while
+  every pin is on its group's ties.
 - ``make metal-eco ECO_LEVEL=NAME ECO_CHANGE=SCRIPT`` wires the change into
   a copy of the routed database, routes only the changed nets and the tie
   nets that lost a load, and writes ``build/metal_eco/NAME``. It stops if a
-  cell was added, removed or moved.
+  cell was added, removed, resized or moved, and lists the used spares with
+  their nets in ``spares_used.tsv``.
 - ``make metal-eco-signoff ECO_LEVEL=NAME`` runs sign-off's frozen check
   with the base layers held, equivalence and timing on the result.
-- A functional change is synthesized from the new RTL first, and its
-  changed cones are mapped onto spares by hand. The spare flops take a new
-  clock from the nearest leaf of the tree, which the change must time.
+- A functional change is written in the RTL as a patch and synthesized, so
+  that equivalence has a netlist to hold the layout to, and its terms are
+  mapped onto spares in the change script. A spare flop takes its clock from
+  a leaf net of the tree, which the change must time.
+
+First metal-only change
+-----------------------
+
+Release 1.3 makes DROPS stop at 0xFFFF (Skate-PB interface, Registers) in
+metal alone, on both revisions: the levels ``skate_pb_eco1`` and
+``skate_pb_revb_eco1``. Twenty spares in three groups are wired, one spare
+flop joins the drop register's clock leaf, and no cell moves. The hand-off
+of an ECO level (``make handoff``) has the same files as its base.
+
+A neighbour must take again:
+
+- the GDS, the netlist and the SPEF, which hold the new wiring;
+- the timing views. The block's ports keep their function, but the router
+  moved neighbouring wires beside the changed nets, and values in the views
+  moved by up to 11.0 ps at the slow corner in the first revision and 7.2
+  ps in the second (tables compared value by value with the base's views);
+- the spare list, in which the used spares now carry their nets.
+
+A neighbour need not take again the abstract and the pin orders, which equal
+release 1.2's (sign-off's rebuilt check holds them to the committed base
+views), or the constraints, which are unchanged.
 
 Open items
 ----------
