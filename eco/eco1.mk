@@ -56,10 +56,15 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	@grep -h "^eco:" $(BUILD)/$(1)/logs/eco.log | grep -v "nets rerouted"
 	@grep -h "Number of violations" $(BUILD)/$(1)/logs/eco.log | tail -1
 	@cat $(BUILD)/$(1)/final_summary.txt
+	@grep -h -i "violat" $(BUILD)/$(1)/final_electrical.txt || echo "the timer lists no slew or capacitance violator"
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/spares_used.tsv: $(BUILD)/$(1)/final.odb
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(SLICE)/final.gds
+# The DEF comes with the database, so its content decides, as for the bases.
+$(BUILD)/$(1)/gds.stamp: $(BUILD)/$(1)/final.def $(SLICE)/final.gds FORCE
+	@$$(call stamp,$(BUILD)/$(1)/final.def $(SLICE)/final.gds scripts/gds_merge.py,)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
 	$$(PYTHON_EXE) scripts/gds_merge.py --def $(BUILD)/$(1)/final.def --top skate_pb \
 	  --tech $$(ASAP7)/KLayout/asap7.lyt --lef $$(TOP_LEFS) --gds $$(SLICE_CELL_GDS) $(SLICE)/final.gds \
 	  --black-box 'fakeram.*' --out $$@ > $(BUILD)/$(1)/logs/gds.log 2>&1

@@ -142,7 +142,7 @@ puts "eco: free within 40 um of the DROPS registers: [lsort -stride 2 [dict get 
 # SPARES
 # Each term takes the nearest free spare to the pins that it joins. The gate,
 # the flop and the flop's logic go first, from the counter's loads back. The
-# detector then goes from the registers up.
+# compare then goes from the registers up.
 set gate [pick_spare ao22 {*}[centre $low_loads]]
 set flop [pick_spare flop {*}[centre [list $gate]]]
 set flop_inverse [pick_spare {inv_0 inv_1} {*}[centre [list $gate]]]
@@ -152,17 +152,18 @@ set hit [pick_spare $nand_kinds {*}[centre [list $next]]]
 set drivers [list [lindex $registers 0] $drop_register]
 set low [pick_spare $nand_kinds {*}[centre $drivers]]
 set sources [concat [lmap net [lrange $bits 1 end] { [$net getFirstOutput] getInst }] [list $low]]
+
+# Each half of the compare (four pairs, two quads and their AND) takes one
+# group whole, so that only the halves' outputs travel between groups.
 set pairs {}
-foreach pair {0 1 2 3 4 5 6 7} {
-  lappend pairs [pick_spare $nand_kinds {*}[centre [lrange $sources [expr {2 * $pair}] [expr {2 * $pair + 1}]]]]
-}
 set quads {}
-foreach quad {0 1 2 3} {
-  lappend quads [pick_spare $nor_kinds {*}[centre [lrange $pairs [expr {2 * $quad}] [expr {2 * $quad + 1}]]]]
-}
 set halves {}
 foreach half {0 1} {
-  lappend halves [pick_spare ao22 {*}[centre [concat [lrange $quads [expr {2 * $half}] [expr {2 * $half + 1}]] [list $hit]]]]
+  set needs [concat [lrepeat 4 $nand_kinds] [lrepeat 2 $nor_kinds] [list ao22]]
+  set cells [pick_spares $needs {*}[centre [lrange $sources [expr {8 * $half}] [expr {8 * $half + 7}]]]]
+  lappend pairs {*}[lrange $cells 0 3]
+  lappend quads {*}[lrange $cells 4 5]
+  lappend halves [lindex $cells 6]
 }
 
 # WIRING

@@ -37,3 +37,4 @@ close $out
 
 report_checks -path_delay max -corner slow -format full_clock_expanded > $report.worst_setup
 report_checks -path_delay min -corner fast -format full_clock_expanded > $report.worst_hold
+report_check_types -max_slew -max_capacitance -max_fanout > $report.electrical

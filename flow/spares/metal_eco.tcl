@@ -119,6 +119,54 @@ proc pick_spare {kinds x y} {
   return $best
 }
 
+# Several spares from one group: the nearest group to (x, y) that holds a
+# free spare for every entry of needs (each a list of kinds, taken in order).
+# Returns the spares in the order of needs.
+proc pick_spares {needs x y} {
+  global block reserved
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(g\d+)_(\w+)$} [$inst getName] -> group kind]} continue
+    lassign [$inst getLocation] cell_x cell_y
+    dict lappend groups $group [list $kind $inst $cell_x $cell_y]
+  }
+  set best {}
+  set nearest Inf
+  dict for {group cells} $groups {
+    set xs [lmap cell $cells { lindex $cell 2 }]
+    set ys [lmap cell $cells { lindex $cell 3 }]
+    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+    set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
+    if {$distance >= $nearest} continue
+    set taken {}
+    foreach kinds $needs {
+      set found {}
+      foreach kind $kinds {
+        foreach cell $cells {
+          lassign $cell cell_kind inst
+          if {$cell_kind eq $kind && $inst ni $reserved && $inst ni $taken && ![spare_used $inst]} {
+            set found $inst
+            break
+          }
+        }
+        if {$found ne ""} break
+      }
+      if {$found eq ""} break
+      lappend taken $found
+    }
+    if {[llength $taken] == [llength $needs]} {
+      set best $taken
+      set nearest $distance
+    }
+  }
+  if {$best eq ""} {
+    error "pick_spares: no group holds $needs"
+  }
+  lappend reserved {*}$best
+  return $best
+}
+
 # Wires a picked spare: each named input to a net (a dbNet, or lo or hi for
 # its group's tie nets) and its output to a new net of the given name. Inputs
 # not named keep their ties. Returns the new net.
@@ -344,6 +392,7 @@ foreach corner $corners {
   puts $summary "$corner hold [format %.1f [worst_slack -min -corner $corner]]"
 }
 close $summary
+report_check_types -max_slew -max_capacitance -violators > $eco_out/${stem}_electrical.txt
 file delete -force $eco_out/${stem}_paths.txt
 foreach net $touched {
   if {[$net getSigType] eq "SIGNAL" && ![string match spare_g* [$net getName]]} {
