@@ -590,9 +590,11 @@ The reach bounds the distance to one group, not the cells that a change
 finds there. The first metal-only change (release 1.3) needed 20 spares for
 a 17-input compare, a flag flop and its gate, among them ten NAND-like cells
 and three AO22. The two groups within 40 um of the DROPS registers hold
-eight NAND-like cells and two AO22, so the change took 14 spares from them
-and six from a third group 52 um away. Two limits of the plan stay open,
-since the base layers are frozen:
+eight NAND-like cells and two AO22. The flag's logic took six spares from
+the nearer group, each half of the compare took one group whole, and the
+second half went to a third group 52 um away, so 13 spares lie within 40 um
+and 7 beyond. Two limits of the plan stay open, since the base layers are
+frozen:
 
 - A metal-only hold fix at the ingress found its nearest spare 20 um away,
   and the wire added 137 ps at the slow corner. The ingress inputs hold most
