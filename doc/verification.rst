@@ -252,43 +252,67 @@ the longest one (``+test=single``, 56,968 cycles) instead of doubling it.
 Checked at the ports:
 
 - With slice 5 disabled, single-beat packets (SOP and EOP, 1 byte) for
-  cluster 5 are sent back to back until 65,535 drops have been counted. The
-  65,532 beats after the run's earlier drops were taken in 65,533 cycles.
-- After the snapshot wait, DROPS reads exactly 0xFFFF, and the other counters
+  cluster 5 are sent back to back until 65,534 drops have been counted. The
+  65,531 beats after the run's earlier drops were taken in 65,532 cycles.
+- After the snapshot wait, DROPS reads exactly 0xFFFE, and the other counters
   and every FREE_COUNT match the model.
+- Eight more such packets follow. The first takes DROPS to 0xFFFF and the
+  other seven arrive in the seven cycles after it. The bench fails unless the
+  eight beats are taken in eight consecutive cycles. After the snapshot wait,
+  DROPS reads exactly 0xFFFF, and the other registers match the model.
 - An admitted 200-byte packet, 300 more drops, a beat outside a packet and a
   packet closed by a framing error follow. Once the buffer has drained, DROPS
   reads 0xFFFF again while FRAME_ERRORS and DISCARDS have each counted one.
 - After ``rst_n`` alone (8 cycles) and the snapshot wait, all four counters
   read 0.
 
-With the patched bench on the base RTL, this run failed at the read past the
+The limit is crossed inside a burst rather than at a pause because a drop in
+the cycle right after the count reaches 0xFFFF is the case that a saturation
+taking effect one cycle late gets wrong.
+
+With the patched bench on the base RTL, this run failed at the read at the
 limit and the other eleven passed (sign-off bench check):
 
 .. code-block:: text
 
-   65532 drops in 65533 cycles
-   [64563000] %Error: pb_model.sv:38: Assertion failed in pb_model_pkg.fail: BENCH FAIL DROPS past its limit: DROPS reads 299, expected 65535
+   65531 drops in 65532 cycles
+   [64240000] %Error: pb_model.sv:38: Assertion failed in pb_model_pkg.fail: BENCH FAIL DROPS at its limit: DROPS reads 6, expected 65535
 
-With the RTL patch applied as well, all twelve runs ended with BENCH PASS,
-and sign-off's bench check on skate_pb_eco1 passed them on the final RTL
-patch (16 of 16 items).
-The RTL simulation of all runs together took 12.6 s, against 10.3 s for the
-base bench on the base RTL.
+We also ran the patched bench on a scratch copy of the patched RTL in which
+DROPS stops only from the cycle after it holds 0xFFFF, so a drop in that
+cycle wraps it to 0. The registers run failed at the same read and the other
+eleven passed:
+
+.. code-block:: text
+
+   [64240000] %Error: pb_model.sv:38: Assertion failed in pb_model_pkg.fail: BENCH FAIL DROPS at its limit: DROPS reads 0, expected 65535
+
+The earlier form of the phase, which paused at exactly 65,535 drops, passed
+all twelve runs on that copy.
+
+With the RTL patch applied as well, all twelve runs ended with BENCH PASS.
+Sign-off's bench check on skate_pb_eco1, on the copies that the build
+patches, passed them too (16 of 16 items). The RTL simulation of all runs
+together took 15.7 s there, against 10.8 s for the base bench on the base RTL
+under the same load. The machine was busy during these runs, and four runs of
+the extended registers test took 4.9 s to 6.2 s of wall time.
 
 =============================== ============ ===============================
 ``+test=registers +seed=7``     Base bench   Patched bench on patched RTL
 =============================== ============ ===============================
-cycles                          2,176        68,683
-simulated time                  2.05 us      64.8 us
-RTL wall time                   0.12 s       3.6 s
+cycles                          2,176        68,879
+simulated time                  2.05 us      65.0 us
+RTL wall time                   0.14 s       4.9 s
 gate simulation, per start      0.8 s        24 s (estimate)
 =============================== ============ ===============================
 
 The gate simulation times are estimates at 2.7 us of simulated time per
 second, not runs. Eight starts (two netlists, four starts each) come to
-about 190 s for this run. The wrap of FRAME_ERRORS, DOUBLE_FREES and DISCARDS
-at 65,536 is still not checked, because each would take another 62 us.
+about 190 s for this run. The following points remain open:
+
+- Sign-off's mutant check was not run again with the new phase.
+- The wrap of FRAME_ERRORS, DOUBLE_FREES and DISCARDS at 65,536 is still not
+  checked, because each would take another 62 us.
 
 Readings of the specification
 -----------------------------

@@ -49,7 +49,7 @@
  
      // reset values and unmapped reads
      for (int i = 0; i < 16; i++)
-@@ -1665,6 +1665,44 @@
+@@ -1665,6 +1665,58 @@
      probe("written settings");
      configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
      probe("default settings");
@@ -60,10 +60,10 @@
 +  // Single-beat packets for a disabled slice are dropped at one a cycle, so
 +  // DROPS reaches its limit in about 62 us.
 +  task automatic drops_limit();
-+    int count = DROPS_LIMIT - model.drops;
++    int count = DROPS_LIMIT - 1 - model.drops;
 +    longint from;
 +
-+    // up to the limit
++    // one below the limit
 +    configure(8'hDF, DEFAULT_TAIL, DEFAULT_ADMIT);
 +    gathers(1);
 +    for (int i = 0; i < count; i++)
@@ -72,7 +72,21 @@
 +    while (!ingress_idle())
 +      @(posedge clk);
 +    $display("%0d drops in %0d cycles", count, cycle - from);
++    wait_quiet("DROPS below its limit");
++    check_counts("DROPS below its limit");
++    ahb_expect(REG_DROPS, 32'hFFFE, "DROPS below its limit");
++
++    // The first drop of this burst reaches the limit and the rest follow in
++    // the next cycles. The burst must be taken back to back, or a count that
++    // saturates a cycle late would go unseen.
++    write_window_start();
++    for (int i = 0; i < 8; i++)
++      send_beat(1, 1, 1, 5);
 +    wait_quiet("DROPS at its limit");
++    void'(write_window_stop());
++    if (write_count != 8 || write_last - write_first != 7)
++      fail($sformatf("burst across the DROPS limit took %0d beats in %0d cycles", write_count,
++                     write_last - write_first + 1));
 +    check_counts("DROPS at its limit");
 +    ahb_expect(REG_DROPS, 32'hFFFF, "DROPS at its limit");
 +
