@@ -96,7 +96,7 @@ def run_windows(folder):
 
 
 def window_centre(path):
-    """Centre of a window, from the layers that it clips in both directions (um)."""
+    """Centre of a window, from the shapes of the layers that it clips in both directions (um)."""
     import klayout.db as db
     layout = db.Layout()
     layout.read(path)
@@ -108,10 +108,10 @@ def window_centre(path):
             boxes.append(box)
     if not boxes:
         raise CoverageError(f"{path}: no clipped layer to place the window by")
-    left = max(box.left for box in boxes)
-    bottom = max(box.bottom for box in boxes)
-    right = min(box.right for box in boxes)
-    top_edge = min(box.top for box in boxes)
+    left = min(box.left for box in boxes)
+    bottom = min(box.bottom for box in boxes)
+    right = max(box.right for box in boxes)
+    top_edge = max(box.top for box in boxes)
     return (left + right) / 2, (bottom + top_edge) / 2
 
 
@@ -150,6 +150,7 @@ def main():
             raise CoverageError(f"{arguments.def_file}: no routed net {', '.join(missing[:5])}")
         routes = {net: segments(routing(nets[net])) for net in names}
         drawn = {}
+        moved = {}
         die_count = None
         for entry in arguments.run:
             name, _, folder = entry.partition("=")
@@ -158,15 +159,32 @@ def main():
                 raise CoverageError(f"{folder}: {count} windows in the die, another run says {die_count}")
             die_count = count
             columns, rows, pitch_x, pitch_y = grid(die, units, count)
-            for path in files:
-                x, y = window_centre(path)
-                drawn.setdefault((int(x // pitch_x), int(y // pitch_y)), []).append(name)
+            # A sparse window's shapes may sit off its centre, so windows
+            # nearest their cell's centre are placed first, and one whose
+            # cell is taken goes to the free neighbour its shapes lean to.
+            centres = [window_centre(path) for path in files]
+            offsets = [((x / pitch_x) % 1 - 0.5, (y / pitch_y) % 1 - 0.5) for x, y in centres]
+            taken = set()
+            for (x, y), (dx, dy) in sorted(zip(centres, offsets), key=lambda item: abs(item[1][0]) + abs(item[1][1])):
+                cell = (int(x // pitch_x), int(y // pitch_y))
+                if cell in taken:
+                    moves = sorted([(1 if dx > 0 else -1, 0), (0, 1 if dy > 0 else -1)],
+                                   key=lambda move: -abs(dx) if move[0] else -abs(dy))
+                    free = [(cell[0] + mx, cell[1] + my) for mx, my in moves if (cell[0] + mx, cell[1] + my) not in taken]
+                    if not free:
+                        raise CoverageError(f"{folder}: two windows fall on {cell} and no neighbour is free")
+                    cell = free[0]
+                    moved[name] = moved.get(name, 0) + 1
+                taken.add(cell)
+                drawn.setdefault(cell, []).append(name)
     except (OSError, ValueError, CoverageError) as error:
         print(f"FAIL drc_coverage: {error}")
         return 1
 
     lines = [f"# {len(names)} nets, windows of {pitch_x:.3f} x {pitch_y:.3f} um ({columns} x {rows}), "
              f"column and row from the die's lower left corner",
+             "# runs: " + ", ".join(f"{entry.partition('=')[0]} ({moved.get(entry.partition('=')[0], 0)} windows "
+                                   "placed beside a taken cell)" for entry in arguments.run),
              "# net\twindows\tdrawn\tunchecked\twindows drawn (column,row: runs)"]
     all_windows = set()
     for net in names:
