@@ -64,3 +64,25 @@ skate_pb_revb,setup_slack_ns,0.00354
 skate_pb_revb,synth_cells,32064
 skate_pb_revb,timed_endpoints,61275
 skate_pb_revb,wire_length_um,2.27033e+06
+skate_pb_revb_eco1,bench_cycles,6371
+skate_pb_revb_eco1,bench_gather_one_slice_min_pct,100
+skate_pb_revb_eco1,bench_gather_pct,97.2
+skate_pb_revb_eco1,bench_gather_short_pct,87.6
+skate_pb_revb_eco1,bench_gather_solo_min_pct,100
+skate_pb_revb_eco1,bench_gather_solo_pct,100
+skate_pb_revb_eco1,bench_write_pct,100
+skate_pb_revb_eco1,bench_write_short_pct,100
+skate_pb_revb_eco1,bench_write_single_pct,100
+skate_pb_revb_eco1,cell_area_um2,9145.25
+skate_pb_revb_eco1,core_area_um2,237411
+skate_pb_revb_eco1,die_area_um2,238604
+skate_pb_revb_eco1,excepted_endpoints,708
+skate_pb_revb_eco1,exceptions,18
+skate_pb_revb_eco1,hold_slack_ns,0.005928
+skate_pb_revb_eco1,max_delays_ns,3.443
+skate_pb_revb_eco1,period_ns,0.943
+skate_pb_revb_eco1,power_mw,409.658
+skate_pb_revb_eco1,setup_slack_ns,0.003184
+skate_pb_revb_eco1,synth_cells,32133
+skate_pb_revb_eco1,timed_endpoints,61277
+skate_pb_revb_eco1,wire_length_um,2.27133e+06
