@@ -98,3 +98,17 @@ skate_pb_revb_signoff_5,skate_pb_revb,sign-off,3.5,0.0,5.9,0,0,9145.2,release_1_
 pb_slice_signoff_11,pb_slice,sign-off,13.9,0.0,10.5,0,0,3351.4,release_1_2.rst
 skate_pb_signoff_7,skate_pb,sign-off,2.8,0.0,6.4,0,0,9496.3,release_1_2.rst
 skate_pb_revb_signoff_6,skate_pb_revb,sign-off,3.5,0.0,5.9,0,0,9145.2,release_1_2.rst
+skate_pb_eco1_eco_1,skate_pb_eco1,metal-only ECO,-243.0,,2.5,,0,9496.3,release_1_3.rst
+skate_pb_revb_eco1_eco_1,skate_pb_revb_eco1,metal-only ECO,-197.1,,6.5,,0,9145.2,release_1_3.rst
+skate_pb_eco1_eco_2,skate_pb_eco1,metal-only ECO,5.8,,2.5,,0,9496.3,release_1_3.rst
+skate_pb_revb_eco1_eco_2,skate_pb_revb_eco1,metal-only ECO,-31.9,,6.5,,0,9145.2,release_1_3.rst
+skate_pb_eco1_eco_3,skate_pb_eco1,metal-only ECO,5.8,,2.5,,0,9496.3,release_1_3.rst
+skate_pb_revb_eco1_eco_3,skate_pb_revb_eco1,metal-only ECO,-2.0,,6.5,,0,9145.2,release_1_3.rst
+skate_pb_eco1_eco_4,skate_pb_eco1,metal-only ECO,5.8,,2.5,,0,9496.3,release_1_3.rst
+skate_pb_revb_eco1_eco_4,skate_pb_revb_eco1,metal-only ECO,-2.0,,6.5,,0,9145.2,release_1_3.rst
+skate_pb_eco1_signoff_1,skate_pb_eco1,sign-off (stopped),,,,,,9496.3,release_1_3.rst
+skate_pb_eco1_signoff_2,skate_pb_eco1,sign-off (stopped),,,,,,9496.3,release_1_3.rst
+skate_pb_eco1_signoff_3,skate_pb_eco1,sign-off,2.9,0.0,6.4,0,0,9496.3,release_1_3.rst
+skate_pb_revb_eco1_signoff_1,skate_pb_revb_eco1,sign-off,3.2,0.0,5.9,0,0,9145.2,release_1_3.rst
+skate_pb_eco1_function_1,skate_pb_eco1,sign-off (function checks),,,,,,9496.3,release_1_3.rst
+skate_pb_eco1_drc_seed2,skate_pb_eco1,DRC --seed 2,,,,,0,,release_1_3.rst

@@ -1,0 +1,348 @@
+Release 1.3, DROPS saturation in metal alone
+============================================
+
+Release 1.3 makes one functional change after the base layers of release
+1.2 are frozen: DROPS stops at 65,535 and holds there until ``rst_n`` clears
+it, where before it wrapped (Skate-PB interface, Registers). The change is
+wired from the spare cells of both top revisions, on copies of release
+1.2's routed databases as ``make`` rebuilds them, and forms two new levels,
+``skate_pb_eco1`` and ``skate_pb_revb_eco1``. Release 1.2's RTL, testbench,
+constraints, stage scripts and layouts are untouched. The RTL and bench
+changes are patches in ``eco/`` that ``make eco1-sources`` applies to
+copies in ``build/eco1``.
+
+Change
+------
+
+The RTL patch adds a register, ``drops_full``, set as the count reaches
+0xFFFF (from 0xFFFE with a drop, or at 0xFFFF), and counts a drop only
+while it is clear. The testbench patch makes the model saturate DROPS and
+ends the ``registers`` run with 65,535 drops at one a cycle, a read at the
+limit, 300 more drops and a read that must still show 0xFFFF, then a reset
+that must clear it (verification notes, DROPS saturation). On the base RTL
+the run failed as it should::
+
+   [64563000] %Error: pb_model.sv:38: Assertion failed in pb_model_pkg.fail:
+   BENCH FAIL DROPS past its limit: DROPS reads 299, expected 65535
+
+The patched RTL was synthesized as the top is (``build/eco1/synth.v``,
+32,141 cells, 8,928 registers against 8,927), and this netlist is
+``files.synth`` of both ECO levels.
+
+Where the gate goes
+-------------------
+
+In the routed first revision the drop register (``u_ingress.drop``)
+reaches the counter's increment twice: its QN (``drop_n``) enters the first
+OR3 of the carry chain, and one inverter makes ``drop`` for bits 0 and 1.
+The chain then runs through 12 cells to ``drops[15]``, about 415 ps at SS,
+and the path from a DROPS register through it had 280.8 ps of setup slack
+(flow timer on release 1.2's layout). A compare of the count in front of
+the chain has four levels of spares and the wires between their groups on
+that path, so the gate instead reads a flag flop, and the compare feeds
+only the flop's D pin, which has the whole cycle.
+
+=============== ==================================================== =========
+Term            Function                                             Spares
+=============== ==================================================== =========
+drop_eco_n      OR(drop_n, full), an AO22 with A2 and B2 tied high   1
+full            INV(full_n), full_n being the flop's QN              1
+full_n          DFFHQN on the drop register's clock leaf             1
+full_next       AOI22(full_n, hit_n, reset, reset)                   1
+hit_n           NAND(half 0, half 1)                                 1
+half            AND(quad, quad), AO22 with B1 and B2 tied low        2
+quad            NOR(pair_n, pair_n)                                  4
+pair_n          NAND of two of drops[15:1] and low                   8
+low             NAND(drops_n[0], drop_n), that is drops[0] or drop   1
+=============== ==================================================== =========
+
+The drop inverter takes ``drop_eco_n`` as its input, so bits 0 and 1 see
+the gated drop through the same cell. An AOI22 or OAI22 stands in for a
+NAND where a group has no NAND2 left. The change script
+(``eco/eco1_change.tcl``) finds these nets by structure (the registers'
+outputs, the inverters on them, and the loads of the drop register that
+reach only the DROPS registers' D pins) and is the same on both revisions.
+
+Spares
+------
+
+Before wiring, ``make eco1-map`` counted the cells needed against the free
+spares within 40 um of the DROPS registers' centre:
+
+========================= ====== ================================
+Kind                      Needed Free within 40 um (both revisions)
+========================= ====== ================================
+NAND-like (NAND2, AOI22,  10     8 (NAND2 4, AOI22 2, OAI22 2)
+OAI22)
+NOR2                      4      4
+AO22                      3      2
+AOI22 (flag D logic)      1      taken from the 2 above
+INV                       1      4
+Flop                      1      2
+========================= ====== ================================
+
+The two groups in reach (g14 and g15) cannot hold the change, so one half
+of the compare takes a third group (g30, about 52 um away). Each term takes
+the nearest free spare to the pins it joins: the gate, the flop and its
+logic from the counter's loads back, then each half of the compare in one
+group whole, so that only the halves' outputs cross between groups.
+
+The mapping, from the ECO stage's log (``eco: map`` lines): each net, the
+spare that drives it (group and kind), and that spare's distance in um from
+the centre of its loads and from the DROPS registers' centre. The cell is
+the same kind in both revisions.
+
+========================== ============ ========= ======= ======= ============ ======= =======
+Net                        First        Cell      Loads   DROPS   Second       Loads   DROPS
+========================== ============ ========= ======= ======= ============ ======= =======
+``eco1_drops_low``         g14_nand2_1  NAND2x1   62.2    32.6    g14_nand2_1  48.3    35.8
+``eco1_drops_pair_n_0``    g30_nand2_0  NAND2x1   0.5     52.5    g15_nand2_0  0.5     29.3
+``eco1_drops_pair_n_1``    g30_nand2_1  NAND2x1   0.3     52.3    g15_nand2_1  0.3     29.6
+``eco1_drops_pair_n_2``    g30_aoi22    AOI22x1   1.0     51.1    g15_aoi22    1.0     30.9
+``eco1_drops_pair_n_3``    g30_oai22    OAI22x1   1.4     50.7    g15_oai22    1.4     31.4
+``eco1_drops_pair_n_4``    g15_nand2_0  NAND2x1   0.5     34.6    g30_nand2_0  0.5     53.6
+``eco1_drops_pair_n_5``    g15_nand2_1  NAND2x1   0.3     34.9    g30_nand2_1  0.3     53.3
+``eco1_drops_pair_n_6``    g15_aoi22    AOI22x1   1.0     36.2    g30_aoi22    1.0     52.1
+``eco1_drops_pair_n_7``    g15_oai22    OAI22x1   1.4     36.7    g30_oai22    1.4     51.7
+``eco1_drops_quad_0``      g30_nor2_0   NOR2x1    2.0     52.0    g15_nor2_0   2.0     29.9
+``eco1_drops_quad_1``      g30_nor2_1   NOR2x1    1.8     51.8    g15_nor2_1   1.8     30.2
+``eco1_drops_quad_2``      g15_nor2_0   NOR2x1    2.0     35.2    g30_nor2_0   2.0     53.1
+``eco1_drops_quad_3``      g15_nor2_1   NOR2x1    1.8     35.4    g30_nor2_1   1.8     52.8
+``eco1_drops_half_0``      g30_ao22     AO22x1    48.6    50.3    g15_ao22     60.2    31.8
+``eco1_drops_half_1``      g15_ao22     AO22x1    63.0    37.2    g30_ao22     48.2    51.3
+``eco1_drops_hit_n``       g14_nand2_0  NAND2x1   2.0     32.9    g14_nand2_0  2.0     36.0
+``eco1_drops_full_next``   g14_aoi22    AOI22x1   3.1     31.3    g14_aoi22    3.1     34.4
+``eco1_drops_full_n``      g14_flop     DFFHQNx1  3.7     28.3    g14_flop     3.7     31.4
+``eco1_drops_full``        g14_inv_0    INVx2     1.7     31.8    g14_inv_0    1.7     34.9
+``eco1_drop_n``            g14_ao22     AO22x1    15.0    30.3    g14_ao22     30.1    33.5
+========================== ============ ========= ======= ======= ============ ======= =======
+
+Failed steps
+------------
+
+Each was run with ``make eco1`` (or ``make eco1-map``) on both revisions,
+and the layouts were judged with the stage's own timer, whose worst slack
+on the base layouts is +5.8 ps (first revision) and -2.0 ps (second) against
+sign-off's +2.8 and +3.5 ps.
+
+- A first mapping picked every spare nearest its loads from the counter
+  back, which put four pair NANDs 113 um from the registers (group g29).
+  It was not routed.
+- A compare of the count in front of the carry chain (15 spares, the gate
+  an AO22 in g30) routed with no violation but missed setup by 243.0 ps in
+  the first revision and 197.1 ps in the second. On the worst path the
+  compare's four cells, the wires between three groups and the slower OR3
+  at the chain's input added about 420 ps ahead of the chain's 280 ps of
+  slack::
+
+     117.47  623.95 ^ u_counters.drops[0]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+      92.94  716.90 v _55124_/Y (INVx1_ASAP7_75t_R)
+      53.69  770.58 ^ spare_g14_nand2_0/Y (NAND2x1_ASAP7_75t_R)
+      28.48  799.06 v spare_g14_nor2_0/Y (NOR2x1_ASAP7_75t_R)
+      95.77  894.82 v spare_g14_ao22/Y (AO22x1_ASAP7_75t_R)
+     132.85 1027.67 v spare_g30_ao22/Y (AO22x1_ASAP7_75t_R)
+      75.73 1103.40 v _55791_/Y (OR3x1_ASAP7_75t_L)
+     ...
+             -142.38   slack (VIOLATED)
+
+  The sixteen inputs need 15 two-input AND steps, and the two groups in
+  reach hold 14 cells that can make one, so no mapping of that compare
+  keeps to the groups in reach, and each crossing costs 100 to 160 ps on x1
+  spares. The change therefore moved to a flag flop (RTL patch above).
+- With the flag, the gate was first a NAND of ``drop`` and ``full_n``. The
+  first revision met timing, but in the second the drop register sits 31 um
+  from the gate and the drop inverter, an INVx1, took 134 ps to drive the
+  new branch: -31.9 ps. The gate became an OR of ``drop_n`` and ``full``,
+  and the inverter takes the gate's output.
+- The script stopped twice before routing, on a spare flop's D pin and on a
+  tie net, both held dont_touch (ODB-0370, ODB-0373). The stage's procs now
+  lift and restore dont_touch around each connection.
+- That layout's first whole sign-off run failed electrical on one pin, a
+  NOR2x1 driving 88 um to the next group::
+
+     fail slew/func/SS: 1 pins over; worst spare_g15_ao22/A2 0.3223 ns (at most 0.32)
+
+  Each half of the compare now takes one group whole, and the worst slew
+  of either ECO level is 265.5 ps at SS (``make eco1-paths``). The run
+  before it stopped on the rebuilt check, since the hand-off named the pin
+  orders after the ECO level while sign-off pairs views by file name.
+
+Layouts
+-------
+
+``make eco1`` (``flow/spares/metal_eco.tcl`` with the change script) reads
+each base's ``final.odb``, wires the 20 spares, destroys the wires of the 43
+nets it changed and routes them: the 20 new nets, the 16 outputs of the
+DROPS registers and their inverters that gained a load, ``drop_n``, the
+core reset, the drop register's clock leaf (``clknet_leaf_46_clock_tap_0_net``
+in the first revision) and four tie nets of the groups.
+The detailed router ended with no violation on both revisions (``Number of
+violations = 0`` in each ECO log), so none on the changed nets, and it
+stopped at no cell added, removed, resized or moved. Sign-off's frozen
+check against release 1.2's DEFs, holding the base layers, pins, pin order
+and outline:
+
+========================== =============== ===============
+Figure                     First revision  Second revision
+========================== =============== ===============
+cells_added                0               0
+cells_removed              0               0
+cells_resized              0               0
+cells_moved                0               0
+nets_rerouted              121             140
+base layers, pins, order,  0 changes       0 changes
+outline
+========================== =============== ===============
+
+Of the nets rerouted, 43 are those the change script names, and the router
+moved 78 other nets in the first revision and 97 in the second to make room
+(DEF comparison of the routing of every net). The metal-only trial of
+release 1.2 moved none (4 nets touched, 4 rerouted), so the configurations
+bound the figure at 43, and both levels miss it. The rows stand in
+``signoff/pending``. Holding the other nets as special wires while the
+changed ones are routed, and splicing the result back, was not tried.
+
+The spare check (``make check-eco-spares``) passed on both: the 20 used
+spares are exactly those the stage lists, the other 932 spare cells and
+ties are tied, fixed and in place as in the base, and the level's spare list
+marks the 20 with their nets. Each of its seven broken copies failed on its
+item.
+
+The abstract and the four pin orders of each ECO level's hand-off equal
+release 1.2's committed views byte for byte (``cmp``, and sign-off's
+rebuilt check). The timing views differ from the base's by up to 11.0 ps
+at SS in the first revision and 7.2 ps in the second (value by value), from
+the neighbouring wires that the router moved.
+
+Timing of the change
+--------------------
+
+``make eco1-paths`` times every path through the nets that the change made
+or rewired, on the stage's database and extraction (the flow's timer, which
+reads the base layouts at +5.8 and -2.0 ps where sign-off reads +2.8 and
++3.5 ps):
+
+=============================================== =============== ===============
+Figure                                          First revision  Second revision
+=============================================== =============== ===============
+Worst setup at SS through a changed net         +161.9 ps       +100.5 ps
+Worst hold at FF through a changed net          +24.8 ps        +20.6 ps
+Level's worst setup at SS, base / ECO           +5.8 / +5.8 ps  -2.0 / -2.0 ps
+Level's worst hold at FF, base / ECO            +2.5 / +2.5 ps  +6.5 / +6.5 ps
+Worst slew at SS, on a spare input (limit 320)  265.5 ps        262.3 ps
+=============================================== =============== ===============
+
+The setup figure belongs to the drop register's path through the gate into
+the carry chain, and the hold figure to the core reset into the flag's D
+logic.
+
+Sign-off
+--------
+
+Each ECO level had one working whole run (``make signoff-top
+REVISION=eco1`` and ``REVISION=revb_eco1``, each on eight pinned cores with
+``-j 8``, own output folder) on the layouts of commit 81de7d9:
+
+The first revision's run ended ``SIGNOFF FAIL skate_pb_eco1 (not signed
+off): 30 passed; failed: record; open: goals`` after 4,193 s, the record
+check saying ``runs/signoff.csv has no row for skate_pb_eco1``. This run
+still had the first version of the bench's DROPS phase. The second
+revision's run, with ``--record``, ended ``SIGNOFF OPEN skate_pb_revb_eco1
+(not signed off): 30 passed; open: goals`` after 3,917 s and wrote its 22
+figures to ``runs/signoff.csv`` (commit ce690c6).
+
+In both, every check but goals and record passed: lock, design, bench,
+coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen,
+placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
+slack, clocks, electrical, sdc, constrained, exceptions, rebuilt and
+levels. The first revision's functional checks were then run again with the
+final bench (``--only design,bench,coverage,mutants,gatesim``, own output
+folder): all five passed, gate simulation 24 of 24 from every start on the
+patched synthesis and the ECO netlist.
+
+The first version of the phase left one mutant alive in the first
+revision's run::
+
+   note: survivor 17 (all): .../build/eco1/rtl/pb_counters.sv:37: 'drops == 16'hFFFE' stuck at 0,
+   in the logic of u_counters.drops_full
+
+It saturates a cycle late, which a phase that paused at 65,534 drops could
+not see. The phase now crosses the limit with drops in consecutive cycles,
+and no later run had a survivor in the ECO's logic (the two that remain,
+in ``pb_walker.sv``, are release 1.2's). Gate simulation carries the new
+phase in every start: the ``registers`` run took 20 to 27 s a start on the
+second revision's ECO netlist and 8 to 14 s on the patched synthesis.
+
+Before and after
+----------------
+
+Sign-off figures of release 1.2's working whole runs (the recording run's
+layouts) against the ECO levels' whole runs:
+
+================================ ===================== =====================
+Figure                           First revision        Second revision
+================================ ===================== =====================
+Setup at SS, worst path          +2.78 / +2.95 ps,     +3.54 / +3.18 ps,
+                                 ``in_bytes[5]`` to    ``desc_ready`` to
+                                 ``u_ingress.head_in_  ``u_desc.count[2]``
+                                 range`` in both       in both
+Hold at FF, worst path           +6.44 / +6.44 ps      +5.93 / +5.93 ps
+Cells placed                     66,875 / 66,875       67,924 / 67,924
+Cell area                        9,496.27 / 9,496.27   9,145.25 / 9,145.25
+                                 um2                   um2
+Spares used                      0 / 20                0 / 20
+Synthesized cells, registers     32,064, 8,927 /       32,064, 8,927 /
+                                 32,133, 8,928         32,133, 8,928
+Power, typical                   410.556 / 410.561 mW  409.651 / 409.658 mW
+Leakage                          0.1131 / 0.1131 mW    0.1064 / 0.1064 mW
+Wire length                      2,268,188 / 2,269,120 2,270,328 / 2,271,326
+                                 um                    um
+Vias                             1,089,394 / 1,089,758 1,102,063 / 1,102,531
+Static IR drop                   1.10% / 1.10%         1.10% / 1.10%
+================================ ===================== =====================
+
+The worst setup path of each level is the base's, an input port path, and
+moves with the port budgets' reference register (the register nearest the
+mean clock arrival, which the change's new flop and rerouted clock leaf can
+move). The first revision gained 0.17 ps and the second lost 0.36 ps of its
++3.54 ps, so the first revision's margin of +2.8 ps is not spent. The used
+spares replace tied inputs, so cell count and area do not change.
+
+Spares by kind, used in both revisions: NAND2 6, AOI22 3, OAI22 2, NOR2 4,
+AO22 3 (one as an OR, two as ANDs), INVx2 1, DFFHQN 1, and 932 spares and
+ties left as they were.
+
+Own checks
+----------
+
+``make checks REVISION=eco1`` and ``REVISION=revb_eco1`` on each ECO
+level's sign-off netlist and parasitics, with the slice's: scan flush,
+reset from X, flat clock figures and timing, cell mix and the spare check
+passed on both, each with its self-test failing on its broken copies.
+
+=================================== ===================== =====================
+Figure (base / ECO)                 First revision        Second revision
+=================================== ===================== =====================
+Slow setup, every endpoint          +10.03 / +10.30 ps    +12.33 / +11.61 ps
+Fast hold, every endpoint           +6.42 / +6.42 ps      +5.83 / +5.97 ps
+Fast hold, cluster outputs          +36.62 / +21.91 ps    +35.53 / +25.65 ps
+Fast hold, cluster inputs           +42.02 / +42.77 ps    +36.17 / +37.41 ps
+Insertion delay, slow / fast        533.3 / 422.8 ps,     530.1 / 421.9 ps,
+                                    as base               as base
+Skew, slow / fast                   30.0 / 26.6 ps        30.5 / 25.0 ps
+Port registers from the mean        17.3 ps SS, as base   17.8 ps SS, as base
+SLVT share of the block             1.2%                  1.2%
+=================================== ===================== =====================
+
+The cluster outputs' fast hold moved cluster by cluster, by up to 42 ps
+either way (first revision: c1 +37.9 to +79.9 ps, c3 +38.2 to +21.9 ps).
+The flat session picks the port budgets' reference register as the one
+nearest the mean clock arrival of all registers, slices' included, and the
+flat timer credits the clock path that it shares with each launching
+register. In the first revision that register moved from
+``u_slice6/write_data_q[501]`` to ``u_slice1/u_header.hdr_rsp_data[74]``
+(the reference printed by the same flat session on each netlist), so the
+credit moved from slice to slice. Every figure keeps its limit, and sign-off,
+which reads the slices by their views, gives the same hold as the base. The
+base's flat figure was read again on its own netlist in this round and gave
++38.24 ps at ``c3_hdr_rsp_data[412]``, as recorded for release 1.2.
