@@ -8,19 +8,8 @@ read_lef build/pb_slice/pb_slice.lef
 read_def build/skate_pb/place.def
 
 # Rows, supply wires and the thousands of port pins would hide the placement.
-set block [ord::get_db_block]
-foreach row [$block getRows] {
-  odb::dbRow_destroy $row
-}
-foreach name {VDD VSS} {
-  set net [$block findNet $name]
-  foreach wire [$net getSWires] {
-    odb::dbSWire_destroy $wire
-  }
-  foreach term [$net getBTerms] {
-    odb::dbBTerm_destroy $term
-  }
-}
+source flow/spares/markers.tcl
+clear_picture
 
 # Cells are too small to see at this scale, so the picture shows their density.
 save_image -resolution 0.8 -display_option {{Heat Maps/Placement Density} true} $::env(IMAGE)

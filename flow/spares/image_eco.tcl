@@ -32,23 +32,7 @@ if {$used eq ""} {
 
 # Rows, fill and the supply grid would hide the cells and wires.
 set block [ord::get_db_block]
-foreach row [$block getRows] {
-  odb::dbRow_destroy $row
-}
-foreach inst [$block getInsts] {
-  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
-  }
-}
-foreach name {VDD VSS} {
-  set net [$block findNet $name]
-  foreach wire [$net getSWires] {
-    odb::dbSWire_destroy $wire
-  }
-  foreach term [$net getBTerms] {
-    odb::dbBTerm_destroy $term
-  }
-}
+clear_picture
 
 # WHOLE TOP
 mark_cells $used 8 1.2

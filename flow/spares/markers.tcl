@@ -53,3 +53,25 @@ proc mark_cells {names size width} {
     draw_ring $ring [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   }
 }
+
+# Takes the rows, fill and supply grid out of a picture's database.
+proc clear_picture {} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    odb::dbRow_destroy $row
+  }
+  foreach inst [$block getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach term [$net getBTerms] {
+      odb::dbBTerm_destroy $term
+    }
+  }
+}

@@ -75,53 +75,12 @@ proc spare_used {inst} {
   return 0
 }
 
-# The nearest group to (x, y), in database units, that holds a free spare of
-# one of the kinds, and the first free kind of the list in that group. A
-# picked spare is reserved until it is wired.
+# Spares are reserved once picked, until they are wired.
 set reserved {}
-proc pick_spare {kinds x y} {
-  global block reserved
-  set groups {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^spare_(g\d+)_(\w+)$} [$inst getName] -> group kind]} continue
-    lassign [$inst getLocation] cell_x cell_y
-    dict lappend groups $group [list $kind $inst $cell_x $cell_y]
-  }
-  set best {}
-  set nearest Inf
-  dict for {group cells} $groups {
-    set xs [lmap cell $cells { lindex $cell 2 }]
-    set ys [lmap cell $cells { lindex $cell 3 }]
-    set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-    set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
-    set distance [expr {hypot($centre_x - $x, $centre_y - $y)}]
-    if {$distance >= $nearest} continue
-    foreach kind $kinds {
-      set found {}
-      foreach cell $cells {
-        lassign $cell cell_kind inst
-        if {$cell_kind eq $kind && $inst ni $reserved && ![spare_used $inst]} {
-          set found $inst
-          break
-        }
-      }
-      if {$found ne ""} {
-        set best $found
-        set nearest $distance
-        break
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "pick_spare: no free spare of $kinds"
-  }
-  lappend reserved $best
-  return $best
-}
 
-# Several spares from one group: the nearest group to (x, y) that holds a
-# free spare for every entry of needs (each a list of kinds, taken in order).
-# Returns the spares in the order of needs.
+# Several spares from one group: the nearest group to (x, y), in database
+# units, that holds a free spare for every entry of needs (each a list of
+# kinds, taken in order). Returns the spares in the order of needs.
 proc pick_spares {needs x y} {
   global block reserved
   set groups {}
@@ -165,6 +124,12 @@ proc pick_spares {needs x y} {
   }
   lappend reserved {*}$best
   return $best
+}
+
+# The nearest group to (x, y), in database units, that holds a free spare of
+# one of the kinds, and the first free kind of the list in that group.
+proc pick_spare {kinds x y} {
+  return [lindex [pick_spares [list $kinds] $x $y] 0]
 }
 
 # Wires a picked spare: each named input to a net (a dbNet, or lo or hi for
