@@ -303,16 +303,17 @@ the extended registers test took 4.9 s to 6.2 s of wall time.
 cycles                          2,176        68,879
 simulated time                  2.05 us      65.0 us
 RTL wall time                   0.14 s       4.9 s
-gate simulation, per start      0.8 s        24 s (estimate)
+gate simulation, per start      0.8 s        8 to 14 s (patched synthesis),
+                                             20 to 27 s (ECO netlist)
 =============================== ============ ===============================
 
-The gate simulation times are estimates at 2.7 us of simulated time per
-second, not runs. Eight starts (two netlists, four starts each) come to
-about 190 s for this run. The following points remain open:
-
-- Sign-off's mutant check was not run again with the new phase.
-- The wrap of FRAME_ERRORS, DOUBLE_FREES and DISCARDS at 65,536 is still not
-  checked, because each would take another 62 us.
+The gate simulation times come from sign-off's gate simulation in the
+second ECO level's whole run, in which every start of both netlists ran the
+phase and passed. The first ECO level's gate simulation, coverage and
+mutants ran again with this phase and passed, and neither run left a
+mutant alive in the saturation logic (run record "Release 1.3"). The wrap
+of FRAME_ERRORS, DOUBLE_FREES and DISCARDS at 65,536 is still not checked,
+because each would take another 62 us.
 
 Readings of the specification
 -----------------------------
