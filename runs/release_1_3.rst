@@ -346,3 +346,79 @@ credit moved from slice to slice. Every figure keeps its limit, and sign-off,
 which reads the slices by their views, gives the same hold as the base. The
 base's flat figure was read again on its own netlist in this round and gave
 +38.24 ps at ``c3_hdr_rsp_data[412]``, as recorded for release 1.2.
+
+Release routine
+---------------
+
+``make signoff`` now runs the slice, both base revisions and both ECO levels
+(``signoff-top:eco1`` and ``signoff-top:revb_eco1``), then the own checks of
+all four tops, and stops naming each failing step. It was not run whole in
+this round, and neither was ``make signoff RECORD=1`` nor the release run
+on a fresh clone, since the slice, two base and two ECO runs take about
+five hours on this machine beside the DRC draws. The steps that ran are the
+ECO levels' whole runs, their own checks and the DRC draws below. The base
+levels were not run again: their layouts and the resolved configurations
+are release 1.2's (``make check-configs``: ``PASS signoff/skate_pb.toml:
+resolved configuration equal to 1801d55's``, and the same for the second
+revision and the trial; it fails when a shared value changes, which was
+tried with ``patience`` changed in the shared include).
+
+The ECO stage repeats exactly: run again on the first revision at four
+threads after its procs were folded together, its final DEF has the same
+SHA-256 as the one signed off (``19756cea559b``).
+
+CI (``.ci/run`` on a clean clone of commit 504381b, three shared cores, an
+empty HOME) passed in 21.6 minutes, with the first ECO level's lock, design
+and bench checks and the second's lock and design; both ECO levels read the
+same design file and patched bench, so the bench runs once.
+
+DRC of the change
+-----------------
+
+Sign-off's DRC reads a fifth of the windows a run. Beside each whole run
+(the default draw), ``--seed 2`` and ``--seed 3`` ran on each ECO level,
+each with its own output folder:
+
+=================================== ============ ============ ===================
+Run                                 Windows      Time         Result
+=================================== ============ ============ ===================
+First revision, whole run           510 of 2550  in the run   PASS, 3 of 3
+First revision, ``--seed 2``        510 of 2550  5,709 s      PASS, 3 of 3
+First revision, ``--seed 3``        510 of 2550  running      not finished
+Second revision, whole run          486 of 2430  in the run   PASS, 3 of 3
+Second revision, ``--seed 2``       486 of 2430  5,322 s      PASS, 3 of 3
+Second revision, ``--seed 3``       486 of 2430  3,157 s      PASS, 3 of 3
+=================================== ============ ============ ===================
+
+No run reported a judged marker. ``scripts/drc_coverage.py`` places each
+drawn window on the die's grid (85 x 30 windows of 9.931 x 9.918 um in the
+first revision, 81 x 30 in the second) by its clipped shapes, and lists the
+windows that the routing of every net changed by the ECO crosses (the nets
+whose DEF routing differs from the base's: 121 and 140). A window that no
+draw reached is unchecked, not passed.
+
+=================================== ===================== =====================
+Figure                              First revision        Second revision
+                                    (whole run, seed 2)   (whole run, seeds 2,
+                                                          3)
+=================================== ===================== =====================
+Windows under the changed nets      57                    63
+Drawn by at least one run           40                    49
+Unchecked                           17                    14
+Windows under the 20 new nets       48 (with repeats)     42 (with repeats)
+Of those drawn                      31                    32
+=================================== ===================== =====================
+
+Unchecked windows (column, row from the lower left corner):
+
+- first revision: 0,20 0,22 1,17 2,22 3,22 3,24 3,28 4,20 4,21 4,22 4,23
+  6,17 6,18 7,18 7,19 8,17 9,17;
+- second revision: 1,17 2,22 3,8 3,22 4,20 4,21 4,22 4,23 4,24 6,17 7,18
+  7,19 8,17 8,19.
+
+Window 8,17 holds group g15, which took one half of the compare in both
+revisions, and no draw reached it, so the used spares of g15 and the ends of
+their nets there are unchecked by DRC. The router's own count on the
+changed nets is 0: its last iteration reported ``Number of violations =
+0`` for the whole layout on both revisions, and sign-off's routing check
+passed.

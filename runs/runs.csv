@@ -112,3 +112,5 @@ skate_pb_eco1_signoff_3,skate_pb_eco1,sign-off,2.9,0.0,6.4,0,0,9496.3,release_1_
 skate_pb_revb_eco1_signoff_1,skate_pb_revb_eco1,sign-off,3.2,0.0,5.9,0,0,9145.2,release_1_3.rst
 skate_pb_eco1_function_1,skate_pb_eco1,sign-off (function checks),,,,,,9496.3,release_1_3.rst
 skate_pb_eco1_drc_seed2,skate_pb_eco1,DRC --seed 2,,,,,0,,release_1_3.rst
+skate_pb_revb_eco1_drc_seed2,skate_pb_revb_eco1,DRC --seed 2,,,,,0,,release_1_3.rst
+skate_pb_revb_eco1_drc_seed3,skate_pb_revb_eco1,DRC --seed 3,,,,,0,,release_1_3.rst
