@@ -384,13 +384,16 @@ Run                                 Windows      Time         Result
 =================================== ============ ============ ===================
 First revision, whole run           510 of 2550  in the run   PASS, 3 of 3
 First revision, ``--seed 2``        510 of 2550  5,709 s      PASS, 3 of 3
-First revision, ``--seed 3``        510 of 2550  running      not finished
+First revision, ``--seed 3``        510 of 2550  2,164 s      PASS, 3 of 3
 Second revision, whole run          486 of 2430  in the run   PASS, 3 of 3
 Second revision, ``--seed 2``       486 of 2430  5,322 s      PASS, 3 of 3
 Second revision, ``--seed 3``       486 of 2430  3,157 s      PASS, 3 of 3
 =================================== ============ ============ ===================
 
-No run reported a judged marker. ``scripts/drc_coverage.py`` places each
+The first revision's ``--seed 3`` draw was first started on three cores,
+stopped after 250 windows and run again whole on twelve. A first ``--seed
+2`` pair on the layout before the last mapping change was stopped and its
+folders removed. No run reported a judged marker. ``scripts/drc_coverage.py`` places each
 drawn window on the die's grid (85 x 30 windows of 9.931 x 9.918 um in the
 first revision, 81 x 30 in the second) by its clipped shapes, and lists the
 windows that the routing of every net changed by the ECO crosses (the nets
@@ -399,20 +402,20 @@ draw reached is unchecked, not passed.
 
 =================================== ===================== =====================
 Figure                              First revision        Second revision
-                                    (whole run, seed 2)   (whole run, seeds 2,
-                                                          3)
+                                    (whole run, seeds 2,  (whole run, seeds 2,
+                                    3)                    3)
 =================================== ===================== =====================
 Windows under the changed nets      57                    63
-Drawn by at least one run           40                    49
-Unchecked                           17                    14
+Drawn by at least one run           42                    49
+Unchecked                           15                    14
 Windows under the 20 new nets       48 (with repeats)     42 (with repeats)
 Of those drawn                      31                    32
 =================================== ===================== =====================
 
 Unchecked windows (column, row from the lower left corner):
 
-- first revision: 0,20 0,22 1,17 2,22 3,22 3,24 3,28 4,20 4,21 4,22 4,23
-  6,17 6,18 7,18 7,19 8,17 9,17;
+- first revision: 0,22 1,17 2,22 3,22 3,24 3,28 4,20 4,21 4,22 4,23 6,17
+  7,18 7,19 8,17 9,17;
 - second revision: 1,17 2,22 3,8 3,22 4,20 4,21 4,22 4,23 4,24 6,17 7,18
   7,19 8,17 8,19.
 

@@ -114,3 +114,4 @@ skate_pb_eco1_function_1,skate_pb_eco1,sign-off (function checks),,,,,,9496.3,re
 skate_pb_eco1_drc_seed2,skate_pb_eco1,DRC --seed 2,,,,,0,,release_1_3.rst
 skate_pb_revb_eco1_drc_seed2,skate_pb_revb_eco1,DRC --seed 2,,,,,0,,release_1_3.rst
 skate_pb_revb_eco1_drc_seed3,skate_pb_revb_eco1,DRC --seed 3,,,,,0,,release_1_3.rst
+skate_pb_eco1_drc_seed3,skate_pb_eco1,DRC --seed 3,,,,,0,,release_1_3.rst
