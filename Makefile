@@ -249,7 +249,7 @@ check-configs:
 # empties it.
 SIGNOFF ?= signoff
 CI := $(BUILD)/signoff/ci
-.PHONY: test test-bench-slice test-bench-top test-bench-eco test-flow check-place-slice
+.PHONY: test test-bench-slice test-bench-top test-bench-eco test-flow test-splice check-place-slice
 
 # The placed slice: constraints complete and every name matched, macros
 # inside the die and apart, cells legal, every supply pin on a joined grid.
@@ -257,7 +257,7 @@ check-place-slice: $(SLICE)/place.odb
 	CHECK_STAGE=place $(PNR) -log $(SLICE)/logs/checks.log flow/pb_slice/checks.tcl > /dev/null
 	! $(UNMATCHED_SDC) $(SLICE)/logs/checks.log
 
-test: test-bench-slice test-bench-top test-bench-eco test-flow
+test: test-bench-slice test-bench-top test-bench-eco test-flow test-splice
 
 test-bench-slice:
 	$(SIGNOFF) run signoff/pb_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/pb_slice
@@ -281,6 +281,19 @@ test-flow: check-place-slice $(TOP)/synth.v
 	python3 scripts/check_floorplan.py pb_slice $(SLICE)/place.def --self-test-spares
 	python3 scripts/check_floorplan.py skate_pb tests/cases/floorplan_bad.def --lef tests/cases/floorplan_bad_slice.lef \
 	  --no-spares > $(CI)/check_bad_case.log; test $$? -eq 1 && grep -q "^4 failed" $(CI)/check_bad_case.log
+# The splice of a metal-only change's routed nets (scripts/def_splice.py) on a
+# small case, whose result must equal the one written out, and on a routed
+# DEF in which a net's connections differ, where it must fail.
+test-splice:
+	mkdir -p $(CI)
+	python3 scripts/def_splice.py --patched tests/cases/splice_patched.def --routed tests/cases/splice_routed.def \
+	  --nets tests/cases/splice_nets.txt --out $(CI)/splice.def
+	tail -n +2 tests/cases/splice_expected.def | cmp - $(CI)/splice.def
+	! python3 scripts/def_splice.py --patched tests/cases/splice_patched.def --routed tests/cases/splice_routed_bad.def \
+	  --nets tests/cases/splice_nets.txt --out $(CI)/splice_bad.def 2> $(CI)/splice_bad.log
+	grep -q "other connections" $(CI)/splice_bad.log
+	test ! -e $(CI)/splice_bad.def
+
 -include scripts/checks.mk
 include scripts/handoff.mk
 include flow/spares/spares.mk

@@ -3,7 +3,9 @@
 # copies in build/eco1, whose synthesis is the netlist that equivalence holds
 # the ECO layouts to. Each revision's ECO starts from a copy of its routed
 # base database, wires spares as eco/eco1_change.tcl says and routes only the
-# changed nets (flow/spares/metal_eco.tcl). The bases stay as they are.
+# changed nets (flow/spares/metal_eco.tcl) with every other wire held where
+# it is (flow/spares/route_held.tcl, scripts/def_splice.py,
+# flow/spares/eco_finish.tcl). The bases stay as they are.
 ECO1 := $(BUILD)/eco1
 ECO1_RTL := $(ECO1)/rtl/pb_counters.sv
 ECO1_TB := $(addprefix $(ECO1)/tb/,pb_model.sv pb_cluster_agent.sv skate_pb_tb.sv)
@@ -12,6 +14,8 @@ ECO1_BASE_skate_pb_eco1 := $(TOP)
 ECO1_BASE_skate_pb_revb_eco1 := $(REVB)
 ECO1_CPUS_skate_pb_eco1 := 8-11
 ECO1_CPUS_skate_pb_revb_eco1 := 4-7
+ECO1_ROUTING := flow/spares/metal_eco.tcl flow/spares/eco_level.tcl flow/spares/route_held.tcl scripts/def_splice.py \
+  flow/spares/eco_finish.tcl flow/spares/eco_outputs.tcl
 
 .PHONY: eco1 eco1-sources
 eco1: $(foreach level,$(ECO1_LEVELS),$(BUILD)/$(level)/final.gds)
@@ -48,13 +52,20 @@ $(BUILD)/$(1)/final.odb: private CPUS = $(ECO1_CPUS_$(1))
 $(BUILD)/$(1)/final.odb: private THREADS = 4
 
 $(BUILD)/$(1)/final.stamp: $(ECO1_BASE_$(1))/final.odb FORCE
-	@$$(call stamp,$(ECO1_BASE_$(1))/final.odb eco/eco1_change.tcl flow/spares/metal_eco.tcl $$(TOP_SETUP),)
+	@$$(call stamp,$(ECO1_BASE_$(1))/final.odb eco/eco1_change.tcl $(ECO1_ROUTING) $$(TOP_SETUP),)
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
-	ECO_LEVEL=skate_pb ECO_START=$(ECO1_BASE_$(1))/final.odb ECO_OUT=$(BUILD)/$(1) ECO_STEM=final \
+	ECO_ROUTE=held ECO_LEVEL=skate_pb ECO_START=$(ECO1_BASE_$(1))/final.odb ECO_OUT=$(BUILD)/$(1) ECO_STEM=final \
 	  ECO_CHANGE=eco/eco1_change.tcl $$(PNR) -log $(BUILD)/$(1)/logs/eco.log flow/spares/metal_eco.tcl > /dev/null
-	@grep -h "^eco:" $(BUILD)/$(1)/logs/eco.log | grep -v "nets rerouted"
-	@grep -h "Number of violations" $(BUILD)/$(1)/logs/eco.log | tail -1
+	@grep -h "^eco:" $(BUILD)/$(1)/logs/eco.log | grep -v "nets to route"
+	ECO_LEVEL=skate_pb ECO_OUT=$(BUILD)/$(1) ECO_STEM=final \
+	  $$(PNR) -log $(BUILD)/$(1)/logs/route_held.log flow/spares/route_held.tcl > /dev/null
+	@grep -h "^eco:" $(BUILD)/$(1)/logs/route_held.log
+	@grep -h "Number of violations" $(BUILD)/$(1)/logs/route_held.log | tail -1
+	python3 scripts/def_splice.py --patched $(BUILD)/$(1)/final_patched.def --routed $(BUILD)/$(1)/final_held.def \
+	  --nets $(BUILD)/$(1)/final_touched.txt --out $(BUILD)/$(1)/final.def
+	ECO_LEVEL=skate_pb ECO_OUT=$(BUILD)/$(1) ECO_STEM=final \
+	  $$(PNR) -log $(BUILD)/$(1)/logs/finish.log flow/spares/eco_finish.tcl > /dev/null
 	@cat $(BUILD)/$(1)/final_summary.txt
 	@grep -h -i "violat" $(BUILD)/$(1)/final_electrical.txt || echo "the timer lists no slew or capacitance violator"
 
@@ -102,7 +113,7 @@ eco1-paths: private CPUS = 12-13
 eco1-paths: private THREADS = 2
 eco1-paths:
 	$(foreach level,$(ECO1_LEVELS),test -f $(BUILD)/$(level)/final.odb && \
-	  PATHS_BUILD=$(BUILD)/$(level) PATHS_REPORT=$(BUILD)/$(level)/new_paths.tsv PATHS_NETS="$$(grep -h '^eco: .* nets rerouted:' $(BUILD)/$(level)/logs/eco.log | sed 's/.*rerouted: //' | tr ' ' '\n' | grep -v -e '^spare_g' -e '^clknet')" \
+	  PATHS_BUILD=$(BUILD)/$(level) PATHS_REPORT=$(BUILD)/$(level)/new_paths.tsv PATHS_NETS="$$(grep -v -e '^spare_g' -e '^clknet' $(BUILD)/$(level)/final_touched.txt)" \
 	  $(PNR) -log $(BUILD)/$(level)/logs/paths.log scripts/eco_paths.tcl > /dev/null && \
 	  PATHS_BUILD=$(ECO1_BASE_$(level)) PATHS_REPORT=$(BUILD)/$(level)/base_paths.tsv PATHS_NETS= \
 	  $(PNR) -log $(BUILD)/$(level)/logs/base_paths.log scripts/eco_paths.tcl > /dev/null && \

@@ -33,9 +33,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The change script rewires 43 nets (the ECO log's list), and the router
-# moved no other net in the metal-only trial of release 1.2 (4 nets touched,
-# 4 rerouted), so 43 bound the nets rerouted.
+# The change script rewires 43 nets (the stage's list of changed nets), and
+# these are routed with every other net's wires held as special wiring, so
+# the router can move no other net: 43 bound the nets rerouted. Routed
+# incrementally, without the hold, the router moved 78 and 97 neighbouring
+# nets (run record, release 1.3).
 [[goal]]
 figure = "nets_rerouted"
 max = 43

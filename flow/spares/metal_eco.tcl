@@ -4,21 +4,17 @@
 # the base layers are those of the start database. The change is a script of
 # its own (ECO_CHANGE) that calls the procs below. ECO_STEM names the outputs
 # (eco for a trial, final for a level of its own).
-set level $::env(ECO_LEVEL)
-set eco_out $::env(ECO_OUT)
-set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "eco"}]
+#
+# ECO_ROUTE says how the changed nets are routed:
+#   incremental  here, by incremental global and detailed routing, which may
+#                also move the wires of neighbouring nets (the default);
+#   held         not here: the stage writes the patched database and DEF, the
+#                changed nets without wires, and their list, and then
+#                flow/spares/route_held.tcl routes them with every other wire
+#                held, scripts/def_splice.py puts their wires into the
+#                patched DEF and flow/spares/eco_finish.tcl writes the rest.
 set corners {slow fast}
-if {$level eq "pb_slice"} {
-  source flow/pb_slice/setup.tcl
-  set signal_layers M2-M6
-  set clock_layers M4-M6
-  set sdc constraints/pb_slice.func.sdc
-} else {
-  source flow/skate_pb/setup.tcl
-  set signal_layers M2-M7
-  set clock_layers M4-M7
-  set sdc constraints/skate_pb.func.sdc
-}
+source flow/spares/eco_level.tcl
 set ::clock_tree_built 1
 read_db [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "$eco_out/start.odb"}]
 read_sdc $sdc
@@ -29,6 +25,10 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set touched {}
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "incremental"}]
+if {$route_mode ni {incremental held}} {
+  error "ECO_ROUTE is $route_mode, not incremental or held"
+}
 
 # SPARES
 # A spare is free while its output is open.
@@ -292,76 +292,71 @@ proc spare_chain {load_names kinds} {
 # CHANGE
 set cells_before [llength [$block getInsts]]
 set places_before [lmap inst [$block getInsts] { list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] }]
-global_route -start_incremental
+if {$route_mode eq "incremental"} {
+  global_route -start_incremental
+}
 source $::env(ECO_CHANGE)
 if {[info exists ::env(ECO_MAP_ONLY)]} {
   puts "eco: mapping only, nothing written"
   exit
 }
 
+# USED SPARES
+# Each spare that the change wired, with every signal pin's net.
+proc write_used_spares {} {
+  global eco_out wired
+  set used_file [open $eco_out/spares_used.tsv w]
+  puts $used_file "# instance\tmaster\tconnections"
+  foreach inst [lsort -unique $wired] {
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      lappend connections "[[$iterm getMTerm] getName]:[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+    }
+    puts $used_file "[$inst getName]\t[[$inst getMaster] getName]\t[join $connections { }]"
+  }
+  close $used_file
+}
+
+proc check_places {} {
+  global block cells_before places_before
+  set places_after [lmap inst [$block getInsts] { list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] }]
+  if {[llength [$block getInsts]] != $cells_before || $places_after ne $places_before} {
+    error "the ECO added, removed, resized or moved a cell"
+  }
+}
+
 # ROUTING
-# Only the changed nets lose their wires. The router may still move
-# neighbouring wires, but never a cell.
+# Only the changed nets lose their wires. Routed here, incrementally, the
+# router may still move neighbouring wires, but never a cell; held, no other
+# net's wire can move.
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+if {$route_mode eq "held"} {
+  check_places
+  write_used_spares
+  set touched_file [open $eco_out/${stem}_touched.txt w]
+  foreach net $touched {
+    puts $touched_file [$net getName]
+  }
+  close $touched_file
+  write_db $eco_out/${stem}_patched.odb
+  write_def $eco_out/${stem}_patched.def
+  puts "eco: [llength $touched] nets to route with the others held: [lmap net $touched { $net getName }]"
+  exit
+}
 global_route -end_incremental
 detailed_route -output_drc $eco_out/${stem}_drc.rpt -droute_end_iter 40 -verbose 1
 global_connect
 
-set places_after [lmap inst [$block getInsts] { list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] }]
-if {[llength [$block getInsts]] != $cells_before || $places_after ne $places_before} {
-  error "the ECO added, removed, resized or moved a cell"
-}
+check_places
 puts "eco: [llength $touched] nets rerouted: [lmap net $touched { $net getName }]"
+write_used_spares
 
-# USED SPARES
-# Each spare that the change wired, with every signal pin's net.
-set used_file [open $eco_out/spares_used.tsv w]
-puts $used_file "# instance\tmaster\tconnections"
-foreach inst [lsort -unique $wired] {
-  set connections {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set net [$iterm getNet]
-    lappend connections "[[$iterm getMTerm] getName]:[expr {$net eq "NULL" ? "-" : [$net getName]}]"
-  }
-  puts $used_file "[$inst getName]\t[[$inst getMaster] getName]\t[join $connections { }]"
-}
-close $used_file
-
-# DATABASE, DEF AND NETLIST
-write_db $eco_out/${stem}.odb
-write_def $eco_out/${stem}.def
-set physical {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(DECAP|FILLER|TAPCELL)} $master] && [lsearch -exact $physical $master] < 0} {
-    lappend physical $master
-  }
-}
-write_verilog -remove_cells $physical $eco_out/${stem}.v
-
-# TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_out/${stem}.spef
-foreach corner $corners {
-  read_spef -corner $corner $eco_out/${stem}.spef
-}
-set summary [open $eco_out/${stem}_summary.txt w]
-foreach corner $corners {
-  puts $summary "$corner wns [format %.1f [worst_slack -max -corner $corner]]"
-  puts $summary "$corner hold [format %.1f [worst_slack -min -corner $corner]]"
-}
-close $summary
-report_check_types -max_slew -max_capacitance -violators > $eco_out/${stem}_electrical.txt
-file delete -force $eco_out/${stem}_paths.txt
-foreach net $touched {
-  if {[$net getSigType] eq "SIGNAL" && ![string match spare_g* [$net getName]]} {
-    report_checks -through [get_nets [$net getName]] -path_delay max -corner slow >> $eco_out/${stem}_paths.txt
-    report_checks -through [get_nets [$net getName]] -path_delay min -corner fast >> $eco_out/${stem}_paths.txt
-  }
-}
+set touched_names [lmap net $touched { $net getName }]
+set write_def 1
+source flow/spares/eco_outputs.tcl

@@ -23,7 +23,7 @@ $(METAL_ECO)/eco.odb: private THREADS = 4
 
 $(METAL_ECO)/eco.stamp: FORCE
 	@test -f $(ECO_START) || { echo "$(ECO_START) is missing"; exit 1; }
-	@$(call stamp,$(ECO_START) $(ECO_CHANGE) flow/spares/metal_eco.tcl $(SLICE_SETUP) $(TOP_SETUP),)
+	@$(call stamp,$(ECO_START) $(ECO_CHANGE) flow/spares/metal_eco.tcl flow/spares/eco_level.tcl flow/spares/eco_outputs.tcl $(SLICE_SETUP) $(TOP_SETUP),)
 
 $(METAL_ECO)/eco.odb: $(METAL_ECO)/eco.stamp
 	cp $(ECO_START) $(METAL_ECO)/start.odb
