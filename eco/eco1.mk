@@ -5,7 +5,8 @@
 # base database, wires spares as eco/eco1_change.tcl says and routes only the
 # changed nets (flow/spares/metal_eco.tcl) with every other wire held where
 # it is (flow/spares/route_held.tcl, scripts/def_splice.py,
-# flow/spares/eco_finish.tcl). The bases stay as they are.
+# flow/spares/eco_finish.tcl, which wires them into the patched database and
+# checks that it writes the spliced DEF again). The bases stay as they are.
 ECO1 := $(BUILD)/eco1
 ECO1_RTL := $(ECO1)/rtl/pb_counters.sv
 ECO1_TB := $(addprefix $(ECO1)/tb/,pb_model.sv pb_cluster_agent.sv skate_pb_tb.sv)
@@ -63,7 +64,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.stamp
 	@grep -h "^eco:" $(BUILD)/$(1)/logs/route_held.log
 	@grep -h "Number of violations" $(BUILD)/$(1)/logs/route_held.log | tail -1
 	python3 scripts/def_splice.py --patched $(BUILD)/$(1)/final_patched.def --routed $(BUILD)/$(1)/final_held.def \
-	  --nets $(BUILD)/$(1)/final_touched.txt --out $(BUILD)/$(1)/final.def
+	  --nets $(BUILD)/$(1)/final_touched.txt --out $(BUILD)/$(1)/final.def --entries $(BUILD)/$(1)/final_entries.def
 	ECO_LEVEL=skate_pb ECO_OUT=$(BUILD)/$(1) ECO_STEM=final \
 	  $$(PNR) -log $(BUILD)/$(1)/logs/finish.log flow/spares/eco_finish.tcl > /dev/null
 	@cat $(BUILD)/$(1)/final_summary.txt

@@ -6,7 +6,9 @@ net is held as special wiring (flow/spares/route_held.tcl). This script takes
 the routed entries of the changed nets from that session's DEF and puts them
 in place of the same nets' unrouted entries in the patched DEF, whose other
 text stays as it is. Vias that the router made in the scratch session and
-that the spliced wiring uses are added to the VIAS section.
+that the spliced wiring uses are added to the VIAS section. With --entries
+the spliced nets' entries are also written alone, for the stage that wires
+them into the patched database.
 
 It stops with an error, and writes nothing, where a section is missing, a
 listed net is missing from either DEF, its connections differ between them,
@@ -124,7 +126,7 @@ def splice(patched, routed, nets):
         else:
             out.append(p_lines[index])
         index += 1
-    return "".join(out), len(replace), len(added)
+    return "".join(out), len(replace), len(added), used_text
 
 
 def main():
@@ -133,6 +135,7 @@ def main():
     parser.add_argument("--routed", required=True, help="DEF in which the listed nets are routed")
     parser.add_argument("--nets", required=True, help="file with one net name a line")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--entries", help="write the listed nets' routed entries here as well")
     args = parser.parse_args()
     with open(args.nets) as handle:
         nets = [line.strip() for line in handle if line.strip()]
@@ -144,12 +147,15 @@ def main():
             patched = handle.read()
         with open(args.routed) as handle:
             routed = handle.read()
-        text, spliced, vias = splice(patched, routed, nets)
+        text, spliced, vias, wired = splice(patched, routed, nets)
     except (OSError, SpliceError) as error:
         print(f"def_splice: FAIL: {error}", file=sys.stderr)
         return 1
     with open(args.out, "w") as handle:
         handle.write(text)
+    if args.entries:
+        with open(args.entries, "w") as handle:
+            handle.write("".join(wired))
     print(f"def_splice: {spliced} nets spliced, {vias} vias added")
     return 0
 
