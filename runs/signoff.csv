@@ -42,6 +42,28 @@ skate_pb,setup_slack_ns,0.002776
 skate_pb,synth_cells,32064
 skate_pb,timed_endpoints,61275
 skate_pb,wire_length_um,2.26819e+06
+skate_pb_eco1,bench_cycles,6371
+skate_pb_eco1,bench_gather_one_slice_min_pct,100
+skate_pb_eco1,bench_gather_pct,97.2
+skate_pb_eco1,bench_gather_short_pct,87.6
+skate_pb_eco1,bench_gather_solo_min_pct,100
+skate_pb_eco1,bench_gather_solo_pct,100
+skate_pb_eco1,bench_write_pct,100
+skate_pb_eco1,bench_write_short_pct,100
+skate_pb_eco1,bench_write_single_pct,100
+skate_pb_eco1,cell_area_um2,9496.27
+skate_pb_eco1,core_area_um2,249930
+skate_pb_eco1,die_area_um2,251162
+skate_pb_eco1,excepted_endpoints,708
+skate_pb_eco1,exceptions,18
+skate_pb_eco1,hold_slack_ns,0.006441
+skate_pb_eco1,max_delays_ns,3.443
+skate_pb_eco1,period_ns,0.943
+skate_pb_eco1,power_mw,410.562
+skate_pb_eco1,setup_slack_ns,0.003032
+skate_pb_eco1,synth_cells,32133
+skate_pb_eco1,timed_endpoints,61277
+skate_pb_eco1,wire_length_um,2.26913e+06
 skate_pb_revb,bench_cycles,6371
 skate_pb_revb,bench_gather_one_slice_min_pct,100
 skate_pb_revb,bench_gather_pct,97.2
@@ -78,11 +100,11 @@ skate_pb_revb_eco1,core_area_um2,237411
 skate_pb_revb_eco1,die_area_um2,238604
 skate_pb_revb_eco1,excepted_endpoints,708
 skate_pb_revb_eco1,exceptions,18
-skate_pb_revb_eco1,hold_slack_ns,0.005928
+skate_pb_revb_eco1,hold_slack_ns,0.005931
 skate_pb_revb_eco1,max_delays_ns,3.443
 skate_pb_revb_eco1,period_ns,0.943
-skate_pb_revb_eco1,power_mw,409.658
-skate_pb_revb_eco1,setup_slack_ns,0.003184
+skate_pb_revb_eco1,power_mw,409.661
+skate_pb_revb_eco1,setup_slack_ns,0.003489
 skate_pb_revb_eco1,synth_cells,32133
 skate_pb_revb_eco1,timed_endpoints,61277
-skate_pb_revb_eco1,wire_length_um,2.27133e+06
+skate_pb_revb_eco1,wire_length_um,2.27134e+06
