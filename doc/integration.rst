@@ -406,10 +406,11 @@ of an ECO level (``make handoff``) has the same files as its base.
 A neighbour must take again:
 
 - the GDS, the netlist and the SPEF, which hold the new wiring;
-- the timing views. The block's ports keep their function, but the router
-  moved neighbouring wires beside the changed nets, and values in the views
-  moved by up to 11.0 ps at the slow corner in the first revision and 7.2
-  ps in the second (tables compared value by value with the base's views);
+- the timing views. The block's ports keep their function and no other
+  net's wires moved, but values in the views moved by up to 3.6 ps at the
+  slow corner in the first revision and 10.5 ps in the second (every table
+  compared value by value with the base's views; run record "Release 1.3",
+  Before and after);
 - the spare list, in which the used spares now carry their nets.
 
 A neighbour need not take again the abstract and the pin orders, which equal

@@ -7,7 +7,10 @@ it, where before it wrapped (Skate-PB interface, Registers). The change is
 wired from the spare cells of both top revisions, on copies of release
 1.2's routed databases as ``make`` rebuilds them, and forms two new levels,
 ``skate_pb_eco1`` and ``skate_pb_revb_eco1``. Release 1.2's RTL, testbench,
-constraints, stage scripts and layouts are untouched. The RTL and bench
+constraints, layout stage scripts and layouts are untouched; the script of
+its metal-only trial (``flow/spares/metal_eco.tcl``) was split so that the
+ECO levels share its procs, and the trial still writes the same DEF and
+timing summary byte for byte (Release routine). The RTL and bench
 changes are patches in ``eco/`` that ``make eco1-sources`` applies to
 copies in ``build/eco1``.
 
@@ -163,24 +166,72 @@ sign-off's +2.8 and +3.5 ps.
      fail slew/func/SS: 1 pins over; worst spare_g15_ao22/A2 0.3223 ns (at most 0.32)
 
   Each half of the compare now takes one group whole, and the worst slew
-  of either ECO level is 265.5 ps at SS (``make eco1-paths``). The run
+  of either ECO level was then 265.5 ps at SS (``make eco1-paths``; see
+  Timing of the change for the layouts as they stand). The run
   before it stopped on the rebuilt check, since the hand-off named the pin
   orders after the ECO level while sign-off pairs views by file name.
+- The layouts of commit 81de7d9 routed the changed nets by incremental
+  global and detailed routing on the patched database. The router ended
+  with no violation, but it moved the wires of 78 other nets in the first
+  revision and 97 in the second to make room, so sign-off's frozen check
+  counted 121 and 140 nets rerouted against the bound of 43. Their working
+  whole runs (eight cores each) passed every other check but the first
+  level's record (``SIGNOFF FAIL skate_pb_eco1 (not signed off): 30 passed;
+  failed: record; open: goals``, 4,193 s; ``SIGNOFF OPEN skate_pb_revb_eco1
+  (not signed off): 30 passed; open: goals``, 3,917 s, with its figures
+  recorded at ce690c6), at setup +2.95 and +3.18 ps and hold +6.44 and
+  +5.93 ps, and their timing views differed from the base's by up to 11.0
+  and 7.2 ps at SS. Their DRC draws (whole run, ``--seed 2`` and ``--seed
+  3``) passed with no judged marker. The first of those runs still had the
+  first version of the bench's DROPS phase, which left one mutant alive::
+
+     note: survivor 17 (all): .../build/eco1/rtl/pb_counters.sv:37: 'drops == 16'hFFFE' stuck at 0,
+     in the logic of u_counters.drops_full
+
+  It saturates a cycle late, which a phase that paused at 65,534 drops
+  could not see. The phase now crosses the limit with drops in consecutive
+  cycles. The stage now routes the changed nets with every other wire held
+  (Layouts, below).
 
 Layouts
 -------
 
-``make eco1`` (``flow/spares/metal_eco.tcl`` with the change script) reads
-each base's ``final.odb``, wires the 20 spares, destroys the wires of the 43
-nets it changed and routes them: the 20 new nets, the 16 outputs of the
-DROPS registers and their inverters that gained a load, ``drop_n``, the
-core reset, the drop register's clock leaf (``clknet_leaf_46_clock_tap_0_net``
-in the first revision) and four tie nets of the groups.
+``make eco1`` builds each ECO level in three steps, all on four pinned
+cores:
+
+- ``flow/spares/metal_eco.tcl`` with the change script reads the base's
+  ``final.odb``, wires the 20 spares and destroys the wires of the 43 nets
+  that it changed: the 20 new nets, the 16 outputs of the DROPS registers
+  and their inverters that gained a load, ``drop_n``, the core reset, the
+  drop register's clock leaf (``clknet_leaf_46_clock_tap_0_net`` in the
+  first revision) and four tie nets of the groups. It stops at no cell
+  added, removed, resized or moved, and writes the patched database and
+  DEF and the list of the 43 nets.
+- ``flow/spares/route_held.tcl`` reads the patched DEF in a session of its
+  own and turns the wire of every other routed net into special wiring of
+  the same shapes, patches and vias (74,926 nets and 2,282,333 shapes in the
+  first revision, 75,976 and 2,314,128 in the second), which the routers
+  take as fixed. Global and detailed routing then see only the 43 nets.
+- ``scripts/def_splice.py`` puts those nets' wiring into the patched DEF in
+  place of their unrouted entries, so that every other line of the DEF is
+  the patched one. ``flow/spares/eco_finish.tcl`` opens the patched
+  database, gives the 43 nets their wires from the spliced entries, checks
+  that the database writes the spliced DEF again byte for byte, and writes
+  the database, netlist, parasitics and the stage's timing summary.
+
 The detailed router ended with no violation on both revisions (``Number of
-violations = 0`` in each ECO log), so none on the changed nets, and it
-stopped at no cell added, removed, resized or moved. Sign-off's frozen
-check against release 1.2's DEFs, holding the base layers, pins, pin order
-and outline:
+violations = 0``, and an empty violation report), the 43 nets all wired.
+The stage took 44 s (first revision) and 51 s (second), and repeats
+exactly: run again at four threads, each final DEF had the same SHA-256
+(``ea25891244ad`` and ``a637b7e17362``). The splice has a small case of its
+own in the tests (``make test-splice``): its result must equal the one
+written out, and a routed DEF in which a net's connections differ must
+fail it (``def_splice: FAIL: net moved[0] has other connections in the
+routed DEF``).
+
+Sign-off's frozen check against release 1.2's DEFs, holding the base
+layers, pins, pin order and outline, in the recording run's whole runs
+(Sign-off, below):
 
 ========================== =============== ===============
 Figure                     First revision  Second revision
@@ -189,30 +240,26 @@ cells_added                0               0
 cells_removed              0               0
 cells_resized              0               0
 cells_moved                0               0
-nets_rerouted              121             140
+nets_rerouted              43              43
 base layers, pins, order,  0 changes       0 changes
 outline
 ========================== =============== ===============
 
-Of the nets rerouted, 43 are those the change script names, and the router
-moved 78 other nets in the first revision and 97 in the second to make room
-(DEF comparison of the routing of every net). The metal-only trial of
-release 1.2 moved none (4 nets touched, 4 rerouted), so the configurations
-bound the figure at 43, and both levels miss it. The rows stand in
-``signoff/pending``. Holding the other nets as special wires while the
-changed ones are routed, and splicing the result back, was not tried.
+The 43 nets rerouted are exactly those the change script names (DEF
+comparison of every net's entry with the base's), and the five goals on
+these figures passed on both levels. A first version of the stage read the
+spliced DEF into a new database. Its DEF was the same, but the database
+listed the pins in the DEF's order, VDD and VSS first, so each ECO level's
+abstract differed from release 1.2's in the order of its pins alone and
+sign-off's rebuilt check failed on it (the first ECO level's run in the
+first part of the recording run). The stage now wires the patched database,
+which keeps the base's order, and the abstracts are equal again.
 
 The spare check (``make check-eco-spares``) passed on both: the 20 used
 spares are exactly those the stage lists, the other 932 spare cells and
 ties are tied, fixed and in place as in the base, and the level's spare list
 marks the 20 with their nets. Each of its seven broken copies failed on its
 item.
-
-The abstract and the four pin orders of each ECO level's hand-off equal
-release 1.2's committed views byte for byte (``cmp``, and sign-off's
-rebuilt check). The timing views differ from the base's by up to 11.0 ps
-at SS in the first revision and 7.2 ps in the second (value by value), from
-the neighbouring wires that the router moved.
 
 Timing of the change
 --------------------
@@ -225,64 +272,57 @@ reads the base layouts at +5.8 and -2.0 ps where sign-off reads +2.8 and
 =============================================== =============== ===============
 Figure                                          First revision  Second revision
 =============================================== =============== ===============
-Worst setup at SS through a changed net         +161.9 ps       +100.5 ps
-Worst hold at FF through a changed net          +24.8 ps        +20.6 ps
+Worst setup at SS through a changed net         +157.6 ps       +100.9 ps
+Worst hold at FF through a changed net          +25.4 ps        +19.4 ps
 Level's worst setup at SS, base / ECO           +5.8 / +5.8 ps  -2.0 / -2.0 ps
 Level's worst hold at FF, base / ECO            +2.5 / +2.5 ps  +6.5 / +6.5 ps
-Worst slew at SS, on a spare input (limit 320)  265.5 ps        262.3 ps
+Worst slew at SS, on a spare input (limit 320)  287.4 ps        309.1 ps
 =============================================== =============== ===============
 
 The setup figure belongs to the drop register's path through the gate into
 the carry chain, and the hold figure to the core reset into the flag's D
-logic.
+logic. With every other wire held, the changed nets take 1,532.8 um in the
+first revision and 1,875.1 um in the second, against 1,514.2 and 1,857.4 um
+when they were routed incrementally (DEF path lengths), and their worst
+slew rose from 265.5 and 262.3 ps to 287.4 ps (``spare_g15_oai22/B1``) and
+309.1 ps (``spare_g30_nand2_0/A``), the second 10.9 ps under the limit at
+the flow's timer.
+
+At sign-off the worst slew of each ECO level is on the same spare input,
+275.7 ps (first revision) and 285.5 ps (second) against the limit of 320,
+where the bases' worst are 219.9 and 252.0 ps on other pins.
 
 Sign-off
 --------
 
-Each ECO level had one working whole run (``make signoff-top
-REVISION=eco1`` and ``REVISION=revb_eco1``, each on eight pinned cores with
-``-j 8``, own output folder) on the layouts of commit 81de7d9:
+``make signoff RECORD=1`` ran in two parts (Release routine, below). In the
+second part, each ECO level's whole run (``make signoff-top
+REVISION=eco1`` and ``REVISION=revb_eco1``, eleven pinned cores, ``-j 11``,
+``--record``, own output folder) on the layouts of commit 5354b62 gave::
 
-The first revision's run ended ``SIGNOFF FAIL skate_pb_eco1 (not signed
-off): 30 passed; failed: record; open: goals`` after 4,193 s, the record
-check saying ``runs/signoff.csv has no row for skate_pb_eco1``. This run
-still had the first version of the bench's DROPS phase. The second
-revision's run, with ``--record``, ended ``SIGNOFF OPEN skate_pb_revb_eco1
-(not signed off): 30 passed; open: goals`` after 3,917 s and wrote its 22
-figures to ``runs/signoff.csv`` (commit ce690c6).
+   SIGNOFF PASS skate_pb_eco1: 31 passed; not applicable: antenna, faults, record
+   SIGNOFF PASS skate_pb_revb_eco1: 31 passed; not applicable: antenna, faults, record
 
-In both, every check but goals and record passed: lock, design, bench,
-coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen,
-placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics,
-slack, clocks, electrical, sdc, constrained, exceptions, rebuilt and
-levels. The first revision's functional checks were then run again with the
-final bench (``--only design,bench,coverage,mutants,gatesim``, own output
-folder): all five passed, gate simulation 24 of 24 from every start on the
-patched synthesis and the ECO netlist.
-
-The first version of the phase left one mutant alive in the first
-revision's run::
-
-   note: survivor 17 (all): .../build/eco1/rtl/pb_counters.sv:37: 'drops == 16'hFFFE' stuck at 0,
-   in the logic of u_counters.drops_full
-
-It saturates a cycle late, which a phase that paused at 65,534 drops could
-not see. The phase now crosses the limit with drops in consecutive cycles,
-and no later run had a survivor in the ECO's logic (the two that remain,
-in ``pb_walker.sv``, are release 1.2's). Gate simulation carries the new
-phase in every start: the ``registers`` run took 20 to 27 s a start on the
-second revision's ECO netlist and 8 to 14 s on the patched synthesis.
+Every check passed on both: lock, rebuilt, size, structure, placement,
+design, crossings, equiv, frozen, grid, bench, coverage, parasitics,
+electrical, corners, slack, macros, gatesim, power, mutants, lvs, rtl,
+exceptions, clocks, constrained, sdc, ir, routing, drc, levels and goals
+(9 of 9: the four cell goals at 0 and nets rerouted at 43 of 43, with the
+bench and area goals of the base). Gate simulation passed 24 of 24 from
+every start with the final DROPS phase; the mutants that survive are
+release 1.2's two in ``pb_walker.sv``, none in the ECO's logic. The record
+check wrote each level's 22 figures to ``runs/signoff.csv`` (commit
+695375d).
 
 Before and after
 ----------------
 
-Sign-off figures of release 1.2's working whole runs (the recording run's
-layouts) against the ECO levels' whole runs:
+Sign-off figures of the recording run, base level against its ECO level:
 
 ================================ ===================== =====================
 Figure                           First revision        Second revision
 ================================ ===================== =====================
-Setup at SS, worst path          +2.78 / +2.95 ps,     +3.54 / +3.18 ps,
+Setup at SS, worst path          +2.78 / +3.03 ps,     +3.54 / +3.49 ps,
                                  ``in_bytes[5]`` to    ``desc_ready`` to
                                  ``u_ingress.head_in_  ``u_desc.count[2]``
                                  range`` in both       in both
@@ -293,40 +333,49 @@ Cell area                        9,496.27 / 9,496.27   9,145.25 / 9,145.25
 Spares used                      0 / 20                0 / 20
 Synthesized cells, registers     32,064, 8,927 /       32,064, 8,927 /
                                  32,133, 8,928         32,133, 8,928
-Power, typical                   410.556 / 410.561 mW  409.651 / 409.658 mW
+Power, typical                   410.556 / 410.562 mW  409.651 / 409.661 mW
 Leakage                          0.1131 / 0.1131 mW    0.1064 / 0.1064 mW
-Wire length                      2,268,188 / 2,269,120 2,270,328 / 2,271,326
+Wire length                      2,268,188 / 2,269,126 2,270,328 / 2,271,340
                                  um                    um
-Vias                             1,089,394 / 1,089,758 1,102,063 / 1,102,531
+Vias                             1,089,394 / 1,089,789 1,102,063 / 1,102,484
 Static IR drop                   1.10% / 1.10%         1.10% / 1.10%
+Nets rerouted                    43                    43
 ================================ ===================== =====================
 
-The worst setup path of each level is the base's, an input port path, and
-moves with the port budgets' reference register (the register nearest the
-mean clock arrival, which the change's new flop and rerouted clock leaf can
-move). The first revision gained 0.17 ps and the second lost 0.36 ps of its
-+3.54 ps, so the first revision's margin of +2.8 ps is not spent. The used
-spares replace tied inputs, so cell count and area do not change.
+The worst setup and hold paths of each ECO level are its base's, and the
+first revision's setup margin of +2.8 ps is not spent (+3.03 ps). The
+second revision's worst setup path lost 0.05 ps. The used spares replace
+tied inputs, so cell count and area do not change.
 
 Spares by kind, used in both revisions: NAND2 6, AOI22 3, OAI22 2, NOR2 4,
 AO22 3 (one as an OR, two as ANDs), INVx2 1, DFFHQN 1, and 932 spares and
 ties left as they were.
 
+The hand-off's timing views of each ECO level differ from its base's
+(every value of every table compared): by up to 3.6 ps at SS, 2.6 ps at TT
+and 1.7 ps at FF in the first revision (largest on a constraint arc of
+``haddr[5]``), and by up to 10.5, 10.4 and 4.5 ps in the second (largest on
+the constraint arcs of ``in_data[364]``, whose registers are not on a
+changed net; the cause was not traced further). Two FF tables of the
+second revision have other index points than the base's and were not
+compared.
+
 Own checks
 ----------
 
-``make checks REVISION=eco1`` and ``REVISION=revb_eco1`` on each ECO
-level's sign-off netlist and parasitics, with the slice's: scan flush,
-reset from X, flat clock figures and timing, cell mix and the spare check
-passed on both, each with its self-test failing on its broken copies.
+The recording run's own checks (``make checks`` on each top, on the
+sign-off netlists and parasitics of the same run) passed on all four tops:
+scan flush, reset from X, flat clock figures and timing, cell mix, and on
+the ECO levels the spare check, each with its self-test failing on its
+broken copies.
 
 =================================== ===================== =====================
 Figure (base / ECO)                 First revision        Second revision
 =================================== ===================== =====================
-Slow setup, every endpoint          +10.03 / +10.30 ps    +12.33 / +11.61 ps
-Fast hold, every endpoint           +6.42 / +6.42 ps      +5.83 / +5.97 ps
-Fast hold, cluster outputs          +36.62 / +21.91 ps    +35.53 / +25.65 ps
-Fast hold, cluster inputs           +42.02 / +42.77 ps    +36.17 / +37.41 ps
+Slow setup, every endpoint          +10.03 / +9.33 ps     +12.33 / +12.67 ps
+Fast hold, every endpoint           +6.42 / +6.42 ps      +5.83 / +5.49 ps
+Fast hold, cluster outputs          +36.62 / +21.69 ps    +35.53 / +35.53 ps
+Fast hold, cluster inputs           +42.02 / +42.56 ps    +36.17 / +36.18 ps
 Insertion delay, slow / fast        533.3 / 422.8 ps,     530.1 / 421.9 ps,
                                     as base               as base
 Skew, slow / fast                   30.0 / 26.6 ps        30.5 / 25.0 ps
@@ -334,94 +383,112 @@ Port registers from the mean        17.3 ps SS, as base   17.8 ps SS, as base
 SLVT share of the block             1.2%                  1.2%
 =================================== ===================== =====================
 
-The cluster outputs' fast hold moved cluster by cluster, by up to 42 ps
-either way (first revision: c1 +37.9 to +79.9 ps, c3 +38.2 to +21.9 ps).
-The flat session picks the port budgets' reference register as the one
-nearest the mean clock arrival of all registers, slices' included, and the
-flat timer credits the clock path that it shares with each launching
-register. In the first revision that register moved from
-``u_slice6/write_data_q[501]`` to ``u_slice1/u_header.hdr_rsp_data[74]``
-(the reference printed by the same flat session on each netlist), so the
-credit moved from slice to slice. Every figure keeps its limit, and sign-off,
-which reads the slices by their views, gives the same hold as the base. The
-base's flat figure was read again on its own netlist in this round and gave
-+38.24 ps at ``c3_hdr_rsp_data[412]``, as recorded for release 1.2.
+The first revision's cluster outputs' fast hold moved cluster by cluster,
+as with the incremental layouts (+21.9 ps then): the worst is now
+``c3_hdr_rsp_data[412]`` at +21.69 ps, and c1 and c5 rose to +70.9 and
++74.3 ps. The flat session picks the port budgets' reference register as
+the one nearest the mean clock arrival of all registers, slices' included,
+and credits the clock path that it shares with each launching register, so
+the change's flop on a clock leaf can move the credit from slice to slice.
+In the second revision the figure is the base's. Every figure keeps its
+limit, and sign-off, which reads the slices by their views, gives the
+base's hold on both levels.
 
 Release routine
 ---------------
 
-``make signoff`` now runs the slice, both base revisions and both ECO levels
+``make signoff`` runs the slice, both base revisions and both ECO levels
 (``signoff-top:eco1`` and ``signoff-top:revb_eco1``), then the own checks of
-all four tops, and stops naming each failing step. It was not run whole in
-this round, and neither was ``make signoff RECORD=1`` nor the release run
-on a fresh clone, since the slice, two base and two ECO runs take about
-five hours on this machine beside the DRC draws. The steps that ran are the
-ECO levels' whole runs, their own checks and the DRC draws below. The base
-levels were not run again: their layouts and the resolved configurations
-are release 1.2's (``make check-configs``: ``PASS signoff/skate_pb.toml:
-resolved configuration equal to 1801d55's``, and the same for the second
-revision and the trial; it fails when a shared value changes, which was
-tried with ``patience`` changed in the shared include).
+all four tops, and stops naming each failing step.
 
-The ECO stage repeats exactly: run again on the first revision at four
-threads after its procs were folded together, its final DEF has the same
-SHA-256 as the one signed off (``19756cea559b``).
+``make signoff RECORD=1`` ran in two parts in the working checkout, the
+top's sign-off on eleven pinned cores:
 
-CI (``.ci/run`` on a clean clone of commit 504381b, three shared cores, an
-empty HOME) passed in 21.6 minutes, with the first ECO level's lock, design
-and bench checks and the second's lock and design; both ECO levels read the
-same design file and patched bench, so the bench runs once.
+- at a30fdf0 (``make signoff RECORD=1``), on the layouts already built:
+  ``SIGNOFF PASS pb_slice: 29 passed`` (about 716 s), ``SIGNOFF PASS
+  skate_pb: 30 passed`` (3,204 s), ``SIGNOFF PASS skate_pb_revb: 31
+  passed`` (2,921 s), then ``SIGNOFF FAIL skate_pb_eco1 (not signed off): 30
+  passed; failed: rebuilt`` (2,745 s), on the pin order of the ECO
+  abstract (Layouts, above). The run was stopped during the second ECO
+  level, whose abstract had the same fault, before the own checks. The
+  three levels' recorded figures equal those recorded for release 1.2 at
+  1801d55, every one.
+- at 5354b62, after the database fix, the remaining steps with the same
+  make command and ``SIGNOFF_STEPS`` naming them: both ECO levels' whole
+  runs (2,561 s and 2,409 s, ``SIGNOFF PASS`` each) and the own checks of
+  all four tops (about 730 s), ``make signoff: PASS (every sign-off run and
+  own check)``, exit 0, 5,720 s in all.
+
+The figures of all five levels were committed alone as ``runs/signoff.csv``
+at 695375d. The release run (``make signoff RELEASE=1`` on a fresh clone
+of that commit with an empty build folder and an empty HOME, beside the
+locked limits and testbench) has not been run: it takes about four hours
+for five levels, and did not fit in this round after the recording run.
+
+CI (``.ci/run`` on a clean clone of 695375d, three pinned cores, an empty
+HOME) passed in 1,201 s, with the ECO levels' lock, design and bench checks
+and the splice's small case (``make test-splice``).
+
+The ECO stage repeats exactly: run again at four threads, each final DEF
+has the same SHA-256, and the metal-only trial of release 1.2 (``make
+metal-eco ECO_LEVEL=pb_slice``), which keeps incremental routing, wrote the
+same DEF and timing summary as before the stage's scripts were split
+(SHA-256 ``0cc542e6e1ca``).
 
 DRC of the change
 -----------------
 
 Sign-off's DRC reads a fifth of the windows a run. Beside each whole run
-(the default draw), ``--seed 2`` and ``--seed 3`` ran on each ECO level,
-each with its own output folder:
+(the default draw), ``--seed 2`` and ``--seed 3`` ran on each ECO level's
+layout of 5354b62 (the final DEF and GDS are those of a30fdf0), each with
+its own output folder:
 
 =================================== ============ ============ ===================
 Run                                 Windows      Time         Result
 =================================== ============ ============ ===================
-First revision, whole run           510 of 2550  in the run   PASS, 3 of 3
-First revision, ``--seed 2``        510 of 2550  5,709 s      PASS, 3 of 3
-First revision, ``--seed 3``        510 of 2550  2,164 s      PASS, 3 of 3
-Second revision, whole run          486 of 2430  in the run   PASS, 3 of 3
-Second revision, ``--seed 2``       486 of 2430  5,322 s      PASS, 3 of 3
-Second revision, ``--seed 3``       486 of 2430  3,157 s      PASS, 3 of 3
+First revision, whole run           510 of 2550  2,534 s      PASS, 3 of 3
+First revision, ``--seed 2``        510 of 2550  5,710 s      PASS, 3 of 3
+First revision, ``--seed 3``        510 of 2550  4,480 s      PASS, 3 of 3
+Second revision, whole run          486 of 2430  2,384 s      PASS, 3 of 3
+Second revision, ``--seed 2``       486 of 2430  4,752 s      PASS, 3 of 3
+Second revision, ``--seed 3``       486 of 2430  2,761 s      PASS, 3 of 3
 =================================== ============ ============ ===================
 
-The first revision's ``--seed 3`` draw was first started on three cores,
-stopped after 250 windows and run again whole on twelve. A first ``--seed
-2`` pair on the layout before the last mapping change was stopped and its
-folders removed. No run reported a judged marker. ``scripts/drc_coverage.py`` places each
-drawn window on the die's grid (85 x 30 windows of 9.931 x 9.918 um in the
-first revision, 81 x 30 in the second) by its clipped shapes, and lists the
-windows that the routing of every net changed by the ECO crosses (the nets
-whose DEF routing differs from the base's: 121 and 140). A window that no
-draw reached is unchecked, not passed.
+The seed draws ran on four cores beside the recording run, the second
+revision's ``--seed 3`` on eight after it. No run reported a judged marker.
+``scripts/drc_coverage.py`` places each drawn window on the die's grid (85
+x 30 windows of 9.931 x 9.918 um in the first revision, 81 x 30 in the
+second) by its clipped shapes, and lists the windows that the routing of
+every net changed by the ECO crosses (the nets whose DEF routing differs
+from the base's: 43 in each). A window that no draw reached is unchecked,
+not passed.
 
 =================================== ===================== =====================
 Figure                              First revision        Second revision
                                     (whole run, seeds 2,  (whole run, seeds 2,
                                     3)                    3)
 =================================== ===================== =====================
-Windows under the changed nets      57                    63
-Drawn by at least one run           42                    49
-Unchecked                           15                    14
+Windows under the changed nets      41                    47
+Drawn by at least one run           32                    38
+Unchecked                           9                     9
 Windows under the 20 new nets       48 (with repeats)     42 (with repeats)
 Of those drawn                      31                    32
 =================================== ===================== =====================
 
 Unchecked windows (column, row from the lower left corner):
 
-- first revision: 0,22 1,17 2,22 3,22 3,24 3,28 4,20 4,21 4,22 4,23 6,17
-  7,18 7,19 8,17 9,17;
-- second revision: 1,17 2,22 3,8 3,22 4,20 4,21 4,22 4,23 4,24 6,17 7,18
-  7,19 8,17 8,19.
+- first revision: 1,17 1,24 2,22 3,22 3,24 6,17 7,18 8,17 9,17;
+- second revision: 1,17 2,22 3,8 3,22 4,20 4,21 6,17 7,18 8,17.
 
 Window 8,17 holds group g15, which took one half of the compare in both
 revisions, and no draw reached it, so the used spares of g15 and the ends of
-their nets there are unchecked by DRC. The router's own count on the
-changed nets is 0: its last iteration reported ``Number of violations =
-0`` for the whole layout on both revisions, and sign-off's routing check
-passed.
+their nets there are unchecked by DRC.
+
+The router's own count on the changed nets is 0: the detailed router of
+the held session reported ``Number of violations = 0`` with an empty
+violation report on both revisions, and sign-off's routing check
+(``router_violations`` 0) passed.
+
+The incremental layouts' draws (whole run, ``--seed 2`` and ``--seed 3``
+on each, all PASS with no judged marker) reached 42 of 57 and 49 of 63
+windows under their 121 and 140 changed nets.

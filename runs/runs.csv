@@ -115,3 +115,25 @@ skate_pb_eco1_drc_seed2,skate_pb_eco1,DRC --seed 2,,,,,0,,release_1_3.rst
 skate_pb_revb_eco1_drc_seed2,skate_pb_revb_eco1,DRC --seed 2,,,,,0,,release_1_3.rst
 skate_pb_revb_eco1_drc_seed3,skate_pb_revb_eco1,DRC --seed 3,,,,,0,,release_1_3.rst
 skate_pb_eco1_drc_seed3,skate_pb_eco1,DRC --seed 3,,,,,0,,release_1_3.rst
+skate_pb_eco1_eco_5,skate_pb_eco1,metal-only ECO (other nets held),5.8,,2.5,,0,9496.3,release_1_3.rst
+skate_pb_revb_eco1_eco_5,skate_pb_revb_eco1,metal-only ECO (other nets held),-2.0,,6.5,,0,9145.2,release_1_3.rst
+skate_pb_eco1_frozen_1,skate_pb_eco1,sign-off (frozen and goals),,,,,,9496.3,release_1_3.rst
+skate_pb_revb_eco1_frozen_1,skate_pb_revb_eco1,sign-off (frozen and goals),,,,,,9145.2,release_1_3.rst
+skate_pb_eco1_slack_1,skate_pb_eco1,sign-off (slack and electrical),3.2,0.0,6.4,,,9496.3,release_1_3.rst
+skate_pb_revb_eco1_slack_1,skate_pb_revb_eco1,sign-off (slack and electrical),3.3,0.0,5.2,,,9145.2,release_1_3.rst
+skate_pb_eco1_eco_6,skate_pb_eco1,metal-only ECO (other nets held),5.8,,2.5,,0,9496.3,release_1_3.rst
+skate_pb_revb_eco1_eco_6,skate_pb_revb_eco1,metal-only ECO (other nets held),-2.0,,6.5,,0,9145.2,release_1_3.rst
+pb_slice_signoff_12,pb_slice,sign-off,13.9,0.0,10.5,0,0,3351.4,release_1_3.rst
+skate_pb_signoff_8,skate_pb,sign-off,2.8,0.0,6.4,0,0,9496.3,release_1_3.rst
+skate_pb_revb_signoff_7,skate_pb_revb,sign-off,3.5,0.0,5.9,0,0,9145.2,release_1_3.rst
+skate_pb_eco1_signoff_4,skate_pb_eco1,sign-off (failed: rebuilt),3.0,0.0,6.4,0,0,9496.3,release_1_3.rst
+skate_pb_revb_eco1_signoff_2,skate_pb_revb_eco1,sign-off (stopped),,,,,,9145.2,release_1_3.rst
+skate_pb_eco1_eco_7,skate_pb_eco1,metal-only ECO (other nets held),5.8,,2.5,,0,9496.3,release_1_3.rst
+skate_pb_revb_eco1_eco_7,skate_pb_revb_eco1,metal-only ECO (other nets held),-2.0,,6.5,,0,9145.2,release_1_3.rst
+skate_pb_eco1_signoff_5,skate_pb_eco1,sign-off,3.0,0.0,6.4,0,0,9496.3,release_1_3.rst
+skate_pb_eco1_drc_seed2_2,skate_pb_eco1,DRC --seed 2,,,,,0,,release_1_3.rst
+skate_pb_revb_eco1_drc_seed2_2,skate_pb_revb_eco1,DRC --seed 2,,,,,0,,release_1_3.rst
+skate_pb_revb_eco1_signoff_3,skate_pb_revb_eco1,sign-off,3.5,0.0,5.9,0,0,9145.2,release_1_3.rst
+skate_pb_eco1_drc_seed3_2,skate_pb_eco1,DRC --seed 3,,,,,0,,release_1_3.rst
+ci_695375d,all,CI (.ci/run),,,,,,,release_1_3.rst
+skate_pb_revb_eco1_drc_seed3_2,skate_pb_revb_eco1,DRC --seed 3,,,,,0,,release_1_3.rst
