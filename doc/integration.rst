@@ -410,7 +410,9 @@ A neighbour must take again:
   net's wires moved, but values in the views moved by up to 3.6 ps at the
   slow corner in the first revision and 10.5 ps in the second (every table
   compared value by value with the base's views; run record "Release 1.3",
-  Before and after);
+  Before and after). The largest move is coupling: a new wire of the change
+  runs beside the input net of ``in_data[364]`` for 24 um and slows it by
+  7.5 ps at SS (``make eco1-port``);
 - the spare list, in which the used spares now carry their nets.
 
 A neighbour need not take again the abstract and the pin orders, which equal

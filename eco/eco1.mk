@@ -120,6 +120,25 @@ eco1-paths:
 	  $(PNR) -log $(BUILD)/$(level)/logs/base_paths.log scripts/eco_paths.tcl > /dev/null && \
 	  echo "$(level):" && sed 's/^level/base/' $(BUILD)/$(level)/base_paths.tsv | tail -n 1 && cat $(BUILD)/$(level)/new_paths.tsv &&) true
 
+# PATHS FROM ONE PORT
+# A port's worst setup and hold paths at one corner in each ECO level and its
+# base, read as the timing views are written (one corner, the views'
+# constraints: no input drivers, scan_en free), with the nets of the setup
+# path: make eco1-port PORT_NAME='in_data[364]' (PORT_CORNER=slow).
+PORT_CORNER ?= slow
+.PHONY: eco1-port
+eco1-port: private CPUS = 12-13
+eco1-port: private THREADS = 2
+eco1-port:
+	test -n "$(PORT_NAME)"
+	$(foreach level,$(ECO1_LEVELS),mkdir -p $(BUILD)/$(level) && \
+	  grep -v -e set_driving_cell -e "set_case_analysis 0 \[get_ports scan_en\]" constraints/skate_pb.func.sdc > $(BUILD)/$(level)/port_view.sdc &&) true
+	$(foreach level,$(ECO1_LEVELS),$(foreach side,base eco,test -f $(if $(filter base,$(side)),$(ECO1_BASE_$(level)),$(BUILD)/$(level))/final.odb && \
+	  PORT_NAME='$(PORT_NAME)' PORT_CORNER=$(PORT_CORNER) PORT_SDC=$(BUILD)/$(level)/port_view.sdc \
+	  TOP_BUILD=$(if $(filter base,$(side)),$(ECO1_BASE_$(level)),$(BUILD)/$(level)) PORT_REPORT=$(BUILD)/$(level)/port_$(side).txt \
+	  $(PNR) -log $(BUILD)/$(level)/logs/port_$(side).log scripts/port_paths.tcl > /dev/null && \
+	  echo "$(level) $(side): $(PORT_NAME) $(PORT_CORNER)" && head -n 2 $(BUILD)/$(level)/port_$(side).txt &&)) true
+
 # PICTURES
 # Each ECO level's routed top with the used spares ringed, and a close view of
 # the changed region with only the changed nets' wires.

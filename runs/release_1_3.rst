@@ -356,9 +356,24 @@ The hand-off's timing views of each ECO level differ from its base's
 and 1.7 ps at FF in the first revision (largest on a constraint arc of
 ``haddr[5]``), and by up to 10.5, 10.4 and 4.5 ps in the second (largest on
 the constraint arcs of ``in_data[364]``, whose registers are not on a
-changed net; the cause was not traced further). Two FF tables of the
-second revision have other index points than the base's and were not
-compared.
+changed net). Two FF tables of the second revision have other index points
+than the base's and were not compared.
+
+The move on ``in_data[364]`` is coupling. Its input buffer drives one net
+(``net35837``, to the first of two hold delay cells) whose routing is the
+same in both final DEFs, but the new net ``eco1_drops_half_1`` runs on the
+neighbouring M5 track beside it for 24.1 um (y from 170.6 to 194.7 um, 48
+nm apart, read from the final DEF). The net's extracted wire capacitance
+rises from 5.83 to 7.32 fF, and the SPEF gives it 2.57 fF of coupling to
+``eco1_drops_half_1``, where other neighbours lose some. ``make eco1-port
+PORT_NAME='in_data[364]'`` (the flow timer at SS, one corner loaded, each
+level's final database and extraction, the views' constraints) puts the
+buffer's output 3.3 ps later, the wire 1.0 ps and the first delay cell
+3.2 ps (a slower input slope): the worst setup arrival moves from 1,246.32
+to 1,253.85 ps and the slack from +41.86 to +34.34 ps, and the view's
+table corners spread this to 10.5 ps. The shortest path gains 9.5 ps of
+hold (+125.97 to +135.42 ps). In the first revision the same command
+gives equal paths in base and ECO level.
 
 Own checks
 ----------

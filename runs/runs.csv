@@ -137,3 +137,4 @@ skate_pb_revb_eco1_signoff_3,skate_pb_revb_eco1,sign-off,3.5,0.0,5.9,0,0,9145.2,
 skate_pb_eco1_drc_seed3_2,skate_pb_eco1,DRC --seed 3,,,,,0,,release_1_3.rst
 ci_695375d,all,CI (.ci/run),,,,,,,release_1_3.rst
 skate_pb_revb_eco1_drc_seed3_2,skate_pb_revb_eco1,DRC --seed 3,,,,,0,,release_1_3.rst
+skate_pb_revb_eco1_port_in_data364,skate_pb_revb_eco1,port paths (make eco1-port),34.34,,135.42,,,,release_1_3.rst
