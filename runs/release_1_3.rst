@@ -435,10 +435,67 @@ top's sign-off on eleven pinned cores:
   own check)``, exit 0, 5,720 s in all.
 
 The figures of all five levels were committed alone as ``runs/signoff.csv``
-at 695375d. The release run (``make signoff RELEASE=1`` on a fresh clone
-of that commit with an empty build folder and an empty HOME, beside the
-locked limits and testbench) has not been run: it takes about four hours
-for five levels, and did not fit in this round after the recording run.
+at 695375d.
+
+Release run
+~~~~~~~~~~~
+
+A fresh clone of commit 695375d (``runs/signoff.csv`` as committed alone,
+the layout inputs of 5354b62) was placed beside the locked limits and the
+locked testbench, the way the working checkout stands, with an empty build
+folder and an empty HOME, and ran ``make signoff RELEASE=1`` once, whole.
+It built every layout from the committed files (the slice, both base
+revisions, and both ECO levels by their scripted stage from the rebuilt
+bases), ran sign-off with the release bars on each of the five levels, then
+the own checks of all four tops.
+
+====================================== ============== ======================================
+Step                                   Time           Result
+====================================== ============== ======================================
+``make signoff RELEASE=1``, whole      14,544 s       PASS for every sign-off run and own
+                                                      check, exit 0
+Slice: flow and sign-off               about 715 s    SIGNOFF PASS
+First revision: flow and sign-off      about 3,417 s  SIGNOFF PASS
+Second revision: flow and sign-off     about 3,576 s  SIGNOFF PASS
+First ECO level: stage and sign-off    about 3,396 s  SIGNOFF PASS
+Second ECO level: stage and sign-off   about 2,776 s  SIGNOFF PASS
+Own checks of all four tops            about 664 s    PASS
+====================================== ============== ======================================
+
+The step times are read from the times at which each step wrote its report
+(the run started at 09:58:55 and ended at 14:01:19 UTC). The release
+clone's final DEFs of all five levels compared equal to the working
+build's (SHA-256 ``f91eec73459e`` slice, ``9e8d0b958ad8`` first revision,
+``23a1be893f3a`` second revision, ``ea25891244ad`` and ``a637b7e17362`` the
+ECO levels), every sign-off figure of the five levels equalled the
+recording run's but the simulation time (``rtl_simulation_s``), and every
+report of the own checks of the four tops equalled the recording run's
+byte for byte, so the figures of this record stand for this run too.
+
+Verdicts::
+
+   SIGNOFF PASS pb_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS skate_pb: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS skate_pb_revb: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS skate_pb_eco1: 32 passed; not applicable: antenna, faults
+   SIGNOFF PASS skate_pb_revb_eco1: 32 passed; not applicable: antenna, faults
+   PASS  lock         3 of 3 items passed, 0 s                  (each level)
+   PASS  rebuilt      6 of 6 items passed, 0 s                  (each level)
+   PASS  record       23 of 23 items passed, 0 s                (pb_slice)
+   PASS  record       24 of 24 items passed, 0 s                (each top)
+   PASS  frozen       3 of 3 items passed, 419 s                (skate_pb_revb)
+   PASS  frozen       4 of 4 items passed, 426 s                (skate_pb_eco1)
+   PASS  frozen       4 of 4 items passed, 322 s                (skate_pb_revb_eco1)
+   PASS  gatesim      24 of 24 items passed                     (each level)
+   PASS  drc          3 of 3 items passed, 608 s                (pb_slice)
+   PASS  drc          3 of 3 items passed, 3116 s               (skate_pb, 510 windows)
+   PASS  drc          3 of 3 items passed, 3250 s               (skate_pb_revb, 486 windows)
+   PASS  drc          3 of 3 items passed, 3277 s               (skate_pb_eco1, 510 windows)
+   PASS  drc          3 of 3 items passed, 2690 s               (skate_pb_revb_eco1, 486 windows)
+   make signoff: PASS (every sign-off run and own check)
+
+Beside it, DRC ``--seed 4`` ran on four other cores on each ECO level of
+the working build (DRC of the change, below).
 
 CI (``.ci/run`` on a clean clone of 695375d, three pinned cores, an empty
 HOME) passed in 1,201 s, with the ECO levels' lock, design and bench checks
@@ -454,9 +511,9 @@ DRC of the change
 -----------------
 
 Sign-off's DRC reads a fifth of the windows a run. Beside each whole run
-(the default draw), ``--seed 2`` and ``--seed 3`` ran on each ECO level's
-layout of 5354b62 (the final DEF and GDS are those of a30fdf0), each with
-its own output folder:
+(the default draw), ``--seed 2``, ``--seed 3`` and ``--seed 4`` ran on each
+ECO level's layout of 5354b62 (the final DEF and GDS are those of a30fdf0),
+each with its own output folder:
 
 =================================== ============ ============ ===================
 Run                                 Windows      Time         Result
@@ -464,13 +521,16 @@ Run                                 Windows      Time         Result
 First revision, whole run           510 of 2550  2,534 s      PASS, 3 of 3
 First revision, ``--seed 2``        510 of 2550  5,710 s      PASS, 3 of 3
 First revision, ``--seed 3``        510 of 2550  4,480 s      PASS, 3 of 3
+First revision, ``--seed 4``        510 of 2550  5,813 s      PASS, 3 of 3
 Second revision, whole run          486 of 2430  2,384 s      PASS, 3 of 3
 Second revision, ``--seed 2``       486 of 2430  4,752 s      PASS, 3 of 3
 Second revision, ``--seed 3``       486 of 2430  2,761 s      PASS, 3 of 3
+Second revision, ``--seed 4``       486 of 2430  5,628 s      PASS, 3 of 3
 =================================== ============ ============ ===================
 
-The seed draws ran on four cores beside the recording run, the second
-revision's ``--seed 3`` on eight after it. No run reported a judged marker.
+The seed draws ran on four cores beside the recording run (seeds 2 and 3)
+and beside the release run (seed 4), the second revision's ``--seed 3`` on
+eight after the recording run. No run reported a judged marker.
 ``scripts/drc_coverage.py`` places each drawn window on the die's grid (85
 x 30 windows of 9.931 x 9.918 um in the first revision, 81 x 30 in the
 second) by its clipped shapes, and lists the windows that the routing of
@@ -478,22 +538,29 @@ every net changed by the ECO crosses (the nets whose DEF routing differs
 from the base's: 43 in each). A window that no draw reached is unchecked,
 not passed.
 
+The window files of the whole runs and of seeds 2 and 3 were deleted for
+disk space after their table had been made, so seed 4's table, made by the
+same script from its own folder, was joined with that earlier table window
+by window; both list the same 41 and 47 windows under the changed nets.
+
 =================================== ===================== =====================
 Figure                              First revision        Second revision
                                     (whole run, seeds 2,  (whole run, seeds 2,
-                                    3)                    3)
+                                    3, 4)                 3, 4)
 =================================== ===================== =====================
 Windows under the changed nets      41                    47
-Drawn by at least one run           32                    38
-Unchecked                           9                     9
+Drawn by at least one run           36 (32 before seed 4) 43 (38 before seed 4)
+Unchecked                           5                     4
 Windows under the 20 new nets       48 (with repeats)     42 (with repeats)
-Of those drawn                      31                    32
+Of those drawn                      32                    35
 =================================== ===================== =====================
 
 Unchecked windows (column, row from the lower left corner):
 
-- first revision: 1,17 1,24 2,22 3,22 3,24 6,17 7,18 8,17 9,17;
-- second revision: 1,17 2,22 3,8 3,22 4,20 4,21 6,17 7,18 8,17.
+- first revision: 1,24 3,24 6,17 8,17 9,17 (seed 4 reached 1,17 2,22 3,22
+  7,18);
+- second revision: 4,20 4,21 7,18 8,17 (seed 4 reached 1,17 2,22 3,8 3,22
+  6,17).
 
 Window 8,17 holds group g15, which took one half of the compare in both
 revisions, and no draw reached it, so the used spares of g15 and the ends of

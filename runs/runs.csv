@@ -138,3 +138,10 @@ skate_pb_eco1_drc_seed3_2,skate_pb_eco1,DRC --seed 3,,,,,0,,release_1_3.rst
 ci_695375d,all,CI (.ci/run),,,,,,,release_1_3.rst
 skate_pb_revb_eco1_drc_seed3_2,skate_pb_revb_eco1,DRC --seed 3,,,,,0,,release_1_3.rst
 skate_pb_revb_eco1_port_in_data364,skate_pb_revb_eco1,port paths (make eco1-port),34.34,,135.42,,,,release_1_3.rst
+pb_slice_signoff_13,pb_slice,sign-off (release run),13.9,0.0,10.5,0,0,3351.4,release_1_3.rst
+skate_pb_signoff_9,skate_pb,sign-off (release run),2.8,0.0,6.4,0,0,9496.3,release_1_3.rst
+skate_pb_revb_signoff_8,skate_pb_revb,sign-off (release run),3.5,0.0,5.9,0,0,9145.2,release_1_3.rst
+skate_pb_eco1_signoff_6,skate_pb_eco1,sign-off (release run),3.0,0.0,6.4,0,0,9496.3,release_1_3.rst
+skate_pb_revb_eco1_signoff_4,skate_pb_revb_eco1,sign-off (release run),3.5,0.0,5.9,0,0,9145.2,release_1_3.rst
+skate_pb_eco1_drc_seed4,skate_pb_eco1,DRC --seed 4,,,,,0,,release_1_3.rst
+skate_pb_revb_eco1_drc_seed4,skate_pb_revb_eco1,DRC --seed 4,,,,,0,,release_1_3.rst
