@@ -145,3 +145,8 @@ skate_pb_eco1_signoff_6,skate_pb_eco1,sign-off (release run),3.0,0.0,6.4,0,0,949
 skate_pb_revb_eco1_signoff_4,skate_pb_revb_eco1,sign-off (release run),3.5,0.0,5.9,0,0,9145.2,release_1_3.rst
 skate_pb_eco1_drc_seed4,skate_pb_eco1,DRC --seed 4,,,,,0,,release_1_3.rst
 skate_pb_revb_eco1_drc_seed4,skate_pb_revb_eco1,DRC --seed 4,,,,,0,,release_1_3.rst
+ci_3937658,all,CI (.ci/run),,,,,,,release_1_3.rst
+skate_pb_eco1_drc_seed5,skate_pb_eco1,DRC --seed 5,,,,,0,,release_1_3.rst
+skate_pb_eco1_drc_seed6,skate_pb_eco1,DRC --seed 6,,,,,0,,release_1_3.rst
+skate_pb_revb_eco1_drc_seed5,skate_pb_revb_eco1,DRC --seed 5,,,,,0,,release_1_3.rst
+skate_pb_revb_eco1_drc_seed6,skate_pb_revb_eco1,DRC --seed 6,,,,,0,,release_1_3.rst
