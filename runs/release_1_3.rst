@@ -513,7 +513,7 @@ DRC of the change
 -----------------
 
 Sign-off's DRC reads a fifth of the windows a run. Beside each whole run
-(the default draw), ``--seed 2`` to ``--seed 6`` ran on each ECO level's
+(the default draw), ``--seed 2`` to ``--seed 7`` ran on each ECO level's
 layout of 5354b62 (the final DEF and GDS are those of a30fdf0), each with
 its own output folder:
 
@@ -532,14 +532,17 @@ First revision, ``--seed 5``        510 of 2550  9,193 s      PASS, 3 of 3
 First revision, ``--seed 6``        510 of 2550  9,149 s      PASS, 3 of 3
 Second revision, ``--seed 5``       486 of 2430  8,651 s      PASS, 3 of 3
 Second revision, ``--seed 6``       486 of 2430  8,730 s      PASS, 3 of 3
+First revision, ``--seed 7``        510 of 2550  3,930 s      PASS, 3 of 3
+Second revision, ``--seed 7``       486 of 2430  3,835 s      PASS, 3 of 3
 =================================== ============ ============ ===================
 
 The seed draws ran on four cores beside the recording run (seeds 2 and 3)
 and beside the release run (seed 4), the second revision's ``--seed 3`` on
 eight after the recording run. Seeds 5 and 6 ran four at once, on three
-cores each, on a later machine, on layouts rebuilt there from the committed
-files (``make eco1``), whose final DEFs of all five levels have the SHA-256
-of the release run's. No run reported a judged marker.
+cores each, and seed 7 two at once, on seven cores each, on a later
+machine, on layouts rebuilt there from the committed files (``make
+eco1``), whose final DEFs of all five levels have the SHA-256 of the
+release run's. No run reported a judged marker.
 ``scripts/drc_coverage.py`` places each drawn window on the die's grid (85
 x 30 windows of 9.931 x 9.918 um in the first revision, 81 x 30 in the
 second) by its clipped shapes, and lists the windows that the routing of
@@ -549,7 +552,7 @@ not passed.
 
 The window files of the whole runs and of seeds 2 and 3 were deleted for
 disk space after their table had been made, and those of seed 4 went with
-its machine, so the tables of seed 4 and of seeds 5 and 6, each made by the
+its machine, so the tables of seed 4 and of seeds 5 to 7, each made by the
 same script from its own folders, were joined with the earlier table
 window by window; all list the same 41 and 47 windows under the changed
 nets.
@@ -557,12 +560,12 @@ nets.
 =================================== ===================== =====================
 Figure                              First revision        Second revision
                                     (whole run, seeds 2   (whole run, seeds 2
-                                    to 6)                 to 6)
+                                    to 7)                 to 7)
 =================================== ===================== =====================
 Windows under the changed nets      41                    47
-Drawn by at least one run           38 (32 before seed 4, 43 (38 before seed 4,
+Drawn by at least one run           39 (32 before seed 4, 43 (38 before seed 4,
                                     36 before seed 5)     43 before seed 5)
-Unchecked                           3                     4
+Unchecked                           2                     4
 Windows under the 20 new nets       48 (with repeats)     42 (with repeats)
 Of those drawn                      38 (32 before seed    35
                                     5)
@@ -570,10 +573,10 @@ Of those drawn                      38 (32 before seed    35
 
 Unchecked windows (column, row from the lower left corner):
 
-- first revision: 3,24 6,17 8,17 (seed 4 reached 1,17 2,22 3,22 7,18;
-  seed 5 reached 1,24 9,17);
+- first revision: 6,17 8,17 (seed 4 reached 1,17 2,22 3,22 7,18; seed 5
+  reached 1,24 9,17; seed 7 reached 3,24);
 - second revision: 4,20 4,21 7,18 8,17 (seed 4 reached 1,17 2,22 3,8 3,22
-  6,17; seeds 5 and 6 reached none of the four).
+  6,17; seeds 5 to 7 reached none of the four).
 
 Window 8,17 holds group g15, which took one half of the compare in both
 revisions, and no draw reached it, so the used spares of g15 and the ends of

@@ -150,3 +150,5 @@ skate_pb_eco1_drc_seed5,skate_pb_eco1,DRC --seed 5,,,,,0,,release_1_3.rst
 skate_pb_eco1_drc_seed6,skate_pb_eco1,DRC --seed 6,,,,,0,,release_1_3.rst
 skate_pb_revb_eco1_drc_seed5,skate_pb_revb_eco1,DRC --seed 5,,,,,0,,release_1_3.rst
 skate_pb_revb_eco1_drc_seed6,skate_pb_revb_eco1,DRC --seed 6,,,,,0,,release_1_3.rst
+skate_pb_eco1_drc_seed7,skate_pb_eco1,DRC --seed 7,,,,,0,,release_1_3.rst
+skate_pb_revb_eco1_drc_seed7,skate_pb_revb_eco1,DRC --seed 7,,,,,0,,release_1_3.rst
