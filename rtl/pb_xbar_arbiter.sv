@@ -101,56 +101,92 @@ module pb_xbar_arbiter
 
   // ROUND-ROBIN GRANT
   // Ports with p%4 of 0 or 1 are served by lane 0, the others by lane 1.
-  logic [REQUESTS-1:0] eligible;
-  logic [REQUESTS-1:0] after_last;    // requests after the last one granted
-  logic [REQUESTS-1:0] upper;
-  logic [REQUESTS-1:0] upper_first;
-  logic [REQUESTS-1:0] lower_first;
-  logic [3:0]          granted;
-  logic [3:0]          last;
+  // Each lane keeps its own pointer, and the lanes take turns when both are
+  // ready. A lane shows xg_ready about once per chunk, so with one pointer
+  // over both lanes the grants would alternate between the lanes and the
+  // first port of each pair would always be found first. Entry k of a lane
+  // is port {k[2], lane, k[1]} with tag k[0]. The pick in each lane does not
+  // wait for xg_ready, which only chooses the lane.
+  localparam int LANE_REQUESTS = REQUESTS / 2;
 
-  for (genvar r = 0; r < REQUESTS; r++) begin : g_eligible
-    localparam int LANE = ((r / 2) % 4 < 2) ? 0 : 1;
-    assign eligible[r] = pending[r] && xg_ready[LANE];
-  end
+  logic [1:0]               lane_pending;
+  logic [1:0]               lane_ready;
+  logic [2:0]               lane_pick [2];
+  logic [LANE_REQUESTS-1:0] lane_grant [2];
+  logic [INDEX_W-1:0]       lane_index [2];
+  logic [1:0]               lane_free;
+  logic [SLOT_W-1:0]        lane_slot [2];
+  logic [1:0]               use_lane;
+  logic                     last_lane;
 
-  assign after_last = ({REQUESTS{1'b1}} << last) << 1;
-  assign upper = eligible & after_last;
-  assign upper_first = upper & (~upper + 1'b1);
-  assign lower_first = eligible & (~eligible + 1'b1);
-  assign grant = (upper != '0) ? upper_first : lower_first;
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic [LANE_REQUESTS-1:0] request;
+    logic [LANE_REQUESTS-1:0] after_last;    // entries after the last one granted
+    logic [LANE_REQUESTS-1:0] upper;
+    logic [LANE_REQUESTS-1:0] upper_first;
+    logic [LANE_REQUESTS-1:0] lower_first;
+    logic [LANE_REQUESTS-1:0] pick;
+    logic [2:0]               last;
 
-  always_comb begin
-    granted = '0;
-    for (int r = 0; r < REQUESTS; r++) begin
-      if (grant[r]) begin
-        granted = 4'(r);
+    for (genvar k = 0; k < LANE_REQUESTS; k++) begin : g_entry
+      assign request[k] = pending[(k / 4) * 8 + lane * 4 + k % 4];
+    end
+
+    assign after_last = ({LANE_REQUESTS{1'b1}} << last) << 1;
+    assign upper = request & after_last;
+    assign upper_first = upper & (~upper + 1'b1);
+    assign lower_first = request & (~request + 1'b1);
+    assign pick = (upper != '0) ? upper_first : lower_first;
+
+    always_comb begin
+      lane_pick[lane] = '0;
+      lane_index[lane] = '0;
+      lane_free[lane] = 1'b0;
+      lane_slot[lane] = '0;
+      for (int k = 0; k < LANE_REQUESTS; k++) begin
+        if (pick[k]) begin
+          lane_pick[lane] = 3'(k);
+        end
+        lane_index[lane] = lane_index[lane] | ({INDEX_W{pick[k]}} & index[(k / 4) * 8 + lane * 4 + k % 4]);
+        lane_free[lane] = lane_free[lane] | (pick[k] & free[(k / 4) * 8 + lane * 4 + k % 4]);
+        lane_slot[lane] = lane_slot[lane] | ({SLOT_W{pick[k]}} & slot[(k / 4) * 8 + lane * 4 + k % 4]);
       end
+    end
+
+    assign lane_pending[lane] = (request != '0);
+    assign lane_ready[lane] = lane_pending[lane] && xg_ready[lane];
+    assign lane_grant[lane] = use_lane[lane] ? pick : '0;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        last <= 3'(LANE_REQUESTS - 1);
+      end else if (use_lane[lane]) begin
+        last <= lane_pick[lane];
+      end
+    end
+
+    for (genvar k = 0; k < LANE_REQUESTS; k++) begin : g_grant
+      assign grant[(k / 4) * 8 + lane * 4 + k % 4] = lane_grant[lane][k];
     end
   end
 
+  assign use_lane[0] = lane_ready[0] && (!lane_ready[1] || last_lane);
+  assign use_lane[1] = lane_ready[1] && (!lane_ready[0] || !last_lane);
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      last <= 4'(REQUESTS - 1);
-    end else if (grant != '0) begin
-      last <= granted;
+      last_lane <= 1'b1;
+    end else if (use_lane != '0) begin
+      last_lane <= use_lane[1];
     end
   end
 
   // GRANT FIELDS
-  always_comb begin
-    xg_index = '0;
-    xg_free = 1'b0;
-    xg_slot = '0;
-    for (int r = 0; r < REQUESTS; r++) begin
-      xg_index = xg_index | ({INDEX_W{grant[r]}} & index[r]);
-      xg_free = xg_free | (grant[r] & free[r]);
-      xg_slot = xg_slot | ({SLOT_W{grant[r]}} & slot[r]);
-    end
-  end
-
-  assign xg_valid = (grant != '0);
-  assign xg_port = granted[3:1];
-  assign xg_tag = granted[0];
+  assign xg_valid = (use_lane != '0);
+  assign xg_port = use_lane[1] ? {lane_pick[1][2], 1'b1, lane_pick[1][1]} : {lane_pick[0][2], 1'b0, lane_pick[0][1]};
+  assign xg_tag = use_lane[1] ? lane_pick[1][0] : lane_pick[0][0];
+  assign xg_index = use_lane[1] ? lane_index[1] : lane_index[0];
+  assign xg_free = use_lane[1] ? lane_free[1] : lane_free[0];
+  assign xg_slot = use_lane[1] ? lane_slot[1] : lane_slot[0];
 
 endmodule
