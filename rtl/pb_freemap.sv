@@ -66,14 +66,58 @@ module pb_freemap
   assign first_index = g_level[INDEX_W-1].index[0];
   assign allocate = has_credit && g_level[INDEX_W-1].valid[0];
 
+  // POINTERS IN THE DISTRIBUTOR'S QUEUE
+  // A chunk leaves the bitmap when its pointer is handed out, long before a
+  // packet takes it. Its index is kept here until the take returns, in the
+  // queue's own order, so that a free of a chunk still waiting in the queue
+  // is found and ignored as a double free.
+  logic [INDEX_W-1:0]             handed [POINTER_QUEUE_DEPTH];
+  logic [POINTER_QUEUE_DEPTH-1:0] handed_valid;
+  logic [3:0]                     handed_write;
+  logic [3:0]                     handed_read;
+  logic [POINTER_QUEUE_DEPTH-1:0] handed_match;
+  logic                           queued;
+
+  for (genvar e = 0; e < POINTER_QUEUE_DEPTH; e++) begin : g_handed
+    assign handed_match[e] = handed_valid[e] && (handed[e] == free_index);
+
+    always_ff @(posedge clk) begin
+      if (allocate && handed_write == 4'(e)) begin
+        handed[e] <= first_index;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        handed_valid[e] <= 1'b0;
+      end else if (allocate && handed_write == 4'(e)) begin
+        handed_valid[e] <= 1'b1;
+      end else if (take_q && handed_read == 4'(e)) begin
+        handed_valid[e] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handed_write <= '0;
+      handed_read <= '0;
+    end else begin
+      handed_write <= handed_write + 4'(allocate);
+      handed_read <= handed_read + 4'(take_q);
+    end
+  end
+
+  assign queued = (handed_match != '0);
+
   // FREE
   // A free sets its bit whether or not it was already set, so the update
-  // needs no read of the bitmap. The double free shows only in the flag.
-  assign double_free = free_valid && free_map[free_index];
+  // needs no read of the bitmap. A free of a queued chunk sets nothing.
+  assign double_free = free_valid && (free_map[free_index] || queued);
 
   always_comb begin
     returned = '0;
-    returned[free_index] = free_valid;
+    returned[free_index] = free_valid && !queued;
   end
 
   // BITMAP
