@@ -134,6 +134,7 @@ module pb_config_sync
   logic [2:0] ahb_wait;
   logic       ahb_waited;
   logic       fresh;           // the last configuration bus load holds every write
+  logic       left_over;       // the request was raised before the wait ended
 
   // 7 hclk cycles after hresetn cover the core seeing answer low and
   // settling request (6 clk) and this side's synchronizer.
@@ -145,18 +146,26 @@ module pb_config_sync
 
   assign ahb_raise = ahb_waited && !answer && request_seen && !hreset;
 
+  // The core raises its request, and loads the snapshot, as soon as it sees
+  // answer low, which can be early in a long hresetn. A request seen before
+  // the wait ends therefore only delivers the configuration, and the snapshot
+  // and STATUS wait for the next transfer.
+
   always_ff @(posedge hclk) begin
     if (hreset) begin
       ahb_wait <= '0;
       answer <= 1'b0;
       pending <= 1'b1;
       fresh <= 1'b0;
+      left_over <= 1'b0;
     end else begin
       if (!ahb_waited) begin
         ahb_wait <= ahb_wait + 3'd1;
+        left_over <= left_over || request_seen;
       end else if (ahb_raise) begin
         answer <= 1'b1;
-        fresh <= 1'b1;
+        fresh <= !left_over;
+        left_over <= 1'b0;
       end else if (answer && !request_seen) begin
         answer <= 1'b0;
         if (fresh) begin
@@ -186,7 +195,7 @@ module pb_config_sync
   // runs in every cycle of hresetn.
   pb_clock_gate u_snap_gate (
     .clk       (hclk),
-    .enable    (ahb_raise || hreset),
+    .enable    ((ahb_raise && !left_over) || hreset),
     .scan_en   (scan_en),
     .gated_clk (snap_clk)
   );
