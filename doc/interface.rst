@@ -13,8 +13,9 @@ Clocks and pointers
 -------------------
 
 Every port but the AHB-Lite slave and the scan ports is sampled and driven on
-the rising edge of ``clk`` (0.943 ns). The AHB-Lite slave runs on ``hclk``
-(2.5 ns), which is asynchronous to ``clk``.
+the rising edge of ``clk`` (0.943 ns). An input valid may fall before its
+transfer is taken. The AHB-Lite slave runs on ``hclk`` (2.5 ns), which is
+asynchronous to ``clk``.
 
 A pointer names one chunk: ``{slice[2:0], index[7:0]}``, 11 bits. Chunk
 ``index`` of slice ``s`` is the chunk read by cluster ``s``'s header port at
@@ -130,11 +131,11 @@ tags' packets interleave at chunk boundaries, in the order the chunk requests
 were made.
 
 A beat leaves only while the port holds a credit, and each beat takes one. The
-credit count is 0 after ``rst_n`` and counts at most 63. The cluster must
-return its first credit only after it has seen ``c<i>_gth_req_ready`` high
-following the end of ``rst_n``. The block holds ``c<i>_gth_req_ready`` low
-until its credit counter is out of reset, so no credit is lost when the two
-sides leave reset on different edges.
+credit count is 0 after ``rst_n`` and counts at most 63, and a credit that
+would take it above 63 is lost. The cluster must return its first credit only
+after it has seen ``c<i>_gth_req_ready`` high following the end of ``rst_n``.
+The block holds ``c<i>_gth_req_ready`` low until its credit counter is out of
+reset, so no credit is lost when the two sides leave reset on different edges.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -186,9 +187,12 @@ A stream of dropped single-beat packets wraps a 16-bit count in about 62 us,
 so a wrap between two reads would hide a burst of drops.
 
 FREE_COUNT and the counters are read from a snapshot that the ``clk`` side
-refreshes at least every 64 ``clk`` cycles plus 8 ``hclk`` cycles. STATUS[0]
-is 1 from a write to ENABLE or a threshold until the ``clk`` side has taken the
-new values. Software that needs a write in force polls it to 0.
+refreshes at least every 64 ``clk`` cycles plus 8 ``hclk`` cycles, so a read
+includes every event more than 64 ``clk`` cycles plus 8 ``hclk`` cycles old
+(for a freed chunk, counted from the last beat of its gather). STATUS[0] is 1
+from a write to ENABLE or a threshold until the ``clk`` side holds the new
+values. Software that needs a write in force polls it to 0. An open packet
+keeps its slice set after STATUS[0] has fallen.
 
 The free count of a slice is the number of its chunks that hold no packet data
 and are not yet chosen for a chunk: 256 after ``rst_n``, one less when the
@@ -202,13 +206,13 @@ Placement
 
 The head chunk of a packet goes to slice ``in_cluster``. Every later chunk
 (tail chunk) goes to the first slice after the previous chunk's slice, in the
-order 0 to 7 and round again, that is enabled and whose free count is at
-least TAIL_THRESHOLD and at least 1. If no enabled slice qualifies, it goes to
-the first enabled slice after the previous chunk's that has a free count of at
-least 1. If none has, ingress stalls until a free arrives. The distributor
-chooses the slice and chunk of chunk k+1 when it accepts chunk k, so each
-chunk is written with its final link entry. The choice of index within a slice
-is free.
+order 0 to 7 and round again, the previous chunk's slice itself last, that is
+enabled and whose free count is at least TAIL_THRESHOLD and at least 1. If no
+enabled slice qualifies, it goes to the first enabled slice in the same order
+that has a free count of at least 1. If none has, ingress stalls until a free
+arrives. The distributor chooses the slice and chunk of chunk k+1 when it
+accepts chunk k, so each chunk is written with its final link entry. The
+choice of index within a slice is free.
 
 Admission
 ~~~~~~~~~
@@ -219,13 +223,15 @@ A packet is admitted at its SOP beat when all of these hold:
 - the free counts of the enabled slices add up to ADMIT_THRESHOLD or more.
   The sum is taken over two cycles, so frees of the last two cycles are not
   yet in it, which can only drop a packet that would just have fitted;
-- the descriptor queue has room (else ``in_ready`` stays low until it has).
+- the descriptor queue has room (else ``in_ready`` stays low until it has,
+  and all three are tested then).
 
 A packet that fails the first two is dropped whole: its beats are accepted and
-discarded up to the beat that would have closed it, DROPS counts one, and no
-descriptor is sent. Because a packet is at most 256 chunks, the default
-ADMIT_THRESHOLD guarantees that an admitted packet is stored without a stall.
-With a lower threshold ingress can stall inside a packet until frees arrive.
+discarded up to the beat that would have closed it, DROPS counts one,
+DISCARDS none, and no descriptor is sent. Because a packet is at most 256
+chunks, the default ADMIT_THRESHOLD guarantees that an admitted packet is
+stored without a stall. With a lower threshold ingress can stall inside a
+packet until frees arrive.
 
 The distributor takes a new ENABLE value only while no packet is open, so an
 open packet keeps the slice set that admitted it. Chunks already chosen in a
@@ -292,7 +298,9 @@ after it is read, and its free count rises.
 
 One port alone streams one beat per cycle with two packets in flight. With all
 eight ports and ingress at full rate, the slowest port streams at least 85% of
-a beat per cycle.
+a beat per cycle. Both rates are averages over 100,000 cycles, for packets of
+any number of full chunks, with a request waiting at every port in use and
+credits returned at once.
 
 Header reads and gather reads of slice s share its macros with the writes.
 Writes always go first. Between reads the order is free.
@@ -356,12 +364,13 @@ rst_n alone     Empties the block: every chunk is free, packets in flight and
                 the AHB side for the registers and holds every input port not
                 ready until they arrive (within 64 ``clk`` plus 8 ``hclk``
                 cycles). AHB reads show the last snapshot until a new one
-                arrives.
+                arrives. STATUS keeps its value.
 hresetn alone   ENABLE and both thresholds return to their reset values, and
                 the AHB side sends them to the core once when the reset ends.
                 The core applies them as any write, and stored packets and
                 traffic go on. STATUS and the snapshot are rebuilt from a fresh
-                transfer.
+                transfer. Until it arrives, STATUS reads 1 and FREE_COUNT and
+                the counters read their reset values.
 both            As each alone.
 =============== ===============================================================
 

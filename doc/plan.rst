@@ -52,7 +52,8 @@ Name                 Value   Meaning
 ==================== ======= ==================================================
 SLICES               8       slices and clusters
 CHUNKS               256     chunks per slice
-RETURN_DEPTH         15      beats in a gather port's return queue (8 to 15)
+RETURN_DEPTH         15      beats in a gather port's return queue (the gather
+                             rates of Skate-PB interface need 15)
 POINTER_QUEUE_DEPTH  16      pointers queued in the distributor per slice
 DESC_QUEUE_DEPTH     8       half the descriptor credits (16 cover the queue
                              and its 11-cycle credit loop)
