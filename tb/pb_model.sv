@@ -18,6 +18,7 @@ package pb_model_pkg;
   localparam int DEFAULT_TAIL = 16;
   localparam int DEFAULT_ADMIT = 256;
   localparam int MAX_CHUNKS = 256;
+  localparam int DROPS_LIMIT = 'hFFFF;      // DROPS holds here, the other counters wrap
   localparam int TOTAL_CHUNKS = SLICES * CHUNKS;
   localparam int FREE_SETTLE = 16;          // clk cycles from a last beat until its frees are counted
 
@@ -389,7 +390,7 @@ package pb_model_pkg;
       packets++;
       open_chunks = 0;
       if (decision == NO) begin
-        drops++;
+        count_drop();
         state = DROPPING;
         open = null;
         return;
@@ -407,6 +408,11 @@ package pb_model_pkg;
       expected.push_back(open);
       next_slice = cluster;
       take(cluster, 1);
+    endfunction
+
+    function void count_drop();
+      if (drops < DROPS_LIMIT)
+        drops++;
     endfunction
 
     // INGRESS
@@ -476,7 +482,7 @@ package pb_model_pkg;
         if (p.error)
           frame_errors++;
       end else begin
-        drops++;
+        count_drop();
         total_lo += p.chunks();
       end
     endfunction
