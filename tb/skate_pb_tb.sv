@@ -316,6 +316,11 @@ module skate_pb_tb;
   bit in_armed = 0;
   bit in_settling = 0;           // within 8 cycles of the end of a full-length reset
 
+  // discard history
+  bit discard_log = 0;
+  realtime discard_times[$];
+  int discard_counts[$];
+
   // write-rate window
   bit write_window = 0;
   longint write_first = -1;
@@ -514,6 +519,10 @@ module skate_pb_tb;
           write_count++;
         end
       end
+      if (discard_log) begin
+        discard_times.push_back($realtime);
+        discard_counts.push_back(model.discards);
+      end
       if (generate_on)
         while (beat_queue.size() < 4)
           generate_packet();
@@ -593,6 +602,7 @@ module skate_pb_tb;
   bit ahb_error[$];
   int ahb_waits[$];
   bit ahb_wait_error[$];
+  realtime ahb_times[$];         // hclk edge that took each address
 
   function automatic ahb_t rd(logic [11:0] addr);
     ahb_t t;
@@ -625,11 +635,13 @@ module skate_pb_tb;
     ahb_error.delete();
     ahb_waits.delete();
     ahb_wait_error.delete();
+    ahb_times.delete();
     foreach (list[i]) begin
       ahb_rdata.push_back('0);
       ahb_error.push_back(0);
       ahb_waits.push_back(0);
       ahb_wait_error.push_back(0);
+      ahb_times.push_back(0);
     end
     if (align)
       @(posedge hclk);
@@ -647,8 +659,10 @@ module skate_pb_tb;
           ahb_error[data] = hresp;
         end
         data = address < n ? address : -1;
-        if (address < n)
+        if (address < n) begin
+          ahb_times[address] = $realtime;
           address++;
+        end
         #(DRIVE_NS);
         if (data >= 0)
           hwdata = list[data].data;
@@ -1818,7 +1832,69 @@ module skate_pb_tb;
     poll_status("after hresetn");
     model.set_config(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
     probe("defaults after hresetn");
+    long_ahb_reset();
     check_counts("end");
+  endtask
+
+  // DISCARDS counted by the clk edge at or before a time.
+  function automatic int discards_at(realtime t);
+    int count = discard_counts[0];
+    foreach (discard_times[i])
+      if (discard_times[i] <= t)
+        count = discard_counts[i];
+    return count;
+  endfunction
+
+  // DISCARDS rises by one a cycle through an hresetn well above its minimum
+  // length, and STATUS and DISCARDS are read back to back from the fifth
+  // hclk edge after it. From the first read of DISCARDS off its reset value,
+  // and from STATUS falling, every read must come from a fresh snapshot.
+  task automatic long_ahb_reset();
+    ahb_t list[$];
+    realtime refresh_ns = 64 * period_ns + 8 * hclk_ns;
+    bit fallen = 0;
+    bit moved = 0;
+    int pairs = 24;
+    gathers(1);
+    discard_times.delete();
+    discard_counts.delete();
+    discard_log = 1;
+    for (int i = 0; i < 480; i++)
+      send_beat(0, 0, 64, ingress_rng.below(N));
+    wait_cycles(100);
+    ahb_reset(40);
+    repeat (4) @(posedge hclk);
+    for (int i = 0; i < pairs; i++) begin
+      list.push_back(rd(REG_STATUS));
+      list.push_back(rd(REG_DISCARDS));
+    end
+    ahb_run(list, 0);
+    if (ingress_idle())
+      fail("long hresetn: the discarded beats ended before the last read");
+    for (int i = 0; i < pairs; i++) begin
+      logic [31:0] status = ahb_rdata[2 * i];
+      logic [31:0] count = ahb_rdata[2 * i + 1];
+      realtime taken = ahb_times[2 * i + 1];
+      int least = discards_at(taken - refresh_ns) % 65536;
+      int most = discards_at(taken + hclk_ns) % 65536;
+      if (status === 32'd0)
+        fallen = 1;
+      else if (status !== 32'd1)
+        fail($sformatf("long hresetn: STATUS reads 0x%08h", status));
+      note($sformatf("long hresetn: read %0d, STATUS %0d, DISCARDS %0d, fresh %0d to %0d", i, status, count, least, most));
+      if (count !== 32'd0)
+        moved = 1;
+      if ((moved || fallen) && (count < least || count > most))
+        fail($sformatf({"long hresetn: DISCARDS reads %0d in read %0d (STATUS %0d), expected %0d to %0d, ",
+                        "a snapshot older than 64 clk plus 8 hclk cycles"}, count, i, status, least, most));
+    end
+    if (!fallen)
+      fail($sformatf("long hresetn: STATUS still 1 after %0d reads", pairs));
+    while (!ingress_idle())
+      @(posedge clk);
+    discard_log = 0;
+    wait_quiet("long hresetn");
+    check_counts("long hresetn");
   endtask
 
   // Settings used by the sweeps, each different from the one before.
