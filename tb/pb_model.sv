@@ -526,7 +526,13 @@ package pb_model_pkg;
     endfunction
 
     // FREES
+    // A freeing gather of a packet that is already freed, with its chunks
+    // not yet reused, counts a double free for every chunk.
     function void free_start(pb_packet p);
+      if (p.freed) begin
+        double_frees += p.chunks();
+        return;
+      end
       if (p.freeing)
         return;
       p.freeing = 1;

@@ -2088,7 +2088,6 @@ module skate_pb_tb;
     gather_now(1, p[0], 1, 1, 1);
     gather_now(4, p[1], 1, 0, 1);
     wait_quiet("double free");
-    model.double_frees += p[0].chunks() + p[1].chunks();
     check_counts("double free");
 
     // write, free, rewrite and read the same chunks
@@ -2141,6 +2140,7 @@ module skate_pb_tb;
     model.route = 1;
     model.resync();
     check_counts("directed");
+    double_free_of_free_chunks();
 
     // Sixteen packets without a taken descriptor stop ingress at the next
     // SOP. That beat and the one behind it are still taken, because in_ready
@@ -2169,6 +2169,47 @@ module skate_pb_tb;
     grant_write_stall();
     model.resync();
     check_counts("gather cases");
+  endtask
+
+  // Every chunk of the buffer is written and freed, and every packet is then
+  // freed a second time. Each chunk is free, whether or not its slice
+  // already holds it ready for a next write, so the second frees must count
+  // all of them and free none. The second frees cover every chunk, because
+  // the chunks that a slice holds ready can be any of its free ones. The
+  // refill that follows fills the buffer exactly, and what comes after it
+  // must be dropped. Each port gathers two packets, to keep two in flight.
+  task automatic double_free_of_free_chunks();
+    pb_packet p[$];
+    pb_packet refilled[$];
+    model.route = 0;
+    gathers(0);
+    configure(DEFAULT_ENABLE, 0, 0);
+    for (int i = 0; i < 2 * N; i++)
+      send_packet(i % N, 8192);
+    take_stored(p, "buffer written whole");
+    foreach (p[i])
+      gather_now(i % N, p[i], 1, -1);
+    wait_quiet("buffer freed");
+
+    // second frees
+    foreach (p[i])
+      gather_now(i % N, p[i], 1, -1, 1);
+    wait_quiet("buffer freed again");
+    check_counts("buffer freed again, a free of a free chunk is ignored and counted");
+
+    // refill, the last two dropped
+    for (int i = 0; i < 2 * N; i++)
+      send_packet(i % N, 8192);
+    send_packet(0, 640);
+    send_packet(7, 640);
+    take_stored(refilled, "buffer refilled");
+    check_counts("buffer refilled after the second frees");
+    foreach (refilled[i])
+      gather_now(i % N, refilled[i], 1, -1);
+    wait_quiet("refill gathered");
+    configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
+    model.route = 1;
+    model.resync();
   endtask
 
   // GATHER PROTOCOL CASES
