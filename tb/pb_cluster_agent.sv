@@ -393,6 +393,10 @@ module pb_cluster_agent #(
         credit_started = 1;
         owed += full_credit[ID];
       end
+      if (credit_started && credit_more[ID] > 0) begin
+        owed += credit_more[ID];
+        credit_more[ID] = 0;
+      end
       if (owed > 0 && !credit_stop[ID] && credit_budget[ID] != 0 && rng.chance(credit_pct[ID])) begin
         owed--;
         if (credit_budget[ID] > 0)

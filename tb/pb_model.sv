@@ -607,6 +607,7 @@ package pb_model_pkg;
   longint beat_cycles[SLICES][$];
   longint request_cycles[SLICES][$];      // accepted gather requests while recording
   int credit_budget[SLICES] = '{default: -1};   // credits still to return, -1 for no limit
+  int credit_more[SLICES] = '{default: 0};      // credits to return once, beyond full_credit
 
   // First beat of every chunk while recording.
   typedef struct {

@@ -1138,6 +1138,7 @@ module skate_pb_tb;
     lane_spacing();
     start_on_end_link();
     two_slices_one_port();
+    shared_slice_turns();
     model.resync();
     check_counts("gather cases");
   endtask
@@ -2210,6 +2211,71 @@ module skate_pb_tb;
     configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
     model.route = 1;
     model.resync();
+  endtask
+
+  // Ports that read one slice at once take turns at its chunks. Both ports
+  // of each lane pair ask in every cycle, so a grant that favours one of a
+  // pair shows as a slower rate on the other. Each port keeps its credit
+  // count at 63, so that only the grant sets its rate.
+  task automatic shared_slice_turns();
+    pb_packet p[$];
+    model.route = 0;
+    gathers(0);
+    configure(8'h01, DEFAULT_TAIL, 0);
+    for (int i = 0; i < N; i++)
+      send_packet(0, 1536);
+    take_stored(p, "packets in slice 0");
+    configure(DEFAULT_ENABLE, DEFAULT_TAIL, DEFAULT_ADMIT);
+    for (int c = 0; c < N; c++) begin
+      credit_more[c] = 63 - full_credit[c];
+      full_credit[c] = 63;
+    end
+    shared_slice_round(p, 8'hFF, 6);
+    shared_slice_round(p, 8'h0F, 4);
+    foreach (p[i])
+      gather_now(i, p[i], 1, -1);
+    wait_quiet("packets in slice 0 freed");
+    model.route = 1;
+  endtask
+
+  // The rates count from 40 cycles after the requests to the last beat of
+  // the first port to finish, while every port still has gathers waiting.
+  task automatic shared_slice_round(pb_packet p[$], bit [7:0] ports, int count);
+    int start[N];
+    int done[N];
+    real rate[N];
+    real mean = 0;
+    longint from;
+    bit finished = 0;
+    string text = "";
+    mid_cycle();
+    for (int c = 0; c < N; c++) begin
+      done[c] = gathers_done[c];
+      if (ports[c])
+        for (int k = 0; k < count; k++)
+          gather_now(c, p[(c + k) % p.size()], 0, -1);
+    end
+    wait_cycles(40);
+    from = cycle;
+    for (int c = 0; c < N; c++)
+      start[c] = beats[c];
+    while (!finished) begin
+      @(posedge clk);
+      for (int c = 0; c < N; c++)
+        finished |= ports[c] && gathers_done[c] - done[c] >= count;
+    end
+    for (int c = 0; c < N; c++)
+      if (ports[c]) begin
+        rate[c] = real'(beats[c] - start[c]) / (cycle - from);
+        mean += rate[c] / $countones(ports);
+        text = {text, $sformatf(" %0.3f", rate[c])};
+      end
+    $display("ports 0x%02h on slice 0, beats per cycle over %0d cycles:%s", ports, cycle - from, text);
+    for (int c = 0; c < N; c++)
+      if (ports[c] && (rate[c] < 0.9 * mean || rate[c] > 1.1 * mean))
+        fail($sformatf("port %0d got %0.3f beats per cycle from slice 0 against a mean of %0.3f for ports 0x%02h: requests to one slice are granted in round-robin order",
+                       c, rate[c], mean, ports));
+    wait_quiet("ports sharing slice 0");
   endtask
 
   // GATHER PROTOCOL CASES
