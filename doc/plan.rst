@@ -83,15 +83,20 @@ Top (``skate_pb``):
   chunk's macro write.
 - ``pb_xbar`` is the gather crossbar, one ``pb_xbar_arbiter`` beside each slice
   and the return multiplexers of each port. The arbiter of slice s holds one
-  request register per port and tag (16 in all) and grants one per cycle in
-  round-robin order among those whose lane has room in the slice. The slice
+  request register per port and tag (16 in all) and grants one per cycle.
+  Each lane has its own round-robin pointer over its eight requests, and the
+  two lanes take turns when both have room in the slice. A lane has room
+  about once per chunk, so a single pointer over both lanes would always
+  find the first port of each pair first. The slice
   holds up to two grants per lane and starts a read only when the lane is
   free for the chunk's beats. Reads on one lane are spaced by the previous
   chunk's beat count.
 - ``pb_ahb`` is the AHB-Lite slave and its registers in the ``hclk`` domain.
   ``pb_config_sync`` carries the registers to ``clk`` as a held bus with a
   toggle through ``pb_sync``, and the free counts and counters back as a
-  snapshot in the same way.
+  snapshot in the same way. A request that the AHB side sees before its wait
+  after ``hresetn`` has ended was raised during the reset, so it delivers the
+  registers only, and the snapshot and STATUS wait for the next transfer.
 - ``pb_reset_sync`` synchronizes each reset.
 
 Slice (``pb_slice``):
@@ -103,7 +108,10 @@ Slice (``pb_slice``):
 - ``pb_freemap``: the 256-bit free bitmap with a find-first-free over a
   parallel-prefix OR network. It allocates one chunk per cycle and takes one
   free per cycle, search and update in one cycle. It sends pointers to the
-  distributor against credits (POINTER_QUEUE_DEPTH at reset).
+  distributor against credits (POINTER_QUEUE_DEPTH at reset), and keeps the
+  indices it has sent until their takes return. A free of a chunk whose
+  pointer still waits in the distributor's queue is a double free and changes
+  nothing.
 - ``pb_header_port``: header reads of this slice, two open at most, answered in
   order.
 - ``pb_gather_port``: the cluster's gather port. ``pb_walker`` holds the two
