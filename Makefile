@@ -172,10 +172,9 @@ signoff-slice: $(SLICE)/final.gds $(SLICE)/final.def $(SLICE)/synth.v
 	$(PIN) $(SIGNOFF) run signoff/pb_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pb_slice
 
 # WHOLE SIGN-OFF
-# The slice, then the top's first and second revisions and the metal-only
-# change on each, each after its own layout and hand-off, one at a time, and
-# then the own checks of all four tops on the netlists and parasitics that
-# those runs wrote. Every step
+# The slice, then the top's first and second revisions, each after its own
+# layout and hand-off, one at a time, and then the own checks of both tops on
+# the netlists and parasitics that those runs wrote. Every step
 # runs even after a failing one; the target then names each failing step at
 # its end and exits non-zero. RECORD=1 writes each run's figures to
 # runs/signoff.csv, and RELEASE=1 applies the release bars, which compare the
@@ -186,8 +185,7 @@ ifneq ($(and $(RECORD),$(RELEASE)),)
 $(error RECORD=1 and RELEASE=1 need runs of their own: sign-off writes the record only in a run without --release)
 endif
 SIGNOFF_FLAGS := $(if $(RECORD),--record) $(if $(RELEASE),--release)
-SIGNOFF_STEPS := signoff-slice signoff-top signoff-top:revb signoff-top:eco1 signoff-top:revb_eco1 \
-  checks checks:revb checks:eco1 checks:revb_eco1
+SIGNOFF_STEPS := signoff-slice signoff-top signoff-top:revb checks checks:revb
 .PHONY: signoff
 signoff:
 	@failed=""; \
@@ -225,7 +223,6 @@ $(TOP)/synth.v: $(TOP)/synth.stamp
 	@grep -h -E "^(cells|registers|area|worst slack)" $(TOP)/synth_results.txt || true
 
 -include flow/skate_pb/skate_pb.mk
-include eco/eco1.mk
 
 # CHECKS
 model:
@@ -249,7 +246,7 @@ check-configs:
 # empties it.
 SIGNOFF ?= signoff
 CI := $(BUILD)/signoff/ci
-.PHONY: test test-bench-slice test-bench-top test-bench-eco test-flow test-splice check-place-slice
+.PHONY: test test-bench-slice test-bench-top test-flow test-splice check-place-slice
 
 # The placed slice: constraints complete and every name matched, macros
 # inside the die and apart, cells legal, every supply pin on a joined grid.
@@ -257,7 +254,7 @@ check-place-slice: $(SLICE)/place.odb
 	CHECK_STAGE=place $(PNR) -log $(SLICE)/logs/checks.log flow/pb_slice/checks.tcl > /dev/null
 	! $(UNMATCHED_SDC) $(SLICE)/logs/checks.log
 
-test: test-bench-slice test-bench-top test-bench-eco test-flow test-splice
+test: test-bench-slice test-bench-top test-flow test-splice
 
 test-bench-slice:
 	$(SIGNOFF) run signoff/pb_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/pb_slice
@@ -265,12 +262,6 @@ test-bench-slice:
 test-bench-top:
 	$(SIGNOFF) run signoff/skate_pb.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI)/skate_pb
 	$(SIGNOFF) run signoff/skate_pb_revb.toml --only lock,design -j 4 --out $(CI)/skate_pb_revb
-
-# Both ECO levels read the same design file and patched bench, so the bench
-# runs once, on the first.
-test-bench-eco: eco1-sources
-	$(SIGNOFF) run signoff/skate_pb_eco1.toml --only lock,design,bench -j 4 --out $(CI)/skate_pb_eco1
-	$(SIGNOFF) run signoff/skate_pb_revb_eco1.toml --only lock,design -j 4 --out $(CI)/skate_pb_revb_eco1
 
 test-flow: check-place-slice $(TOP)/synth.v
 	mkdir -p $(CI)

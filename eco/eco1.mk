@@ -7,6 +7,9 @@
 # it is (flow/spares/route_held.tcl, scripts/def_splice.py,
 # flow/spares/eco_finish.tcl, which wires them into the patched database and
 # checks that it writes the spliced DEF again). The bases stay as they are.
+# Release 1.4 carries the change in its RTL, so the build no longer includes
+# this file. It runs, with its patches and the layouts it starts from, at
+# commit 695375d.
 ECO1 := $(BUILD)/eco1
 ECO1_RTL := $(ECO1)/rtl/pb_counters.sv
 ECO1_TB := $(addprefix $(ECO1)/tb/,pb_model.sv pb_cluster_agent.sv skate_pb_tb.sv)

@@ -4,8 +4,9 @@
 # sign-off writes once they exist, and until then from a netlist and estimated
 # wires written from its newest layout (CHECK_PLACED=1 keeps to these). The
 # layouts are read as they stand and never rebuilt from here, so the checks
-# run beside the flow. REVISION=revb checks the second revision's top, and
-# eco1 and revb_eco1 the metal-only changes, each in a folder of its own.
+# run beside the flow. REVISION=revb checks the second revision's top in a
+# folder of its own (eco1 and revb_eco1, the metal-only levels of release
+# 1.3, run at commit 695375d).
 CHECK_CPUS ?= 14
 SIGNOFF_OUT := $(BUILD)/signoff
 ifeq ($(REVISION),a)

@@ -6,8 +6,9 @@ TOP_CPUS ?= 8-11
 # REVISIONS
 # REVISION=revb selects the second revision, whose outline gives up the east
 # strip (make final-top REVISION=revb). Its stages run in their own folder.
-# REVISION=eco1 and revb_eco1 select the first metal-only change on either
-# (eco/eco1.mk), whose layout starts from its base's routed database.
+# REVISION=eco1 and revb_eco1 name the metal-only levels of release 1.3,
+# whose rules (eco/eco1.mk) the build no longer includes. They run at commit
+# 695375d.
 REVISION ?= a
 REVB := $(BUILD)/skate_pb_revb
 ifeq ($(REVISION),a)
