@@ -1856,7 +1856,6 @@ module skate_pb_tb;
     bit fallen = 0;
     bit moved = 0;
     int pairs = 24;
-    gathers(1);
     discard_times.delete();
     discard_counts.delete();
     discard_log = 1;
