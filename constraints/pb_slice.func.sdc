@@ -38,12 +38,23 @@ set_output_delay {*}$outside -min 0 $cluster_out
 # left after uncertainty, the slice keeps 305 ps. The top holds these inputs
 # stable for 30 ps after the mean clock arrival, and the slice pads its input
 # registers for the rest of their hold.
-set spine_in [get_ports {rst_n port_enable wr_* ptr_take xg_valid xg_port* xg_tag xg_index* xg_free xg_slot* xr_valid* xr_slot* xr_bytes* xr_end* xr_data*}]
-set spine_out [get_ports {ptr_valid ptr_index* ptr_freed ptr_double_free xq_* xg_ready* xd_*}]
+set spine_in [get_ports {rst_n port_enable wr_* ptr_take xr_valid* xr_slot* xr_bytes* xr_end* xr_data*}]
+set spine_out [get_ports {ptr_valid ptr_index* ptr_freed ptr_double_free xq_* xd_*}]
 set_input_delay {*}$outside -max 610 $spine_in
 set_input_delay {*}$outside -min 30 $spine_in
 set_output_delay {*}$outside -max 610 $spine_out
 set_output_delay {*}$outside -min 0 $spine_out
+
+# The grant loop leaves a slice register at xg_ready, passes the top's
+# arbiter with no register, and returns into the same slice's grant registers
+# in the same cycle. The slice keeps 215 ps out and 190 ps in, and the top's
+# grant and wires get 510 ps. Hold is split as for the registered ports.
+set grant_out [get_ports xg_ready*]
+set grant_in [get_ports {xg_valid xg_port* xg_tag xg_index* xg_free xg_slot*}]
+set_output_delay {*}$outside -max 700 $grant_out
+set_output_delay {*}$outside -min 0 $grant_out
+set_input_delay {*}$outside -max 725 $grant_in
+set_input_delay {*}$outside -min 30 $grant_in
 
 # Link entries cross the spine unregistered, from xl_ of one slice to
 # xr_link of another in the same cycle. Each slice keeps 130 ps and the

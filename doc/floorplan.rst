@@ -145,8 +145,10 @@ Cluster           ``hdr_*``, ``gth_*``          0       350     0       400     
                                                                                 515 out
 Spine, registered ``rst_n``, ``port_enable``,   30      610     0       610     305
                   ``wr_*``, ``ptr_*``,
-                  ``xq_*``, ``xg_*``, ``xd_*``,
+                  ``xq_*``, ``xd_*``,
                   ``xr_*`` but ``xr_link*``
+Grant loop        ``xg_ready*`` out, other      30      725     0       700     215 out,
+                  ``xg_*`` in                                                   190 in
 Link crossing     ``xl_*`` out, ``xr_link*`` in 30      785     0       785     130
 Scan              ``scan_*``                    0       236     0       236     25%
 Slice number      ``slice_id``                  0       610                     constant
@@ -163,6 +165,16 @@ stand up to a slice width along the spine and half the spine's height away,
 so the top gets two thirds of the 915 ps and the slice keeps 305 ps. In the
 first placement the slice's own port paths took 26 to 93 ps, so its port
 registers need not sit at the pins.
+
+The grant loop has no register in the spine. ``xg_ready`` leaves a slice
+register, passes the top's arbiter of that slice (lane choice and the grant
+fields), and enters the same slice's grant registers through the other
+``xg_*`` ports in the same cycle. The three parts share the 915 ps: the slice
+keeps 215 ps out and 190 ps in, and the top gets 510 ps for its grant and the
+wires to and from the arbiter's box beside the slice. In the layouts of
+release 1.4 at the slow corner the slice used 156 ps out and 153 ps in, and
+the top's part took at most 470.9 ps in the first revision and 504.0 ps in
+the second (``make check-grant-loop``, which fails above 510 ps).
 
 Link entries leave ``xl_`` of one slice and enter ``xr_link`` of the slice of
 the requesting port in the same cycle (cycle 2 of the chain walk), with no
