@@ -18,9 +18,9 @@ RUN_skate_pb := $(notdir $(TOP_OUT))
 endif
 RUN_pb_slice := pb_slice
 
-.PHONY: checks check-inputs check-scan check-reset check-clock check-clock-no-tree check-cells
+.PHONY: checks check-inputs check-scan check-reset check-clock check-clock-no-tree check-cells check-grant-loop
 
-checks: check-scan check-reset check-clock check-clock-no-tree check-cells $(if $(filter eco1 revb_eco1,$(REVISION)),check-eco-spares)
+checks: check-scan check-reset check-clock check-clock-no-tree check-cells check-grant-loop $(if $(filter eco1 revb_eco1,$(REVISION)),check-eco-spares)
 
 # INPUTS
 newest = $(firstword $(shell ls -t $(wildcard $(1)) 2>/dev/null) $(lastword $(1)))
@@ -44,8 +44,8 @@ source = $(if $(call signed,$(1)),$(1) from its sign-off netlist and extracted p
 SLICE_NETLIST := $(call netlist,pb_slice)
 TOP_NETLIST := $(call netlist,skate_pb)
 
-check-inputs check-clock check-clock-no-tree: private CPUS = $(CHECK_CPUS)
-check-inputs check-clock check-clock-no-tree: private THREADS = 2
+check-inputs check-clock check-clock-no-tree check-grant-loop: private CPUS = $(CHECK_CPUS)
+check-inputs check-clock check-clock-no-tree check-grant-loop: private THREADS = 2
 
 check-inputs:
 	mkdir -p $(CHECKS)/placed
@@ -105,6 +105,21 @@ check-clock-no-tree:
 	  --runs func_slow --source "the placed top before its clock tree" > $(NO_TREE)/figures.log; \
 	  test $$? -eq 1 && grep -q "^FAIL clk slow: the port's net reaches" $(NO_TREE)/figures.log
 	@echo "clock figures fail on the top without a tree, as they should"
+
+# GRANT LOOP
+# The top's part of each slice's grant loop against the top's share of the
+# slice's budgets, 700 ps out plus 725 ps in less the 915 ps of the loop
+# (Slice floorplan, Port budgets). With a share of 300 ps it must fail.
+GRANT_TOP_SHARE := 510
+
+check-grant-loop:
+	mkdir -p $(CHECKS)
+	test -f $(TOP_OUT)/final.odb && test -f $(TOP_OUT)/final.spef
+	GRANT_TOP_SHARE=$(GRANT_TOP_SHARE) TOP_BUILD=$(TOP_OUT) $(PNR) scripts/grant_loop.tcl > $(CHECKS)/grant_loop.log 2>&1; \
+	  status=$$?; grep -E "top part" $(CHECKS)/grant_loop.log; exit $$status
+	GRANT_TOP_SHARE=300 TOP_BUILD=$(TOP_OUT) $(PNR) scripts/grant_loop.tcl > $(CHECKS)/grant_loop_bad.log 2>&1; \
+	  test $$? -ne 0 && grep -q "slices over the top's share" $(CHECKS)/grant_loop_bad.log
+	@echo "the grant loop check fails with a share of 300 ps, as it should"
 
 # CELL MIX
 check-cells:
