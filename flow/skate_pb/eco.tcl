@@ -148,6 +148,18 @@ repair_timing -setup -skip_buffer_removal
 source flow/skate_pb/port_reference.tcl
 set late_candidates [dict values [side_references clk slow]]
 lappend late_candidates [lindex [flat_reference clk slow $slice_build/clock_means.txt] 0]
+
+# Sign-off's extraction differs from this one by a few ps, so its register
+# nearest the mean can be another of the many that lie as near. Every top
+# register whose mid arrival lies within 2 ps of the slow mean is a
+# candidate too.
+set mids [top_register_mids clk slow]
+set mean [expr {[tcl::mathop::+ {*}[lmap item $mids {lindex $item 0}]] / [llength $mids]}]
+foreach item $mids {
+  if {abs([lindex $item 0] - $mean) <= 2.0} {
+    lappend late_candidates [lindex $item 1]
+  }
+}
 set latest {}
 foreach pin $late_candidates {
   set late [lindex [rise_arrival $pin clk slow] 1]
@@ -251,6 +263,65 @@ puts "inputs before: $text"
 repair_hold -hold_margin 4 {*}[hold_misses_only]
 with_output_to_variable text {report_checks -path_delay min -from $clk_inputs -format end -scene fast}
 puts "inputs after: $text"
+
+# HOLD BUFFER FLAVORS AT THE INPUTS
+# A few ingress inputs need hold buffers at the fast corner on the very path
+# that is longest at the slow corner, where the clock of the ingress
+# registers arrives about 100 ps before the reference register's and at the
+# fast corner about 80 ps after it. The kit's low-Vt delay cells slow down
+# less at the slow corner for the same fast-corner delay. Each hold buffer
+# on an input path with less than 3 ps of setup slack therefore takes, among
+# the hold cells and small buffers of all flavors, the one that keeps every
+# hold path through it 4 ps clear and gives 3 ps of setup with the most hold
+# slack, or else the most setup. Both are timed with the references above.
+proc slack_through {pin delay} {
+  set path [lindex [find_timing_paths -through $pin -path_delay $delay] 0]
+  expr {$path eq "" ? 1e9 : [get_property $path slack]}
+}
+set flavors {}
+foreach flavor {R L SL} {
+  foreach master {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2 BUFx3 BUFx4} {
+    lappend flavors ${master}_ASAP7_75t_$flavor
+  }
+}
+set visited {}
+foreach path [find_timing_paths -from $budget_ports -path_delay max -slack_max 3 -group_path_count 50 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell eq "" || ![string match hold* [get_full_name $cell]] || [dict exists $visited [get_full_name $cell]]} {
+      continue
+    }
+    dict set visited [get_full_name $cell] 1
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set original [get_property $cell ref_name]
+    set setup [slack_through $output max]
+    if {$setup >= 3} {
+      continue
+    }
+    set best [list 0 $setup [slack_through $output min] $original]
+    foreach master $flavors {
+      replace_cell $cell $master
+      set hold [slack_through $output min]
+      if {$hold < 4} {
+        continue
+      }
+      set setup [slack_through $output max]
+      set choice [list [expr {$setup >= 3}] $setup $hold $master]
+      lassign $best best_met best_setup best_hold
+      if {[lindex $choice 0] > $best_met
+          || ($best_met && [lindex $choice 0] && $hold > $best_hold)
+          || (!$best_met && ![lindex $choice 0] && $setup > $best_setup)} {
+        set best $choice
+      }
+    }
+    replace_cell $cell [lindex $best 3]
+    if {[lindex $best 3] ne $original} {
+      puts [format "%s: %s to %s, setup %.1f hold %.1f ps through it" [get_full_name $cell] $original \
+        [lindex $best 3] [lindex $best 1] [lindex $best 2]]
+    }
+  }
+}
+
 set_input_delay {*}$core_edge -min 0 $clk_inputs
 repair_input_setup "after the hold repair"
 foreach {delay ports} $input_budgets {
