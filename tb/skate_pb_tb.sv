@@ -1885,8 +1885,8 @@ module skate_pb_tb;
       if (count !== 32'd0)
         moved = 1;
       if ((moved || fallen) && (count < least || count > most))
-        fail($sformatf({"long hresetn: DISCARDS reads %0d in read %0d (STATUS %0d), expected %0d to %0d, ",
-                        "a snapshot older than 64 clk plus 8 hclk cycles"}, count, i, status, least, most));
+        fail($sformatf("long hresetn: DISCARDS reads %0d in read %0d (STATUS %0d), a snapshot older than 64 clk plus 8 hclk cycles (fresh %0d to %0d)",
+                       count, i, status, least, most));
     end
     if (!fallen)
       fail($sformatf("long hresetn: STATUS still 1 after %0d reads", pairs));
