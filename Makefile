@@ -44,7 +44,7 @@ abstract-slice: $(SLICE)/pb_slice.lef
 views-slice: $(SLICE)/pb_slice_slow.lib
 
 $(SLICE)/floorplan.stamp: $(SLICE)/synth.v FORCE
-	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/floorplan.tcl,$(PNR))
+	@$(call stamp,$< $(SLICE_SETUP) flow/pb_slice/floorplan.tcl $(wildcard views/pb_slice/pb_slice_*.pins),$(PNR))
 
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.stamp
 	$(PNR) -log $(SLICE)/logs/floorplan.log flow/pb_slice/floorplan.tcl > /dev/null

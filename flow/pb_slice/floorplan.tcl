@@ -105,5 +105,34 @@ set_io_pin_constraint -region bottom:$wide_middle_span -pin_names [names {
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
+# PINS OF THE HAND-OFF
+# The top's cluster pins stand straight outside the slice's pins, and the
+# clusters abut the top, so a new layout keeps every pin where the committed
+# pin orders put it, with the size that place_pins gave it. A port that the
+# orders name must exist, and every pin is in them.
+set pin_block [ord::get_db_block]
+set pin_dbu [$pin_block getDbUnitsPerMicron]
+set kept 0
+foreach edge {north east south west} {
+  set file [open views/pb_slice/pb_slice_$edge.pins]
+  foreach line [split [read $file] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line order name direction layer x y
+    set term [$pin_block findBTerm $name]
+    if {$term eq "NULL"} {
+      error "the pin order of the $edge edge names $name, which the slice lacks"
+    }
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set size [list [expr {double([$box xMax] - [$box xMin]) / $pin_dbu}] [expr {double([$box yMax] - [$box yMin]) / $pin_dbu}]]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+    incr kept
+  }
+  close $file
+}
+if {$kept != [llength [$pin_block getBTerms]]} {
+  error "the committed pin orders place $kept pins of [llength [$pin_block getBTerms]]"
+}
+puts "pins kept from the committed pin orders: $kept"
+
 report_design_area > $out/reports/floorplan_area.txt
 write_db $out/floorplan.odb
