@@ -272,8 +272,9 @@ puts "inputs after: $text"
 # less at the slow corner for the same fast-corner delay. Each hold buffer
 # on an input path with less than 3 ps of setup slack therefore takes, among
 # the hold cells and small buffers of all flavors, the one that keeps every
-# hold path through it 4 ps clear and gives 3 ps of setup with the most hold
-# slack, or else the most setup. Both are timed with the references above.
+# hold path through it 4 ps clear, or as clear as it was where the hold
+# repair left less, and gives 3 ps of setup with the most hold slack, or
+# else the most setup. Both are timed with the references above.
 proc slack_through {pin delay} {
   set path [lindex [find_timing_paths -through $pin -path_delay $delay] 0]
   expr {$path eq "" ? 1e9 : [get_property $path slack]}
@@ -299,10 +300,11 @@ foreach path [find_timing_paths -from $budget_ports -path_delay max -slack_max 3
       continue
     }
     set best [list 0 $setup [slack_through $output min] $original]
+    set hold_floor [expr {min(4.0, [lindex $best 2])}]
     foreach master $flavors {
       replace_cell $cell $master
       set hold [slack_through $output min]
-      if {$hold < 4} {
+      if {$hold < $hold_floor} {
         continue
       }
       set setup [slack_through $output max]
