@@ -111,7 +111,8 @@ Run                             Checks                                     Cover
                                 both tags scored, then each slice alone
                                 read on both lanes, then the lane spacing,
                                 start on the end link and two-slice
-                                gather cases
+                                gather cases, then eight and four ports
+                                sharing one slice
 ``+test=short +seed=3``         1- and 2-chunk packets to all clusters,    R1
                                 every port loaded at full ingress
 ``+test=single +seed=4``        bursts of 64-byte packets for clusters 0   R4, R12, R17
@@ -134,7 +135,8 @@ Run                             Checks                                     Cover
 ``+test=registers +seed=7``     reset values, masks, STATUS after a write  Registers,
                                 and polled, read-only and unmapped         AHB-Lite slave
                                 writes, ERROR for each other size, idle,
-                                busy and stalled cycles, counters
+                                busy and stalled cycles, counters, then
+                                DROPS driven to its limit and past it
 ``+test=reset_core +seed=8``    ``rst_n`` alone at 8 cycles in traffic,    R7, R15, Resets
                                 port 2 idle and port 5 mid-packet, first
                                 access on each port, both ports resume,
@@ -142,7 +144,8 @@ Run                             Checks                                     Cover
                                 reset apart from ``rst_n``
 ``+test=reset_ahb +seed=9``     one and two writes then ``hresetn`` alone  R6, Resets
                                 in traffic, first read after it, a write
-                                during it, counters kept
+                                during it, counters kept, then reads of a
+                                moving count after a long ``hresetn``
 ``+test=reset_both +seed=10``   ``rst_n`` started in each of 16 ``clk``    R6, Resets
                                 cycles after a write, ``hresetn`` and both
                                 in each of 8 ``hclk`` cycles, both in
@@ -152,7 +155,8 @@ Run                             Checks                                     Cover
                                 three requests waiting on one tag, two
                                 gathers of one packet then the freeing
                                 one, double free, rewrite of freed chunks,
-                                second free after reuse, a full
+                                second free after reuse, a second free of
+                                every chunk then a refill, a full
                                 descriptor queue stopping ingress, then
                                 the give-back, three-port and write
                                 stall gather cases
@@ -160,6 +164,29 @@ Run                             Checks                                     Cover
                                 back-pressure, credits from 1 to 63, tags
                                 and settings
 =============================== ========================================== ==================
+
+The cycle counts below come from sign-off's bench check at commit 6897da2,
+and the wall times from our Verilator run of the bench on the mended RTL.
+The twelve runs take 12.1 s in Verilator, against 7.4 s before the DROPS,
+grant, free and snapshot phases were added. Most of the rise is the DROPS
+phase of the registers run.
+
+=============== ============ ============
+Run             Cycles       Verilator
+=============== ============ ============
+workload        6,517        0.31 s
+solo            25,629       1.24 s
+short           3,211        0.16 s
+single          56,968       2.86 s
+framing         4,128        0.20 s
+admission       10,173       0.57 s
+registers       68,879       3.35 s
+reset_core      8,951        0.50 s
+reset_ahb       4,611        0.21 s
+reset_both      16,289       0.75 s
+directed        18,351       0.90 s
+random          19,208       1.03 s
+=============== ============ ============
 
 Gather protocol cases
 ---------------------
@@ -194,7 +221,8 @@ gather_three_ports_one_slice     ``test=directed``,     Ports 0, 1 and 4 ask for
                                                         request order, the first chunks arrive in
                                                         request order when the requests are apart, and
                                                         lane 0 carries at least 95% of a beat per
-                                                        cycle to the three ports (100% measured).
+                                                        cycle to the three ports (100% in sign-off's
+                                                        bench check at commit 6897da2).
 gather_grant_write_stall         ``test=directed``,     Ports 0 and 1 gather four packets of slice 5
                                  write stall            on both tags in twelve rounds. Sixteen
                                                         single-chunk writes to slice 5 start 0 to 5
@@ -223,7 +251,8 @@ gather_two_slices_one_port       ``test=solo``, two     Port 0 reads a 1,024-byt
                                  slices                 tag 0 and one of slice 6 on tag 1, started 0
                                                         to 3 cycles apart in either order. The port
                                                         streams at least 95% of a beat per cycle from
-                                                        its first beat to its last (100% measured).
+                                                        its first beat to its last (100% in the same
+                                                        run).
 gather_credit_after_reset        ``test=reset_core``,   In two rounds the block and all eight clusters
                                  clusters apart         are reset together, and each cluster leaves
                                                         its own reset from 3 cycles before to 4 cycles
@@ -233,27 +262,101 @@ gather_credit_after_reset        ``test=reset_core``,   In two rounds the block 
                                                         one at a time.
 ================================ ====================== ==============================================
 
-DROPS saturation (first metal-only change)
-------------------------------------------
+Grant, free and snapshot phases
+-------------------------------
 
-With the first metal-only change DROPS stops at 65,535 and holds there until
-``rst_n`` clears it, while FRAME_ERRORS, DOUBLE_FREES and DISCARDS still wrap
-(Skate-PB interface, Registers). The bench in ``tb/`` stays as it is. The
-change is a patch, ``eco/eco1_tb.patch``, which the build applies to copies of
-the bench, so the phase below runs only on the patched copies. In them the
-model counts drops up to 65,535 and no further.
+Three faults of release 1.3's RTL were mended in the gather crossbar's
+grant, in the free map's test for a double free, and in the register
+snapshot after ``hresetn`` (Skate-PB plan, Units). Sign-off takes at most
+twelve runs, so each fault has a phase of an existing run, with the full
+scoreboard running as in every other phase.
+
+================================ ====================== ==============================================
+Phase                            Run, phase             Checked at the ports
+================================ ====================== ==============================================
+ports sharing one slice          ``test=solo``, after   Eight 24-chunk packets are stored in slice 0
+                                 the gather cases       (ENABLE 0x01, ADMIT_THRESHOLD 0), then the
+                                                        defaults return. Every port is given 63
+                                                        credits, so only the grant sets its rate. In
+                                                        the first round all eight ports ask for six
+                                                        gathers each, in the second ports 0 to 3 for
+                                                        four each. From 40 cycles after the requests
+                                                        until the first port has finished, every
+                                                        port's rate must lie within 10% of the mean
+                                                        of the round.
+second free of free chunks       ``test=directed``,     With TAIL_THRESHOLD and ADMIT_THRESHOLD at 0,
+                                 after the double free  two 128-chunk packets per cluster fill all
+                                 cases                  2,048 chunks. Every packet is freed, then
+                                                        freed a second time. DOUBLE_FREES must rise by
+                                                        2,048 and every FREE_COUNT stay at 256. A
+                                                        refill of exactly 2,048 chunks follows, then
+                                                        two 10-chunk packets for clusters 0 and 7,
+                                                        which the model predicts dropped. The
+                                                        admitted packets are gathered and their data
+                                                        checked.
+reads after a long ``hresetn``   ``test=reset_ahb``,    One beat without SOP per ``clk`` cycle makes
+                                 last phase             DISCARDS count one a cycle. ``hresetn`` is
+                                                        held low for 40 ``hclk`` cycles, and 24 pairs
+                                                        of STATUS and DISCARDS reads follow back to
+                                                        back from the fifth ``hclk`` edge after it
+                                                        rises. From the first DISCARDS read that is
+                                                        not 0, and from the first STATUS read of 0,
+                                                        each DISCARDS read must be at least the count
+                                                        64 ``clk`` plus 8 ``hclk`` cycles before its
+                                                        address edge and at most the count one
+                                                        ``hclk`` cycle after that edge.
+================================ ====================== ==============================================
+
+A second free that is wrongly taken leaves a chunk counted free twice, so
+the refill then fits more than 2,048 chunks and admits the two extra
+packets over stored data.
+
+We ran each phase on release 1.3's RTL (commit ffe3ffa) and on the mended
+RTL, in the four-state simulator and in Verilator. Each fails on the old RTL
+and passes on the mended one. The figures are the four-state simulator's.
+
+================================ ============================================= =============================
+Phase                            Release 1.3's RTL                             Mended RTL
+================================ ============================================= =============================
+ports sharing one slice          0.500 and 0.000 beats per cycle by turns with 0.249 to 0.252 with eight
+                                 eight ports, 0.669 and 0.324 with four        ports, 0.497 to 0.503 with
+                                                                               four
+second free of free chunks       DOUBLE_FREES 1,925 where 2,053 is due, every  pass
+                                 FREE_COUNT 272, both extra packets admitted
+                                 (heads 0x0f0 and 0x7f1)
+reads after a long ``hresetn``   DISCARDS 103 in read 3 with STATUS 1, where   DISCARDS 0 while STATUS is
+                                 156 to 243 are fresh (112 in Verilator)       1, then 242 against a
+                                                                               floor of 170
+================================ ============================================= =============================
+
+The first failing lines on release 1.3's RTL, from Verilator:
+
+.. code-block:: text
+
+   ports 0xff on slice 0, beats per cycle over 1121 cycles: 0.500 0.000 0.500 0.000 0.500 0.000 0.500 0.000
+   [21716000] %Error: pb_model.sv:38: Assertion failed in pb_model_pkg.fail: BENCH FAIL port 0 got 0.500 beats per cycle from slice 0 against a mean of 0.250 for ports 0xff: requests to one slice are granted in round-robin order
+
+   [7408000] %Error: pb_model.sv:38: Assertion failed in pb_model_pkg.fail: BENCH FAIL buffer freed again, a free of a free chunk is ignored and counted: DOUBLE_FREES reads 1925, expected 2053
+
+   [3870000] %Error: pb_model.sv:38: Assertion failed in pb_model_pkg.fail: BENCH FAIL long hresetn: DISCARDS reads 112 in read 3 (STATUS 1), a snapshot older than 64 clk plus 8 hclk cycles (fresh 156 to 244)
+
+DROPS saturation
+----------------
+
+DROPS stops at 65,535 and holds there until ``rst_n`` clears it, while
+FRAME_ERRORS, DOUBLE_FREES and DISCARDS wrap (Skate-PB interface,
+Registers). The model counts drops up to 65,535 and no further.
 
 The phase is the last one of ``+test=registers +seed=7``. That run already
 reads the counters over AHB, and it ends with the default settings and an
 empty buffer, so the model is exact and a core reset at its end disturbs no
-other phase. It was also the shortest run, so the extended run stays close to
-the longest one (``+test=single``, 56,968 cycles) instead of doubling it.
+other phase. It was the shortest run before the phase, so it is now only a
+fifth longer than ``+test=single`` (table above).
 
 Checked at the ports:
 
 - With slice 5 disabled, single-beat packets (SOP and EOP, 1 byte) for
-  cluster 5 are sent back to back until 65,534 drops have been counted. The
-  65,531 beats after the run's earlier drops were taken in 65,532 cycles.
+  cluster 5 are sent back to back until 65,534 drops have been counted.
 - After the snapshot wait, DROPS reads exactly 0xFFFE, and the other counters
   and every FREE_COUNT match the model.
 - Eight more such packets follow. The first takes DROPS to 0xFFFF and the
@@ -268,52 +371,19 @@ Checked at the ports:
 
 The limit is crossed inside a burst rather than at a pause because a drop in
 the cycle right after the count reaches 0xFFFF is the case that a saturation
-taking effect one cycle late gets wrong.
+taking effect one cycle late gets wrong. Sign-off's mutant check at commit
+6897da2 drew that fault (``drops == 16'hFFFE`` stuck at 0 in
+``pb_counters``), and this run caught it. In the bench check of the same
+commit the 65,531 beats after the run's earlier drops were taken in 65,532
+cycles.
 
-With the patched bench on the base RTL, this run failed at the read at the
-limit and the other eleven passed (sign-off bench check):
+On release 1.3's RTL (commit ffe3ffa), where DROPS wraps, the run fails at
+the read at the limit in both simulators. Verilator printed:
 
 .. code-block:: text
 
    65531 drops in 65532 cycles
    [64240000] %Error: pb_model.sv:38: Assertion failed in pb_model_pkg.fail: BENCH FAIL DROPS at its limit: DROPS reads 6, expected 65535
-
-We also ran the patched bench on a scratch copy of the patched RTL in which
-DROPS stops only from the cycle after it holds 0xFFFF, so a drop in that
-cycle wraps it to 0. The registers run failed at the same read and the other
-eleven passed:
-
-.. code-block:: text
-
-   [64240000] %Error: pb_model.sv:38: Assertion failed in pb_model_pkg.fail: BENCH FAIL DROPS at its limit: DROPS reads 0, expected 65535
-
-The earlier form of the phase, which paused at exactly 65,535 drops, passed
-all twelve runs on that copy.
-
-With the RTL patch applied as well, all twelve runs ended with BENCH PASS.
-Sign-off's bench check on skate_pb_eco1, on the copies that the build
-patches, passed them too (16 of 16 items). The RTL simulation of all runs
-together took 15.7 s there, against 10.8 s for the base bench on the base RTL
-under the same load. The machine was busy during these runs, and four runs of
-the extended registers test took 4.9 s to 6.2 s of wall time.
-
-=============================== ============ ===============================
-``+test=registers +seed=7``     Base bench   Patched bench on patched RTL
-=============================== ============ ===============================
-cycles                          2,176        68,879
-simulated time                  2.05 us      65.0 us
-RTL wall time                   0.14 s       4.9 s
-gate simulation, per start      0.8 s        8 to 14 s (patched synthesis),
-                                             20 to 27 s (ECO netlist)
-=============================== ============ ===============================
-
-The gate simulation times come from sign-off's gate simulation in the
-second ECO level's whole run, in which every start of both netlists ran the
-phase and passed. The first ECO level's gate simulation, coverage and
-mutants ran again with this phase and passed, and neither run left a
-mutant alive in the saturation logic (run record "Release 1.3"). The wrap
-of FRAME_ERRORS, DOUBLE_FREES and DISCARDS at 65,536 is still not checked,
-because each would take another 62 us.
 
 Readings of the specification
 -----------------------------
@@ -346,6 +416,18 @@ below.
   first. We read "can hold another request" that way, because ready is
   registered and falls a cycle after a request is taken. The bench checks
   that a third request is held back, not the cycle in which ready returns.
+- Requests to one slice are granted in round-robin order, which we read as
+  equal shares for ports that keep asking. With credits never short, every
+  port's rate must lie within 10% of the mean of the ports that share the
+  slice.
+- The choice of index within a slice is free, so a slice may hold any of its
+  free chunks ready for its next write. Such a chunk is still free, and a
+  second free of it is a double free that sets nothing. The bench therefore
+  frees every chunk a second time.
+- After ``hresetn`` the counters read their reset values until the fresh
+  transfer arrives, so a DISCARDS read of 0 while STATUS reads 1 passes.
+  From the first read off 0, or once STATUS reads 0, every read must come
+  from a fresh snapshot.
 
 Limits of the bench
 -------------------
@@ -369,27 +451,49 @@ Limits of the bench
   some round, but no round is known to hit it. The lane spacing is taken
   from the first beats at ports 0 and 1, which assumes that both ports see
   lane 0 of slice 2 at the same latency.
+- The lane spacing check of the solo run fails with ``+seed`` 21, 23, 24 and
+  25 on release 1.3's RTL and on the mended RTL alike (for example ``lane 0
+  of slice 2 sent a chunk 0 cycles after one of 3 beats``). The configured
+  seed 2 passes. The cause is not traced. The check may read the spacing at
+  the ports rather than on the lane, as the item above allows, so until it
+  is traced the check holds for seed 2 only.
 - Not checked: the one-cycle ``in_ready`` drop on SOP inside a packet, the
-  header latency of at least 3 cycles, the snapshot refresh period, counter
-  wrap at 65,536, and scan shift.
+  header latency of at least 3 cycles, the snapshot refresh period outside
+  the long ``hresetn`` phase, the wrap of FRAME_ERRORS, DOUBLE_FREES and
+  DISCARDS at 65,536 (each would take another 62 us), and scan shift.
 
 Mutants
 -------
 
-Sign-off draws mutants at the top and in the slice. The slice's draw uses
+Sign-off draws mutants at the top and in the slice. The top is simulated
+from its RTL, so its draw reaches the slices as well. The slice's draw uses
 this bench with the mutated slice as ``u_slice0``, so every run named below
-also reaches slice 0. The first table gives the counts before and after the
-runs below were added.
+also reaches slice 0.
 
-========== ================== ================== ================== ==================
-Level      All, before        All, after         Control, before    Control, after
-========== ================== ================== ================== ==================
-slice      19 of 30           28 of 30           17 of 20           19 of 20
-top        29 of 30           30 of 30           16 of 20           18 of 20
-========== ================== ================== ================== ==================
+========== ============================================ ========== =====================
+Level      Run                                          All        Control
+========== ============================================ ========== =====================
+skate_pb   sign-off's coverage and mutant checks at     30 of 30   18 of 20, and 1 more
+           commit 6897da2                                          proved equivalent
+pb_slice   run record "Slice, first routed sign-off",   28 of 30   19 of 20
+           section Signed off
+========== ============================================ ========== =====================
 
-The slice's count before is its workload run alone. All twelve runs, as
-first written, caught 24 of 30 there.
+The slice's figures predate the mended RTL and the four phases above.
+Mutants with other ``--seed`` values were not run. In the top's run every
+mutant drawn in ``pb_freemap``, ``pb_config_sync``, ``pb_xbar_arbiter`` and
+``pb_counters``, the four modules that changed, was caught. The two
+survivors are one fault in slices 2 and 4, the inverted clear of
+``waiting`` at ``rtl/pb_walker.sv`` line 216. It is the first of the
+survivors below that no test can catch.
+
+The same run covered 1,005 of 1,006 lines (99.90%) and 381 of 382 branches
+(99.74%). The one point left is the default arm at
+``rtl/pb_distributor.sv`` line 255, which picks the admission margin when
+four pointers were taken in the two cycles before.
+
+Earlier draws left the mutants below alive, and the run beside each now
+catches them.
 
 =============================================== ===================================
 Survivor                                        Run that catches it
