@@ -385,8 +385,5 @@ reset takes effect is lost with the block's contents.
 Layouts
 -------
 
-This page describes the layouts with the first metal-only change, the
-levels skate_pb_eco1 and skate_pb_revb_eco1 of release 1.3. The base
-layouts of both revisions (skate_pb and skate_pb_revb, release 1.2) differ
-in one point only: their DROPS wraps at 65,536 like the other counters.
-Ports, pins, registers and every other behaviour are the same in all four.
+This page describes both revisions of release 1.4 (skate_pb and
+skate_pb_revb), which have the same ports, pins, registers and behaviour.
