@@ -34,7 +34,7 @@ PY
 # LIBRARIES
 libraries=$(FLOW_HOME=$FLOW_HOME tclsh <<'TCL'
 source flow/common/libraries.tcl
-puts [join [concat [cell_libraries slow] $macro_libs] " "]
+puts [join [concat [cell_libraries slow] [clock_libraries slow] $macro_libs] " "]
 TCL
 )
 for library in $libraries; do
