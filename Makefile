@@ -233,11 +233,12 @@ lint:
 
 # SHARED SIGN-OFF SETTINGS
 # The base levels' configurations take their common part from an include of
-# their own; resolved, each must equal its state at release 1.2.
+# their own; resolved, each must equal its state at commit 4b72c43 of release
+# 1.4, which added the RTL check's retimed list to release 1.2's settings.
 .PHONY: check-configs
 check-configs:
 	python3 scripts/config_resolved.py signoff/skate_pb.toml signoff/skate_pb_revb.toml signoff/skate_pb_trial.toml \
-	  --against 1801d55
+	  --against 4b72c43
 
 # CONTINUOUS INTEGRATION
 # The benches and mutants of both levels, the slice's flow through placement
