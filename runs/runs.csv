@@ -152,3 +152,22 @@ skate_pb_revb_eco1_drc_seed5,skate_pb_revb_eco1,DRC --seed 5,,,,,0,,release_1_3.
 skate_pb_revb_eco1_drc_seed6,skate_pb_revb_eco1,DRC --seed 6,,,,,0,,release_1_3.rst
 skate_pb_eco1_drc_seed7,skate_pb_eco1,DRC --seed 7,,,,,0,,release_1_3.rst
 skate_pb_revb_eco1_drc_seed7,skate_pb_revb_eco1,DRC --seed 7,,,,,0,,release_1_3.rst
+pb_slice_slack_14a,pb_slice,signoff --only slack (grant loop 265/215),3.7,,12.7,,,,release_1_4.rst
+pb_slice_slack_14b,pb_slice,signoff --only slack (grant loop 215/190),1.5,,12.9,,,,release_1_4.rst
+pb_slice_slack_14c,pb_slice,signoff --only slack (pins kept),14.1,,13.5,,,,release_1_4.rst
+skate_pb_slack_14a,skate_pb,signoff --only slack,-3.1,-6.1,1.9,,,,release_1_4.rst
+skate_pb_revb_slack_14a,skate_pb_revb,signoff --only slack (electrical failed),6.4,,4.4,,,,release_1_4.rst
+skate_pb_slack_14b,skate_pb,signoff --only slack (hold buffer flavors),8.4,,3.1,,,,release_1_4.rst
+skate_pb_revb_slack_14b,skate_pb_revb,signoff --only slack (hold buffer flavors),9.7,,6.0,,,,release_1_4.rst
+skate_pb_slack_14c,skate_pb,signoff --only slack (pins kept),7.2,,5.1,,,,release_1_4.rst
+skate_pb_revb_slack_14c,skate_pb_revb,signoff --only slack (pins kept),-2.7,-2.7,7.5,,,,release_1_4.rst
+skate_pb_slack_14d,skate_pb,signoff --only slack (hold floor),7.2,,5.1,,,,release_1_4.rst
+skate_pb_revb_slack_14d,skate_pb_revb,signoff --only slack (hold floor),1.4,,7.5,,,,release_1_4.rst
+pb_slice_signoff_14,pb_slice,sign-off (recording run),14.1,0.0,13.5,0,0,3409.3,release_1_4.rst
+skate_pb_signoff_10,skate_pb,sign-off (recording run; RTL check failed),7.2,0.0,5.1,0,0,9477.0,release_1_4.rst
+skate_pb_rtl_14,skate_pb,signoff --only rtl (retimed list),,,,,,,release_1_4.rst
+skate_pb_signoff_11,skate_pb,sign-off (recording run),7.2,0.0,5.1,0,0,9477.0,release_1_4.rst
+skate_pb_revb_signoff_9,skate_pb_revb,sign-off (recording run),1.4,0.0,7.5,0,0,10293.1,release_1_4.rst
+skate_pb_flat_14,skate_pb,flat timing (make checks),30.3,0.0,2.1,,,,release_1_4.rst
+skate_pb_revb_flat_14,skate_pb_revb,flat timing (make checks),15.1,0.0,-2.3,,,,release_1_4.rst
+ci_af3eb11,all,CI (.ci/run),,,,,,,release_1_4.rst
