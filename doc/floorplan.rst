@@ -172,8 +172,8 @@ fields), and enters the same slice's grant registers through the other
 ``xg_*`` ports in the same cycle. The three parts share the 915 ps: the slice
 keeps 215 ps out and 190 ps in, and the top gets 510 ps for its grant and the
 wires to and from the arbiter's box beside the slice. In the layouts of
-release 1.4 at the slow corner the slice used 156 ps out and 153 ps in, and
-the top's part took at most 470.9 ps in the first revision and 504.0 ps in
+release 1.4 at the slow corner the slice used 154 ps out and 169 ps in, and
+the top's part took at most 491.9 ps in the first revision and 445.4 ps in
 the second (``make check-grant-loop``, which fails above 510 ps).
 
 Link entries leave ``xl_`` of one slice and enter ``xr_link`` of the slice of

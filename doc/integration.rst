@@ -90,10 +90,10 @@ figures stand in the run record.
 The memories have no layout in the kit. They stay black boxes in the GDS,
 and the LEF of each memory comes from the kit.
 
-The figures below are from the layouts of release 1.0 (commit e68db05),
-which the recorded whole sign-off runs read (run record "Release 1.0, whole
-sign-off from a fresh clone"), and whose GDS and DEF the hand-off carries
-unchanged.
+The figures below are from the layouts of release 1.4 (built at commit
+af3eb11), which the recorded whole sign-off run of release 1.4 read (run
+record "Release 1.4, three RTL mends and new layouts"), and whose GDS and
+DEF the hand-off carries.
 
 Outline and placement
 ---------------------
@@ -166,21 +166,25 @@ Clock    Corner  Mean arrival at the Clock tree paths in    Flat, slices'
                  top's registers     the view (20 ps input  registers included
                  (sign-off)          slew)
 ======== ======= =================== ====================== ==================
-``clk``  slow    482.8 ps            348.6 to 501.0 ps      544.8 ps latest
-``clk``  typical 412.8 ps            303.4 to 430.9 ps      not run
-``clk``  fast    382.2 ps            284.5 to 400.7 ps      434.7 ps latest
-``hclk`` slow    135.5 ps            115.8 to 141.9 ps
-``hclk`` typical 105.1 ps            91.5 to 110.2 ps
-``hclk`` fast    89.1 ps             78.2 to 94.5 ps
+``clk``  slow    486.2 ps            351.2 to 502.4 ps      554.8 ps latest
+``clk``  typical 417.1 ps            306.4 to 432.5 ps      not run
+``clk``  fast    386.8 ps            288.0 to 402.7 ps      443.5 ps latest
+``hclk`` slow    139.6 ps            117.2 to 129.9 ps
+``hclk`` typical 107.6 ps            92.5 to 103.5 ps
+``hclk`` fast    90.8 ps             79.4 to 90.7 ps
 ======== ======= =================== ====================== ==================
+
+The table gives the first revision. The second revision's flat latest
+arrival is 528.6 ps at the slow corner and 423.1 ps at the fast one (own
+checks of the recording run).
 
 The views carry the range as the minimum and maximum clock tree path of each
 clock pin, which a tree builder reads as the pin's own insertion delay.
 Behind each slice's clock pin the slice's registers are clocked a mean of
-166.8 ps later at the slow corner (130.5 ps typical, 111.5 ps fast), and the
-top balances the slices' pins against its own registers with that latency.
-Counted flat, the port registers of both levels lie within 10.4 ps of their
-mean (480.8 ps at the slow corner) and 12.2 ps at the fast one (381.9 ps).
+141.1 ps later at the slow corner (96.0 ps fast, the slice flow's clock
+means), and the top balances the slices' pins against its own registers with
+that latency. Counted flat, the port registers of both levels lie within
+16.9 ps of their mean at the slow corner and 12.5 ps at the fast one.
 The flat insertion delay meets the requirement of at most 595 ps and the
 block's own aim of 560 ps.
 
@@ -235,8 +239,8 @@ The chip's grid lands on these straps from M8, which runs east to west. The
 top's drop figures assume a feed along every M7 strap, so every strap should
 be joined.
 
-The block draws 410.8 mW at the typical corner (0.7 V) on the testbench's
-workload, which is 587 mA on each of VDD and VSS. Each slice draws 47.6 mW
+The block draws 411.4 mW at the typical corner (0.7 V) on the testbench's
+workload, which is 588 mA on each of VDD and VSS. Each slice draws 47.5 mW
 (68 mA) of it, and the memories' power rests on the requirements' figures
 (6 mW for each 256x128 macro and 2 mW for each 256x32 macro), so these are
 estimates.
@@ -246,7 +250,7 @@ block's supply pins. It is shared between the levels, because their drops
 add: the slice keeps 1% (``signoff/pb_slice.limits.toml``) and the top 2%
 (``signoff/skate_pb.limits.toml``). The whole 3% is therefore spent inside the
 block, and the chip's own drop down to the M7 straps is not part of it. The
-slice drops 0.50% and the top 1.10%, each within its share.
+slice drops 0.44% and the top 1.11%, each within its share.
 
 Layers and blockages
 --------------------
@@ -302,18 +306,19 @@ Scan
 
 The block has 19 chains, each in one clock domain, so no lockup latch is
 needed. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz from
-the tester. Every ``scan_out`` is 0 while ``scan_en`` is 0. The first stage of
-each synchronizer is a plain flop and on no chain.
+the tester. Every ``scan_out`` is 0 while ``scan_en`` is 0. Every functional
+flop is on a chain except the first stage of each synchronizer, which is a
+plain flop. The spare flops are tied off and on no chain.
 
 ======== ========================= ======= =====================
 Chains   Registers                 Clock   Length
 ======== ========================= ======= =====================
-0 to 15  slice s has 2s and 2s+1   clk     2,627 and 2,626
-16, 17   the top's                 clk     4,339 and 4,340
-18       the top's AHB side        hclk    244
+0 to 15  slice s has 2s and 2s+1   clk     2,703 and 2,702
+16, 17   the top's                 clk     4,352 and 4,352
+18       the top's AHB side        hclk    245
 ======== ========================= ======= =====================
 
-A load therefore takes 4,340 shift cycles, 43.4 us at 100 MHz.
+A load therefore takes 4,352 shift cycles, 43.5 us at 100 MHz.
 
 Timing views
 ------------
@@ -368,7 +373,7 @@ leaks. ``NAME_spares.txt`` lists them.
 ============= ====== ===== ===========================================
 Level         Groups Cells Farthest placed cell from a group
 ============= ====== ===== ===========================================
-``pb_slice``  10     170   30.5 um
+``pb_slice``  10     170   30.6 um
 ``skate_pb``  56     952   37.8 um, in both revisions
 ============= ====== ===== ===========================================
 
@@ -394,42 +399,38 @@ A later change uses them as follows.
   mapped onto spares in the change script. A spare flop takes its clock from
   a leaf net of the tree, which the change must time.
 
-First metal-only change
------------------------
+Changes from release 1.3
+------------------------
 
-Release 1.3 makes DROPS stop at 0xFFFF (Skate-PB interface, Registers) in
-metal alone, on both revisions: the levels ``skate_pb_eco1`` and
-``skate_pb_revb_eco1``. Twenty spares in three groups are wired, one spare
-flop joins the drop register's clock leaf, and no cell moves. The hand-off
-of an ECO level (``make handoff``) has the same files as its base.
+Release 1.4 mends three faults of the RTL (the crossbar's grant per lane,
+double frees of chunks that wait in the distributor's pointer queue, and
+the register snapshot after a long ``hresetn``), makes DROPS stop at 0xFFFF
+in the RTL, and lays out every level again. The metal-only levels of release
+1.3 (``skate_pb_eco1``, ``skate_pb_revb_eco1``) are replaced and no longer
+handed off.
 
-A neighbour must take again:
-
-- the GDS, the netlist and the SPEF, which hold the new wiring;
-- the timing views. The block's ports keep their function and no other
-  net's wires moved, but values in the views moved by up to 3.6 ps at the
-  slow corner in the first revision and 10.5 ps in the second (every table
-  compared value by value with the base's views; run record "Release 1.3",
-  Before and after). The largest move is coupling: a new wire of the change
-  runs beside the input net of ``in_data[364]`` for 24 um and slows it by
-  7.5 ps at SS (``make eco1-port``);
-- the spare list, in which the used spares now carry their nets.
-
-A neighbour need not take again the abstract and the pin orders, which equal
-release 1.2's (sign-off's rebuilt check holds them to the committed base
-views), or the constraints, which are unchanged.
+A neighbour must take again the GDS, netlists, SPEF and timing views of
+every level, and the slice's functional constraints, whose grant loop
+budget changed (Slice floorplan, Port budgets). The abstracts, pin orders
+and spare lists of all three levels equal those of releases 1.2 and 1.3
+(sign-off's rebuilt check holds them to the committed views), and the top's
+constraints are unchanged, so the second revision's abstract is the one
+that awaits the queue manager's acceptance.
 
 Open items
 ----------
 
-These stand in ``signoff/pending`` and in the README. Each can change a
-figure above.
+These stand in the README, and the first also in ``signoff/pending``. Each
+can change a figure above.
 
-- The slice's own clock tree is 166.8 ps at the slow corner against the
+- The slice's own clock tree is 154.9 ps at the slow corner against the
   plan's 150 ps. The block's flat figures meet their limits.
-- Flat timing of the top with both levels' netlists misses fast-corner hold
-  by 1.1 ps on two cluster outputs (``c5_hdr_rsp_data[305]``,
-  ``c1_hdr_rsp_data[305]``), which sign-off, timing the slices by their
-  views, passes with 2.6 ps to spare.
+- The second revision's setup slack is +1.4 ps in sign-off (an ingress
+  input, ``in_valid``), so the ingress budgets of that revision have almost
+  nothing in hand.
+- The RTL check of both tops needs a list of registers that it cannot pair
+  (run record "Release 1.4, three RTL mends and new layouts"); the
+  equivalence script proves the first
+  revision's final netlist equal to the RTL.
 - The queue manager's acceptance of the second revision's abstract is
   awaited.
