@@ -128,10 +128,13 @@ Sizes
 -----
 
 The requirements estimated about 23,000 cells for each slice and 17,000 for
-the top's own logic. Synthesis of the frozen RTL (commit f7c83eb) gives
-14,590 standard cells for a slice at RETURN_DEPTH 15 and 32,130 for the top,
-the memories and slices not counted. These are the planned sizes from here
-on. Nothing is padded to reach the first estimates and no function is cut to
+the top's own logic. Synthesis of the RTL frozen at release 1.4 (commit
+b87af5d) gives 15,636 standard cells for a slice at RETURN_DEPTH 15 and
+32,221 for the top, the memories and slices not counted (recording run of
+release 1.4). These are the planned sizes from here on. The unit tables
+below were synthesized unit by unit from the RTL of commit f7c83eb, before
+the mends of release 1.4 added about 1,000 cells to the free map and the
+crossbar's arbiters changed. Nothing is padded to reach the first estimates and no function is cut to
 meet them: the slice's outline follows its own synthesis (Slice floorplan,
 Outline), and the spine is sized for what the crossbar needs.
 
