@@ -171,3 +171,4 @@ skate_pb_revb_signoff_9,skate_pb_revb,sign-off (recording run),1.4,0.0,7.5,0,0,1
 skate_pb_flat_14,skate_pb,flat timing (make checks),30.3,0.0,2.1,,,,release_1_4.rst
 skate_pb_revb_flat_14,skate_pb_revb,flat timing (make checks),15.1,0.0,-2.3,,,,release_1_4.rst
 ci_af3eb11,all,CI (.ci/run),,,,,,,release_1_4.rst
+ci_253eee7,all,CI (.ci/run),,,,,,,release_1_4.rst
