@@ -212,5 +212,8 @@ another input. A delay on the ``in_bytes[6]`` branch alone could therefore
 mend the hold without costing the setup path; it was not tried in this
 release, and the miss stands open.
 
+CI (``.ci/run`` on a clean clone, empty HOME, three pinned cores) passed
+at af3eb11 in 1,129 s and at 253eee7 in 1,170 s.
+
 Not run: the release run with the release bars on a fresh clone, and DRC
 with other ``--seed`` draws.
