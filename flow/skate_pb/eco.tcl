@@ -324,8 +324,88 @@ foreach path [find_timing_paths -from $budget_ports -path_delay max -slack_max 3
   }
 }
 
-set_input_delay {*}$core_edge -min 0 $clk_inputs
 repair_input_setup "after the hold repair"
+
+# HOLD AFTER THE LAST SETUP REPAIR
+# That setup repair sizes the cells of input paths, their registers too, and
+# can give back hold that the passes above won. On the second revision it
+# took u_ingress.head_in_range from SDFHx1 to SDFHx2 and left the in_bytes[6]
+# path 1.5 ps short of hold against the earliest reference in the final
+# layout (run record "Release 1.4, three RTL mends and new layouts"). The
+# inputs are therefore repaired for hold once more against the same
+# reference and margin, with the setup budgets still at the latest register,
+# since the hold repair keeps setup as it finds it.
+with_output_to_variable text {report_checks -path_delay min -from $clk_inputs -format end -scene fast}
+puts "inputs after the last setup repair: $text"
+repair_hold -hold_margin 4 {*}[hold_misses_only]
+
+# HOLD ON SIDE BRANCHES
+# The hold repair buffers the net at a path's end, and on a few ingress
+# registers that net carries the setup path too, so it stops there
+# (RSZ-0064). Each input hold path still under 4 ps takes a delay cell in
+# front of the gate pin nearest its end that has at least 30 ps of setup
+# slack through it, so that the setup path keeps its cells. Of the delay
+# cells and small buffers of all flavors, the one that brings the path's
+# end to 4 ps with the most setup through the pin is kept, or else the one
+# with the most hold.
+foreach round {1 2 3} {
+  set mended 0
+  foreach path [find_timing_paths -from $clk_inputs -path_delay min -slack_max 4 -group_path_count 50 -endpoint_path_count 1] {
+    set end [get_property $path endpoint]
+    set target ""
+    foreach point [lrange [lreverse [get_property $path points]] 1 end] {
+      set pin [get_property $point pin]
+      if {[string first / [get_full_name $pin]] < 0 || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[slack_through $pin max] >= 30} {
+        set target $pin
+        break
+      }
+    }
+    if {$target eq ""} {
+      puts "[get_full_name $end]: no pin on its hold path with 30 ps of setup"
+      continue
+    }
+    set start_slack [get_property $path slack]
+    set net [$block findNet [get_full_name [get_nets -of_objects $target]]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    insert_buffer -load_pins [list $target] -buffer_cell HB1xp67_ASAP7_75t_R \
+      -buffer_name side_hold -net_name side_hold
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"]]
+    set best {}
+    foreach master $flavors {
+      replace_cell $cell $master
+      set hold [get_property [lindex [find_timing_paths -to $end -path_delay min] 0] slack]
+      set setup [slack_through $target max]
+      set choice [list [expr {$hold >= 4}] $setup $hold $master]
+      if {$setup < 3} {
+        continue
+      }
+      lassign $best best_met best_setup best_hold
+      if {$best eq "" || [lindex $choice 0] > $best_met
+          || ($best_met && [lindex $choice 0] && $setup > $best_setup)
+          || (!$best_met && ![lindex $choice 0] && $hold > $best_hold)} {
+        set best $choice
+      }
+    }
+    if {$best eq ""} {
+      error "[get_full_name $end]: every delay cell in front of [get_full_name $target] leaves under 3 ps of setup"
+    }
+    replace_cell $cell [lindex $best 3]
+    puts [format "%s: %s in front of %s, hold %.1f to %.1f ps, setup %.1f ps through it" [get_full_name $end] \
+      [lindex $best 3] [get_full_name $target] $start_slack [lindex $best 2] [lindex $best 1]]
+    incr mended
+  }
+  if {!$mended} {
+    break
+  }
+}
+with_output_to_variable text {report_checks -path_delay min -from $clk_inputs -format end -scene fast}
+puts "inputs at the end: $text"
+set_input_delay {*}$core_edge -min 0 $clk_inputs
 foreach {delay ports} $input_budgets {
   set_input_delay {*}$core_edge -max $delay $ports
 }
