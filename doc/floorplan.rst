@@ -778,6 +778,12 @@ kit's delay cells and the slices' views are derated once). The ECO then
 repairs the inputs that count from ``clk`` against the earliest-arriving of
 the registers that sign-off and the flat check may take as their reference
 (run record "Top hold buffers", Flat hold at the inputs).
+The inputs' last setup repair can size their registers and cells again, so
+their hold is repaired once more after it. Where the net at a path's end
+also carries the setup path, the hold repair stops, and the ECO puts a
+delay cell in front of the first gate pin from the end with 30 ps of setup
+through it (two cells on the second revision; run record "Release 1.4,
+three RTL mends and new layouts", Second revision's flat hold).
 The slice's output stage and its views stay as they are. The run record
 "Release 1.0.1, flat fast hold and the whole sign-off" gives the path term
 by term.

@@ -91,9 +91,10 @@ The memories have no layout in the kit. They stay black boxes in the GDS,
 and the LEF of each memory comes from the kit.
 
 The figures below are from the layouts of release 1.4 (built at commit
-af3eb11), which the recorded whole sign-off run of release 1.4 read (run
-record "Release 1.4, three RTL mends and new layouts"), and whose GDS and
-DEF the hand-off carries.
+26c461f, where the slice and the first revision are those of af3eb11),
+which the recorded whole sign-off run of release 1.4 read (run record
+"Release 1.4, three RTL mends and new layouts"), and whose GDS and DEF the
+hand-off carries.
 
 Outline and placement
 ---------------------
@@ -425,7 +426,7 @@ can change a figure above.
 
 - The slice's own clock tree is 154.9 ps at the slow corner against the
   plan's 150 ps. The block's flat figures meet their limits.
-- The second revision's setup slack is +1.4 ps in sign-off (an ingress
+- The second revision's setup slack is +1.8 ps in sign-off (an ingress
   input, ``in_valid``), so the ingress budgets of that revision have almost
   nothing in hand.
 - The RTL check of both tops needs a list of registers that it cannot pair

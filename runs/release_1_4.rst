@@ -168,23 +168,78 @@ and the second part of the recording run (commit 4b72c43) ran both
 revisions again. Release 1.3's top used the same modules and passed this
 check at 695375d; what changed in its reading was not found.
 
+Second revision's flat hold
+---------------------------
+
+The first recording run (below) failed the second revision's flat fast
+hold by 2.3 ps at ``u_ingress.head_in_range``, on a path from
+``in_bytes[6]`` through ``hold58397`` and an XNOR into one input of the
+AO32 ahead of the register's two hold buffers. Timed in the router from the
+final layout against the ECO's earliest reference, the path read -1.5 ps,
+where the ECO's hold passes had left it above 3 ps. The ECO's last setup
+repair of the inputs runs after every hold pass. It had sized the register
+from SDFHx1 to SDFHx2 and resized two more cells, and no hold pass followed.
+
+The ECO now repairs input hold once more after that setup repair. The hold
+repair buffers the net at a path's end, which at these registers also
+carries the ``in_valid`` setup path, so it left four ingress registers
+between 0.6 and 4 ps (RSZ-0064). A new step then places a delay cell in
+front of the first gate pin, counted from the path's end, that has 30 ps of
+setup slack through it, and picks the delay cell or small buffer of any
+flavor that reaches 4 ps with the most setup. On the second revision it
+placed two cells::
+
+   u_ingress.head_short$_DFF_P_/D: BUFx3_ASAP7_75t_SL in front of _57966_/A1, hold 3.0 to 9.0 ps, setup 45.8 ps through it
+   u_ingress.head_in_range$_DFF_P_/D: BUFx3_ASAP7_75t_SL in front of _57983_/A2, hold 3.8 to 6.9 ps, setup 14.1 ps through it
+
+``head_bytes[1]`` and ``head_bytes[3]`` have no such pin and keep 0.6 ps in
+the ECO's reading, which leaves their changed nets without extracted wires.
+In the first revision every input path stood at 4.3 ps or more after the
+last setup repair, so its ECO changed nothing, and its final DEF, GDS and
+netlist are identical to those of the first recording run.
+
+======================================== ======================= =======================
+Second revision                          Before (4b72c43)        After (26c461f)
+======================================== ======================= =======================
+Router, final layout, ``in_bytes`` to    -1.5 ps                 +7.3 ps
+``head_in_range``, fast hold
+Sign-off ``--only slack`` (setup / hold) +1.4 / +7.5 ps          +1.8 / +7.5 ps
+Flat fast hold, sign-off's parasitics    -2.3 ps                 +5.0 ps
+                                         (``head_in_range``)     (``head_bytes[1]``)
+======================================== ======================= =======================
+
+The flat reading after the change was taken from the ``--only slack`` run's
+netlist and parasitics with the flat timing script, ahead of the second
+recording run.
+
 Sign-off
 --------
 
-The recording run (``make signoff RECORD=1``) ran in two parts on the same
-layouts: the slice at af3eb11 (first part, with a first revision's run that
+The first recording run (``make signoff RECORD=1``) ran in two parts on
+the same layouts: the slice at af3eb11 (with a first revision's run that
 failed only the RTL check), then both top revisions and the own checks of
-both at 4b72c43 (``SIGNOFF_STEPS`` named those steps, 6,212 s).
+both at 4b72c43 (6,212 s). Every sign-off run passed, and the own checks
+failed only the second revision's flat fast hold by 2.3 ps::
+
+   FAIL func fast hold: worst slack -2.289 ps, total negative -2.289 ps
+   u_ingress.head_in_range$_DFF_P_/D (SDFHx2_ASAP7_75t_R)  427.18  424.89   -2.29 (VIOLATED)
+
+The second recording run, at 26c461f after the ECO change above, ran the
+whole ``make signoff RECORD=1`` in one piece (7,222 s) and ended with
+"make signoff: PASS (every sign-off run and own check)". The slice and the
+first revision were laid out exactly as before, and their figures equal
+those of the first run.
 
 =========================== =============== =============== ===============
 Figure                      pb_slice        skate_pb        skate_pb_revb
 =========================== =============== =============== ===============
 Verdict                     SIGNOFF PASS,   SIGNOFF PASS,   SIGNOFF PASS,
                             29 passed       30 passed       31 passed
-Setup / hold                +14.1 / +13.5   +7.2 / +5.1     +1.4 / +7.5 ps
+Setup / hold                +14.1 / +13.5   +7.2 / +5.1     +1.8 / +7.5 ps
                             ps              ps
 Static drop                 0.44%           1.11%           1.11%
-Power, typical              47.5 mW         411.4 mW        414.2 mW
+Power, typical              47.5 mW         411.4 mW        414.1 mW
+Cell area                   3,409.3 um2     9,477.0 um2     10,283.5 um2
 DRC (windows read)          0               0 (510)         0 (486)
 Mean clock arrival, SS      154.9 ps        486.2 ps        471.8 ps
 =========================== =============== =============== ===============
@@ -192,25 +247,21 @@ Mean clock arrival, SS      154.9 ps        486.2 ps        471.8 ps
 Release 1.3's figures were +13.9 / +10.5 ps for the slice and +2.8 / +6.4
 and +3.5 / +5.9 ps for the two tops.
 
-Own checks (``make checks`` and ``make checks REVISION=revb`` in the run):
-scan flush of all 19 chains (2,703 and 2,702 flops a slice, 4,352, 4,352
-and 245 in the top, the DROPS flag among them) and reset from X passed on
-both, with their self-tests; the cell mix passed (SLVT 1.1% of the block);
-the grant loop check passed (491.9 and 445.4 ps); the flat clock figures
-passed (insertion delay 554.8 and 528.6 ps at SS, skew 49.5 and 31.8 ps,
-port registers within 16.9 and 15.6 ps). Flat timing passed on the first
-revision (setup +30.3 ps, fast hold +2.1 ps, cluster outputs' hold at least
-+46.1 ps) and failed on the second, whose fast hold misses by 2.3 ps::
+Own checks of the second run (``make checks`` and ``make checks
+REVISION=revb``): scan flush of all 19 chains (2,703 and 2,702 flops a
+slice, 4,352, 4,352 and 245 in the top, the DROPS flag among them) and
+reset from X passed on both, with their self-tests. The cell mix passed
+(SLVT 1.1% of the block), and so did the grant loop check (491.9 and
+445.4 ps) and the flat clock figures (insertion delay 554.8 and 528.6 ps
+at SS, skew 49.5 and 31.8 ps, port registers within 16.9 and 15.6 ps).
 
-   FAIL func fast hold: worst slack -2.289 ps, total negative -2.289 ps
-   u_ingress.head_in_range$_DFF_P_/D (SDFHx2_ASAP7_75t_R)  427.18  424.89   -2.29 (VIOLATED)
-
-The hold path runs from ``in_bytes[6]`` through ``hold58397`` and an XNOR to
-one input of the AO32 ahead of the register's two hold buffers, while the
-setup path from ``in_valid`` (+1.4 ps in sign-off) enters that AO32 through
-another input. A delay on the ``in_bytes[6]`` branch alone could therefore
-mend the hold without costing the setup path; it was not tried in this
-release, and the miss stands open.
+============================== ======================= =======================
+Flat timing                    skate_pb                skate_pb_revb
+============================== ======================= =======================
+Setup, slow corner             +30.3 ps                +15.0 ps
+Hold, fast corner              +2.1 ps                 +5.0 ps
+Cluster outputs' hold, fast    +46.1 ps                +39.8 ps
+============================== ======================= =======================
 
 CI (``.ci/run`` on a clean clone, empty HOME, three pinned cores) passed
 at af3eb11 in 1,129 s and at 253eee7 in 1,170 s.

@@ -73,7 +73,7 @@ skate_pb_revb,bench_gather_solo_pct,100
 skate_pb_revb,bench_write_pct,100
 skate_pb_revb,bench_write_short_pct,100
 skate_pb_revb,bench_write_single_pct,100
-skate_pb_revb,cell_area_um2,10293.1
+skate_pb_revb,cell_area_um2,10283.5
 skate_pb_revb,core_area_um2,237411
 skate_pb_revb,die_area_um2,238604
 skate_pb_revb,excepted_endpoints,708
@@ -81,8 +81,8 @@ skate_pb_revb,exceptions,18
 skate_pb_revb,hold_slack_ns,0.007523
 skate_pb_revb,max_delays_ns,3.443
 skate_pb_revb,period_ns,0.943
-skate_pb_revb,power_mw,414.178
-skate_pb_revb,setup_slack_ns,0.001386
+skate_pb_revb,power_mw,414.137
+skate_pb_revb,setup_slack_ns,0.001841
 skate_pb_revb,synth_cells,32221
 skate_pb_revb,timed_endpoints,61379
 skate_pb_revb,wire_length_um,2.28213e+06
