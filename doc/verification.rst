@@ -231,13 +231,13 @@ gather_grant_write_stall         ``test=directed``,     Ports 0 and 1 gather fou
                                                         waits for ``in_ready``, and every gather
                                                         completes.
 gather_lane_spacing              ``test=solo``, lane    Ports 0 and 1 free 32 packets of slice 2 whose
-                                 spacing                end chunks have 1 to 4 beats. Taken in arrival
-                                                        order over both ports, no chunk starts sooner
-                                                        after the one before than two cycles or the
-                                                        beat count of that chunk. After a chunk of
-                                                        each beat count from 1 to 4, the next chunk
-                                                        starts exactly 2, 2, 3 and 4 cycles later at
-                                                        least once.
+                                 spacing                end chunks have 1 to 4 beats, each port on tag
+                                                        0 alone. Taken in arrival order over both
+                                                        ports, no chunk starts sooner after the one
+                                                        before than two cycles or the beat count of
+                                                        that chunk. After a chunk of each beat count
+                                                        from 1 to 4, the next chunk starts exactly 2,
+                                                        2, 3 and 4 cycles later at least once.
 gather_start_on_end_link         ``test=solo``, start   Port 6 takes two 512-byte packets on tag 0
                                  on end link            while tag 0 walks a 1,024-byte packet, then
                                                         one on tag 1. The second packet's first chunk
@@ -448,15 +448,14 @@ Limits of the bench
 - The gather cases see grants, ``xg_ready`` and the same-cycle writes of
   two return inputs only through their outcome at the ports. The phases
   sweep the request and write offsets so that the internal event falls in
-  some round, but no round is known to hit it. The lane spacing is taken
-  from the first beats at ports 0 and 1, which assumes that both ports see
-  lane 0 of slice 2 at the same latency.
-- The lane spacing check of the solo run fails with ``+seed`` 21, 23, 24 and
-  25 on release 1.3's RTL and on the mended RTL alike (for example ``lane 0
-  of slice 2 sent a chunk 0 cycles after one of 3 beats``). The configured
-  seed 2 passes. The cause is not traced. The check may read the spacing at
-  the ports rather than on the lane, as the item above allows, so until it
-  is traced the check holds for seed 2 only.
+  some round, but no round is known to hit it.
+- The lane spacing is taken from the first beats at ports 0 and 1, which
+  holds only while each port sees lane 0 of slice 2 at one latency. With
+  both tags in use a chunk can wait in its port's return queue behind a
+  chunk that was reserved before it but granted after it, which the
+  gather protocol allows. The check then failed with ``+seed`` 21, 23, 24
+  and 25 while the lane kept its spacing, so each port now gathers on one
+  tag. The lane's spacing with both tags of a port in use is not checked.
 - Not checked: the one-cycle ``in_ready`` drop on SOP inside a packet, the
   header latency of at least 3 cycles, the snapshot refresh period outside
   the long ``hresetn`` phase, the wrap of FRAME_ERRORS, DOUBLE_FREES and

@@ -68,8 +68,20 @@ touch.
 A weakness found on the way: the ``solo`` run's lane spacing check fails
 with ``+seed`` 21, 23, 24 and 25 (for example "lane 0 of slice 2 sent a
 chunk 0 cycles after one of 3 beats"), on release 1.3's RTL as on the
-mended one. The configured seed passes. The cause was not traced; the
-check may read the spacing at the port rather than on the lane.
+mended one. The configured seed passes. A trace of seed 21 (lane output,
+grants and port beats, in a private copy of the bench) showed the lane
+keeping its spacing in every seed: port 0 asked on tag 1 and then tag 0,
+the arbiter granted tag 0 first, which the gather protocol allows, and the
+tag 0 chunk waited in the port's return queue behind the tag 1 chunk, 8
+cycles from lane to port instead of 3. Read at the ports, the merged first
+beats then showed gaps of 0 to 3 cycles that the lane never had. A probe
+of the slice's link output fixed the reading but failed sign-off's design
+check, which allows no reference into the design, so the check now runs
+each port on tag 0 alone. It passes with seeds 2 and 21 to 27 and fails,
+as it should, on a copy of ``pb_readout.sv`` that frees the lane one cycle
+early after a 3-beat read ("lane 0 of slice 2 sent a chunk 2 cycles after
+one of 3 beats"). Sign-off's design, bench, coverage and mutant checks
+passed on both levels with the change.
 
 Grant loop budget
 -----------------

@@ -2452,7 +2452,10 @@ module skate_pb_tb;
 
   // Ports 0 and 1 read chunks of 1 to 4 beats from slice 2, all on lane 0.
   // A read starts once the chunk before it sends its last beat, and never
-  // sooner than two cycles after it.
+  // sooner than two cycles after it. Each port gathers on tag 0 alone,
+  // because with both tags a chunk can wait in the port's return queue
+  // behind a chunk that was reserved before it but granted after it, and
+  // the port then no longer shows the lane's spacing.
   task automatic lane_spacing();
     pb_packet p[$];
     chunk_start_t merged[$];
@@ -2467,7 +2470,7 @@ module skate_pb_tb;
     record(1, 1);
     mid_cycle();
     foreach (p[i])
-      gather_now(i % 2, p[i], 1, -1);
+      gather_now(i % 2, p[i], 1, 0);
     wait_quiet("lane spacing");
     record(0, 0);
     record(1, 0);
