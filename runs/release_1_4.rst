@@ -278,5 +278,13 @@ Cluster outputs' hold, fast    +46.1 ps                +39.8 ps
 CI (``.ci/run`` on a clean clone, empty HOME, three pinned cores) passed
 at af3eb11 in 1,129 s and at 253eee7 in 1,170 s.
 
-Not run: the release run with the release bars on a fresh clone, and DRC
-with other ``--seed`` draws.
+The release run (``make signoff RELEASE=1`` at 9b53c22, after the
+recording was committed) read the same build, not a fresh clone, in 7,127 s
+and ended "make signoff: PASS (every sign-off run and own check)". Each
+level passed its release bars and its record check (every figure within 2%
+of ``runs/signoff.csv``), so the slice, the first revision and the second
+revision passed 30, 31 and 32 checks, one more each than in the recording
+run. CI passed on a clean clone of 9b53c22 in about 21 minutes.
+
+Not run: the release run on a fresh clone, and DRC with other ``--seed``
+draws.
