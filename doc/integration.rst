@@ -90,11 +90,10 @@ figures stand in the run record.
 The memories have no layout in the kit. They stay black boxes in the GDS,
 and the LEF of each memory comes from the kit.
 
-The figures below are from the layouts of release 1.4 (built at commit
-26c461f, where the slice and the first revision are those of af3eb11),
-which the recorded whole sign-off run of release 1.4 read (run record
-"Release 1.4, three RTL mends and new layouts"), and whose GDS and DEF the
-hand-off carries.
+The figures below are from the layouts of release 1.4, which its release
+run built from a clean checkout and signed off, and whose GDS and DEF the
+hand-off carries (run record "Release 1.4, three RTL mends and new
+layouts", Release run from a clean checkout).
 
 Outline and placement
 ---------------------
@@ -177,7 +176,7 @@ Clock    Corner  Mean arrival at the Clock tree paths in    Flat, slices'
 
 The table gives the first revision. The second revision's flat latest
 arrival is 528.6 ps at the slow corner and 423.1 ps at the fast one (own
-checks of the recording run).
+checks of the release run).
 
 The views carry the range as the minimum and maximum clock tree path of each
 clock pin, which a tree builder reads as the pin's own insertion delay.

@@ -286,5 +286,73 @@ of ``runs/signoff.csv``), so the slice, the first revision and the second
 revision passed 30, 31 and 32 checks, one more each than in the recording
 run. CI passed on a clean clone of 9b53c22 in about 21 minutes.
 
-Not run: the release run on a fresh clone, and DRC with other ``--seed``
-draws.
+Release run from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit 2ce1f4b (``runs/signoff.csv`` as the second
+recording run wrote it, the layout inputs of 26c461f) was placed beside the
+locked limits and the locked testbench, the way the working checkout
+stands, with an empty build folder and an empty HOME, and ran ``make
+signoff RELEASE=1`` once, whole, with the Makefile's pinned cores and
+thread counts. It synthesized and laid out the slice, then each top
+revision with its ECO, fill and merged GDS, built the hand-off, ran sign-off
+with the release bars on each level, and then the own checks of both
+revisions.
+
+====================================== ============== ======================================
+Step                                   Time           Result
+====================================== ============== ======================================
+``make signoff RELEASE=1``, whole      6,611 s        PASS for every sign-off run and own
+                                                      check, exit 0
+Slice: flow and sign-off               about 735 s    SIGNOFF PASS, 30 passed
+First revision: flow and sign-off      about 2,822 s  SIGNOFF PASS, 31 passed
+Second revision: flow and sign-off     about 2,646 s  SIGNOFF PASS, 32 passed
+Own checks of both revisions           about 409 s    PASS
+====================================== ============== ======================================
+
+The run started at 14:49:41 and ended at 16:39:53 UTC on 2026-12-26; the
+step times are read from the times at which each level wrote its report.
+
+The clean build equals the working build that the recording run read:
+
+- final DEF, final netlist and SPEF of every level, and the top's
+  synthesis netlist, have the same SHA-256 (final DEF ``a9fe28354ba1``
+  slice, ``d362486e2242`` first revision, ``ceeec986390e`` second
+  revision);
+- the GDS of every level differs only in the dates of its library and
+  structure records: with those dates zeroed the two files hash the same
+  (177, 229 and 232 dated records);
+- the hand-off holds the same abstracts, timing views, netlists, SPEF,
+  constraints, pin orders and spare lists as before, and its abstracts and
+  pin orders equal those committed in ``views/``; its manifest names commit
+  2ce1f4b;
+- every figure of the three sign-off reports equals the recorded one in
+  ``runs/signoff.csv`` to the digits that file keeps, and the record check
+  passed on each level;
+- the 38 files that each revision's own checks write besides their logs
+  and simulator file lists (the reports of scan flush, reset from X, flat
+  timing at both corners in both modes, clock figures, cell mix and grant
+  loop, and their inputs) are byte for byte those of the working build;
+  the logs and file lists differ only in run times and the clone's paths.
+
+So the figures of this record and of ``runs/signoff.csv`` stand for the
+clean build too.
+
+Verdicts::
+
+   SIGNOFF PASS pb_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS skate_pb: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS skate_pb_revb: 32 passed; not applicable: antenna, faults
+   PASS  lock         3 of 3 items passed, 0 s                  (each level)
+   PASS  rebuilt      6 of 6 items passed, 0 s                  (each level)
+   PASS  record       23 of 23 items passed, 0 s                (pb_slice)
+   PASS  record       24 of 24 items passed, 0 s                (each top)
+   PASS  frozen       3 of 3 items passed, 264 s                (skate_pb_revb)
+   PASS  gatesim      24 of 24 items passed                     (each level)
+   PASS  drc          3 of 3 items passed, 591 s                (pb_slice)
+   PASS  drc          3 of 3 items passed, 2530 s               (skate_pb, 510 windows)
+   PASS  drc          3 of 3 items passed, 2440 s               (skate_pb_revb, 486 windows)
+   make signoff: PASS (every sign-off run and own check)
+
+No flow, constraint or RTL change was needed. Not run: DRC with other
+``--seed`` draws.

@@ -181,3 +181,8 @@ skate_pb_revb_flat_14b,skate_pb_revb,flat timing (make checks),15.0,0.0,5.0,,,,r
 pb_slice_signoff_16,pb_slice,sign-off (release run),14.1,0.0,13.5,0,0,3409.3,release_1_4.rst
 skate_pb_signoff_13,skate_pb,sign-off (release run),7.2,0.0,5.1,0,0,9477.0,release_1_4.rst
 skate_pb_revb_signoff_11,skate_pb_revb,sign-off (release run),1.8,0.0,7.5,0,0,10283.5,release_1_4.rst
+pb_slice_signoff_17,pb_slice,sign-off (release run from a fresh clone),14.1,0.0,13.5,0,0,3409.3,release_1_4.rst
+skate_pb_signoff_14,skate_pb,sign-off (release run from a fresh clone),7.2,0.0,5.1,0,0,9477.0,release_1_4.rst
+skate_pb_revb_signoff_12,skate_pb_revb,sign-off (release run from a fresh clone),1.8,0.0,7.5,0,0,10283.5,release_1_4.rst
+skate_pb_flat_14c,skate_pb,flat timing (make checks in the release run from a fresh clone),30.3,0.0,2.1,,,,release_1_4.rst
+skate_pb_revb_flat_14c,skate_pb_revb,flat timing (make checks in the release run from a fresh clone),15.0,0.0,5.0,,,,release_1_4.rst
