@@ -354,5 +354,8 @@ Verdicts::
    PASS  drc          3 of 3 items passed, 2440 s               (skate_pb_revb, 486 windows)
    make signoff: PASS (every sign-off run and own check)
 
-No flow, constraint or RTL change was needed. Not run: DRC with other
-``--seed`` draws.
+No flow, constraint or RTL change was needed. CI (``.ci/run`` on a clean
+clone of fa57ece, which records this run, with an empty HOME on three
+pinned cores) passed in 1,053 s (16:45:04 to 17:02:37 UTC).
+
+Not run: DRC with other ``--seed`` draws.
